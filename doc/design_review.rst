@@ -1,0 +1,142 @@
+Pyramid engine design review
+============================
+
+The architecture was worked through concrete cases before design work started, covering
+area and pins against the floorplan, budgets across boundaries and corners, the clock and
+power plans, and the design's own hazards. Every fault below was shown with its failing
+case, and the specification carries each fix. R1 to R10 came from the first review, and R11
+to R13 from a later reading of the architecture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Half-to-even rounding in B needs guard AND (last OR sticky), with sticky taken over
+       the 8 bits below the guard. In A nothing reads those low bits, so synthesis removes
+       them, and rebuilding them from spares takes more than 30 gates and about 1 ns on the
+       filter's tightest path.
+     - high
+     - A forms guard, last and sticky in kept cells and increments by guard AND (last OR
+       sticky OR ``halfup``), with ``halfup`` on a tie-high cell. B moves that input to
+       tie-low. Rounding and clamping form their own stage with 1 ns of setup slack in A.
+     - Stepping B rounding script (A timed with ``halfup`` cut), the bench on B's patched
+       RTL with the model in half-to-even mode, and B's sign-off.
+   * - R2
+     - ``rst_core_n`` asserted alone while software writes coefficients. The ``pclk`` side
+       cannot see it, so PREADY hangs or the write is lost, and a reset that falls between
+       request and acknowledge replays the write once the core is out of reset.
+     - high
+     - ``rst_core_n`` and ``presetn`` are each synchronized into the other domain and clear
+       both ends of the handshake. An access while the core is seen in reset ends at once
+       with PSLVERR. The minimum reset length covers both synchronizers and a round trip.
+     - Bench runs core_reset, apb_reset and reset_minimum.
+   * - R3
+     - ``rst_fab_n`` released through a local two-stage synchronizer. A neighbour that
+       leaves reset one edge earlier sends a beat or a credit that the first stage drops,
+       and the neighbour stays one credit short.
+     - high
+     - ``rst_fab_n`` is taken directly by the valid and credit flops, as the fabric
+       releases it synchronously to ``clk_fab``, and its release is timed as a ``clk_fab``
+       input. Data, strobe and last have no reset.
+     - Bench run feedthrough, and sign-off recovery and removal checks on ``rst_fab_n``.
+   * - R4
+     - At 1024 input a level-1 row is 813 pixels, so its last 64-bit beat holds 5 pixels.
+       With every byte taken as data, the DMA stores 816 pixels a row. Levels 2, 3, 5 and 6
+       end their rows with 6, 1, 4 and 2 pixels in the last beat, and only level 4 comes out
+       even.
+     - high
+     - ``m_axis_tkeep[7:0]`` is added and is low for the pad bytes of a row's last beat.
+     - Bench run sizes, which checks TKEEP and the pixel count at every row end, at
+       1024 x 1024 and at widths that leave 1 to 7 pixels in the last beat.
+   * - R5
+     - The widths chain as 1024, 813, 646, 513, 408, 324 and 258, so level 3 needs 129
+       words a slot. With level 4 at base 290, the last word of level 3 from base 162
+       overwrites word 0 of level 4.
+     - high
+     - The width rule is stated once, and group B's bases are 0, 162, 291 and 393, which
+       uses 474 of 512 words.
+     - Bench run workload, which compares every pixel of every level with the model and so
+       covers level 3's last word and level 4's first.
+   * - R6
+     - At 812 of the 1,024 input row ends, the next level-0 row reuses the slot that the new
+       level-1 row reads first. If the filter has just started a level-2 row, the input
+       waits about 330 cycles. The architecture had accepted 120,000 cycles of wait a frame
+       (0.9 pixel a cycle) against the required one pixel a cycle.
+     - high
+     - Zero input wait at two lanes is the target. Level 1 is granted first at each level-0
+       row end, a row of another level starts only if it cannot hold up that level-1 row,
+       and the input skid buffer holds at least four beats.
+     - Scheduling model (zero input wait, frame cycles), and bench run workload, which
+       measures wait cycles and prints ``FIGURE frame_cycles``.
+   * - R7
+     - Level-1 row 0 takes rows 0, 0, 1 and 2, so slot 3 has a zero coefficient but is still
+       read while row 3 is being written into it from word 0. A read and a write of the same
+       address can meet, and unwritten words (X) reach the multipliers. The bottom rows of a
+       frame meet the next frame's first rows in the same way.
+     - high
+     - The per-row coefficient set gives each slot a read enable. A slot that carries no tap
+       keeps ``B_MEN`` low and its capture register at zero.
+     - Assertions in the SRAM wrapper (no same-address read and write in a cycle, no
+       unknown word captured while enabled), a first frame straight after reset, and
+       gate-level runs from random memory contents.
+   * - R8
+     - A clock tree built for 150 ps at the typical corner reads about 230 ps at the slow
+       corner (buf_8 slows by 1.55), while the requirements hold an SDC clock-slew limit at
+       every corner.
+     - medium
+     - The SDC limits clock-path transition to 250 ps, met at the slow corner. The tree is
+       built for 150 ps at typical, the sign-off limit there.
+     - Clock slew script, which reads every clock-tree pin at every corner and mode on the
+       final layout and fails where one is over.
+   * - R9
+     - On a 140 um grid, a cell in the middle of a square is 99 um from four clusters, so any
+       legalization shift or the cluster's 33 um width breaks the 100 um rule. The budget of
+       1,000 spare cells covered only about 160 clusters.
+     - medium
+     - The rule is measured as straight-line distance between cell centres on the final
+       placement. The grid is at most 120 um, with about 200 clusters, 1,600 cells and about
+       4% of cell area.
+     - Spare distance script, which measures every logic cell's distance to a spare of each
+       kind and the spare area share, and must fail once on a bad input before it is
+       trusted.
+   * - R10
+     - At 4,500 cells a lane, a first synthesis 6% over the estimate makes the sizing rule
+       pick one lane, whose frame takes about 1.71 million cycles, above the 1.2 million
+       stated for two lanes.
+     - medium
+     - None to the sizing rule, which the requirements fix. Two lanes stand for first
+       counts from about 28,800 to 33,200, and the throughput goal is judged again if the
+       rule picks one lane.
+     - The first synthesis's cell count at each lane count, in the runs table.
+   * - R11
+     - Frames narrower than 1024 stall the input under the first arbiter start rule. At
+       640 wide, rows of levels 1, 2 and 3 cost 264, 212 and 171 cycles with 10 cycles of
+       overhead each, 647 against 640 cycles per input row. A level-2 row that the rule
+       refuses is still pending when a later level-1 row needs its slot, and the input then
+       waits.
+     - high
+     - The arbiter's policy is chosen in the scheduling model, with zero input wait at two
+       lanes for every width from 32 to 1024 as its target, and the RTL builds that policy.
+     - Scheduling model across widths, and bench run sizes at narrow widths.
+   * - R12
+     - Nothing defined how a new frame enters while the previous one is still being
+       filtered. Its first rows would overwrite slots that the previous frame's bottom rows
+       still need.
+     - high
+     - The first beat of a new frame waits until every level of the previous frame has
+       finished.
+     - Bench run back_to_back.
+   * - R13
+     - ``presetn`` asserted alone while the core is capturing a coefficient write could
+       change the address or data under the core and corrupt the word.
+     - high
+     - The held address and data have no reset and stay stable through the minimum reset.
+       ``presetn`` is synchronized into ``clk_core`` on both edges and clears the core end
+       of the handshake synchronously.
+     - Bench run apb_reset.
