@@ -407,10 +407,10 @@ tree built for 150 ps at the typical corner reads about 230 ps at the slow corne
 tree is built for 150 ps at typical, which is also the sign-off limit there.
 
 The SRAM clock pins are clocked 0.3 to 0.6 ns ahead of the register leaves. An early SRAM
-clock adds its lead to the read path, which is the tightest path of the block because the
+clock adds its advance to the read path, which is the tightest path of the block because the
 SRAM's clock-to-output is 6.6 ns at the slow corner. It also takes the same amount off the
 SRAM's input hold, which is up to about 1.0 ns at the slow corner. The address and write
-data paths can afford the lead, because the SRAM's input setup is negative. We stop at
+data paths can afford the advance, because the SRAM's input setup is negative. We stop at
 0.6 ns because beyond that the hold no longer needs the help and the skew gets harder to
 hold at the fast corner.
 
@@ -485,10 +485,10 @@ The budgets are for the slow corner (1.08 V, 125 C) with 5% OCV.
 Path                               Budget and derivation
 =================================  ==========================================================
 SRAM read to capture register      8.333 - 6.6 x 1.05 - 0.25 = 1.15 ns for setup and under
-                                   50 um of wire, plus the 0.3 to 0.6 ns lead of the SRAM
+                                   50 um of wire, plus the 0.3 to 0.6 ns advance of the SRAM
                                    clock as margin
 Into the SRAM                      setup is negative, hold up to about 1.0 ns, paid by the
-                                   SRAM clock lead and delay cells in the channels
+                                   early SRAM clock and delay cells in the channels
 Capture register to filter         one full stage, for up to 1 mm of wire
 Arbiter loop                       two stages
 Horizontal lane                    tap select, multiply, sum, round and clamp over four or
