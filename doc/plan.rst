@@ -111,18 +111,18 @@ mismatch. A 1024 x 1024 frame takes under a second.
 Clocks, modes and resets
 ------------------------
 
-============  ===================  ======================  ==========================================
-Clock         Functional period    Setup / hold margin     Drives
-============  ===================  ======================  ==========================================
-``clk_core``  8.333 ns (120 MHz)   250 / 50 ps             engine, register file, SRAMs, spare flops
-``clk_fab``   10.0 ns (100 MHz)    300 / 50 ps             feedthrough
-``pclk``      20.0 ns (50 MHz)     600 / 50 ps             APB front end
-============  ===================  ======================  ==========================================
+============  ===================  ========================  ==========================================
+Clock         Functional period    Setup / hold uncertainty  Drives
+============  ===================  ========================  ==========================================
+``clk_core``  8.333 ns (120 MHz)   250 / 50 ps               engine, register file, SRAMs, spare flops
+``clk_fab``   10.0 ns (100 MHz)    300 / 50 ps               feedthrough
+``pclk``      20.0 ns (50 MHz)     600 / 50 ps               APB front end
+============  ===================  ========================  ==========================================
 
 The three clocks are asynchronous to each other. The only crossing that carries data is the
 register handshake between ``pclk`` and ``clk_core``. The block has two modes. In ``func``
 the clocks run at the periods above with ``scan_en`` and ``scan_mode`` at 0. In ``shift``
-every clock runs at 40 ns (25 MHz) with the same margins, and both test inputs are 1.
+every clock runs at 40 ns (25 MHz) with the same uncertainty, and both test inputs are 1.
 
 Every domain has its own active-low reset. ``rst_core_n`` and ``presetn`` are asserted
 asynchronously and released through a two-stage synchronizer in their own domain, which
@@ -139,16 +139,17 @@ of the handshake. The dropped signal then needs up to three edges of the near si
 synchronizer, and one edge to settle, before the near side may leave reset. In the worst
 case that is 3 + 1 + 3 + 1 = 8 edges, split between the two clocks. Because either clock
 can be the slower one in a system that runs them off their nominal rates, we ask for 8
-cycles of each, which is 160 ns at the nominal clocks. The held APB address and data have no reset and stay stable through that time, so
-a request that had reached the core is carried out whole or not at all.
+cycles of each, which is 160 ns at the nominal clocks. The held APB address and data have
+no reset and stay stable through that time, so a request that had reached the core is
+carried out whole or not at all.
 
-``rst_fab_n`` belongs to the fabric and is common to the block and both neighbours. It is asserted and
-released synchronously to ``clk_fab``, so the feedthrough's valid and credit flops take it
-directly and its release is timed as an ordinary ``clk_fab`` input. A local synchronizer
-would be wrong here, because a neighbour that leaves reset one edge earlier would send a
-beat or credit that the first synchronizer stage drops. One edge with the reset low clears
-both stages. The minimum of two cycles adds one edge of margin. Data, strobe and last have
-no reset.
+``rst_fab_n`` belongs to the fabric and is common to the block and both neighbours. It is
+asserted and released synchronously to ``clk_fab``, so the feedthrough's valid and credit
+flops take it directly and its release is timed as an ordinary ``clk_fab`` input. A local
+synchronizer would be wrong here, because a neighbour that leaves reset one edge earlier
+would send a beat or credit that the first synchronizer stage drops. One edge with the
+reset low clears both stages. The minimum of two cycles adds one edge of margin. Data,
+strobe and last have no reset.
 
 ==============  ====================================  ==========================================
 Reset           Minimum length                        Reason
@@ -171,7 +172,8 @@ Units
      - Function
      - Planned cells
    * - Input writer (``pyr_input_writer``)
-     - takes 4-pixel beats, counts rows against the frame size, checks TUSER and TLAST, writes level-0 rows into group A
+     - takes 4-pixel beats, counts rows against the frame size, checks TUSER and TLAST,
+       writes level-0 rows into group A
      - 1,200
    * - Line buffer (``pyr_line_buffer``)
      - eight SRAM wrappers, write-port arbitration, read capture registers, group select
@@ -306,10 +308,11 @@ Throughput
 At two lanes a row of width w takes ``ceil(w/2)`` filter cycles. Over a 1024 x 1024 frame
 that is 840,392 cycles, and with about 10 cycles a row for the loop and pipeline refill
 (2,962 rows) it comes to about 870,000, against 1,048,576 input cycles. The filter can
-therefore keep up with the input on average, and the tail after the last input row is what
-remains of the 1.2 million cycles that the requirements allow. During the input, each
-1,024-cycle input row carries about 417 cycles of level 1 and about 500 of levels 2 to 6,
-so the arbiter has little idle time to spare. At one lane the same frame needs about
+therefore keep up with the input on average, which leaves about 151,000 of the 1.2 million
+cycles that the requirements allow for the tail after the last input row. During the input,
+812 of the 1,024 input rows each complete a level-1 row of about 417 cycles, and levels 2
+to 6 need about 520 cycles for every input row on average, so the arbiter has little idle
+time to spare. At one lane the same frame needs about
 1,709,000 filter cycles, so the input is held off, and the requirements give the resulting
 rate as one pixel every 1.9 cycles. At three lanes the filter needs about 590,000 cycles.
 
