@@ -100,8 +100,8 @@ to R13 from a later reading of the architecture.
        1,000 spare cells covered only about 160 clusters.
      - medium
      - The rule is measured as straight-line distance between cell centres on the final
-       placement. The grid is at most 120 um, with about 200 clusters, 1,600 cells and about
-       4% of cell area.
+       placement. The grid is at most 120 um, with about 200 clusters and about 4.5 to 5.5%
+       of cell area.
      - Spare distance script, which measures every logic cell's distance to a spare of each
        kind and the spare area share, and must fail once on a bad input before it is
        trusted.

@@ -201,9 +201,9 @@ Units
      - 700
    * - Spare clusters (``pyr_spare_cluster``)
      - cells for metal-only changes
-     - 1,600
+     - 1,600 to 2,200
 
-The cell counts are estimates, and add up to about 32,000 at two lanes. The number of
+The cell counts are estimates, and add up to 32,000 to 32,600 at two lanes. The number of
 horizontal lanes (``LANES``, 1 to 3) is set after the first synthesis to the value whose
 count comes nearest 31,000, as the requirements' sizing rule says. A lane is about 4,500
 cells, so two lanes are chosen for any first count between about 28,800 and 33,200. If the
@@ -448,18 +448,21 @@ Spare cells
 -----------
 
 Spare clusters stand on a grid of at most 120 um over every standard-cell region, channels
-and edge columns included. A cluster holds two inverters, a NAND2, a NOR2, an AOI21, an
-OAI21, a MUX2 and one scan flop with a tied-off input, on a ``clk_core`` leaf and in a core
-chain. At drive 1 that is about 33 um of row and about 125 um2.
+and edge columns included. A cluster holds inverters, NAND2, NOR2, AOI21, OAI21 and MUX2
+cells with their inputs on a tie cell, and one flop with a tied-off input on a ``clk_core``
+leaf, which scan insertion turns into a scan flop in a core chain. With one cell of each
+kind and two inverters, a cluster is 8 cells, about 125 um2 and 33 um of row at drive 1.
+With two each of the inverter, NAND2 and NOR2 it is 11 cells and about 150 um2.
 
 Every logic cell must have a spare of each kind within 100 um, measured as the straight-line
 distance between cell centres on the final placement. All clusters share one layout, so the
 cells of one kind form their own 120 um grid, and the farthest point of a grid square is
-60 x sqrt(2) = 85 um from the nearest of them. The remaining 15 um absorbs legalization. The
-grid takes about 200 clusters over the standard-cell regions of the outline above, about
-1,600 cells and 25,000 um2, or about 4.5% of the estimated cell area against the 2% that
-the requirements ask for (estimate). A project script measures the distance for every logic
-cell and the spare area share.
+60 x sqrt(2) = 85 um from the nearest of them. The remaining 15 um absorbs legalization,
+whatever the cluster's width. The grid takes about 200 clusters over the standard-cell
+regions of the outline above. That is 1,600 to 2,200 cells and 25,000 to 30,000 um2, or
+about 4.5 to 5.5% of the estimated cell area, against the 2% that the requirements ask for
+(estimate). A project script measures the distance for every logic cell and the spare area
+share.
 
 Stepping B
 ----------
