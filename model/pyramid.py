@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 """Bit-exact reference model of the pyramid engine's six output levels."""
 
+import random
 import sys
+import time
+from fractions import Fraction
 
 import numpy
 
@@ -18,7 +21,6 @@ def level_size(size):
 
 
 def _catmull_rom(phase):
-    from fractions import Fraction
     f = Fraction(phase, PHASES)
     return [
         -f ** 3 / 2 + f ** 2 - f / 2,
@@ -29,7 +31,6 @@ def _catmull_rom(phase):
 
 
 def _round_away(value):
-    from fractions import Fraction
     magnitude = abs(value) + Fraction(1, 2)
     result = magnitude.numerator // magnitude.denominator
     return result if value >= 0 else -result
@@ -172,9 +173,6 @@ def _scalar_level(source, vcoef, hcoef, halfup):
 
 
 def selftest():
-    import random
-    import time
-
     failures = []
 
     def expect(name, got, wanted):
