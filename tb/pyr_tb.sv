@@ -22,7 +22,16 @@ module pyr_tb;
   localparam int TUSER_MID     = 4;
   localparam int INPUT_OVERRUN = 5;
   localparam int DISCARDED     = 6;
-  localparam logic [31:0] STATUS_MASK = 32'h0000_007F;
+
+  // Stepping B rounds half to even and sets INPUT_OVERRUN, which the checks of STATUS leave to smoke
+`ifdef PYR_STEPPING_B
+  localparam bit    STEPPING_B = 1'b1;
+  localparam string EXPECTED   = "_even";
+`else
+  localparam bit    STEPPING_B = 1'b0;
+  localparam string EXPECTED   = "";
+`endif
+  localparam logic [31:0] STATUS_MASK = STEPPING_B ? 32'h0000_005F : 32'h0000_007F;
 
   // Run tags of tests/cases/frames.hex
   localparam int SMOKE         = 1;
@@ -104,7 +113,7 @@ module pyr_tb;
     $finish;
   endtask
 
-  // Pseudo-random numbers, one stream per process so a run repeats exactly
+  // Random streams, one for each process
   function automatic int unsigned shuffle(inout int unsigned state);
     state = state ^ (state << 13);
     state = state ^ (state >> 17);
@@ -112,26 +121,27 @@ module pyr_tb;
     return state;
   endfunction
 
-  int unsigned seed          = 1;
+  int unsigned run_seed      = 1;
   int unsigned main_random   = 32'h1234_5678;
   int unsigned source_random = 32'h0BAD_CAFE;
   int unsigned sink_random   = 32'h5EED_0001;
   int unsigned fab_random    = 32'hFAB0_0FAB;
 
-  // Seeding in the main process also keeps Verilator from making a state local to its only reader
+  // Seed every stream from the main process. A stream that only its own process touches is
+  // made local by Verilator and loses its initial value.
   task automatic seed_streams();
-    void'($value$plusargs("seed=%d", seed));
-    main_random = main_random ^ (seed * 32'h9E37_79B9);
-    source_random = source_random ^ (seed * 32'h85EB_CA6B);
-    sink_random = sink_random ^ (seed * 32'hC2B2_AE35);
-    fab_random = fab_random ^ (seed * 32'h27D4_EB2F);
+    void'($value$plusargs("seed=%d", run_seed));
+    main_random = main_random ^ (run_seed * 32'h9E37_79B9);
+    source_random = source_random ^ (run_seed * 32'h85EB_CA6B);
+    sink_random = sink_random ^ (run_seed * 32'hC2B2_AE35);
+    fab_random = fab_random ^ (run_seed * 32'h27D4_EB2F);
   endtask
 
   function automatic int pick(input int low, input int high);
     return low + int'(shuffle(main_random) % (high - low + 1));
   endfunction
 
-  // Test image, computed the same way by tests/make_cases.py
+  // Test image, as tests/make_cases.py computes it
   function automatic logic [7:0] image_pixel(input int x, input int y, input int seed);
     logic [31:0] value;
     value = 32'(x) * 32'h9E37_79B1 + 32'(y) * 32'h85EB_CA77 + 32'(seed) * 32'hC2B2_AE3D;
@@ -197,7 +207,7 @@ module pyr_tb;
     return {{23{value[8]}}, value};
   endfunction
 
-  // Clocks, asynchronous, with odd phase offsets
+  // Clocks, with odd phase offsets
   initial begin
     #1.3;
     forever begin
@@ -237,9 +247,7 @@ module pyr_tb;
     end
   end
 
-  // ------------------------------------------------------------------
   // Core reset tracking
-  // ------------------------------------------------------------------
 
   longint core_cycle = 0;
   int     core_edges_in_reset = 0;
@@ -262,9 +270,7 @@ module pyr_tb;
     end
   end
 
-  // ------------------------------------------------------------------
   // Output checker
-  // ------------------------------------------------------------------
 
   // Frames expected at the output, in the order they were sent
   int     queue_case [0:63];
@@ -493,9 +499,7 @@ module pyr_tb;
     hold_last = m_axis_tlast;
   end
 
-  // ------------------------------------------------------------------
   // Pixel source
-  // ------------------------------------------------------------------
 
   localparam int MARK_NONE     = 0;
   localparam int MARK_EARLY    = 1;
@@ -664,9 +668,7 @@ module pyr_tb;
     end
   endtask
 
-  // ------------------------------------------------------------------
   // APB master
-  // ------------------------------------------------------------------
 
   real  apb_start_time = 0.0;
   real  apb_end_time = 0.0;
@@ -809,9 +811,7 @@ module pyr_tb;
     write_expect(CTRL_ADDRESS, 32'd1, 1'b0, "CTRL");
   endtask
 
-  // ------------------------------------------------------------------
   // Feedthrough driver and checker, on clk_fab
-  // ------------------------------------------------------------------
 
   localparam int FAB_QUIET   = 0;
   localparam int FAB_RANDOM  = 1;
@@ -963,9 +963,7 @@ module pyr_tb;
       @(negedge clk_fab);
   endtask
 
-  // ------------------------------------------------------------------
   // Resets
-  // ------------------------------------------------------------------
 
   task automatic core_reset_pulse(input real length);
     rst_core_n = 1'b0;
@@ -1013,9 +1011,7 @@ module pyr_tb;
     repeat (6) @(negedge pclk);
   endtask
 
-  // ------------------------------------------------------------------
   // Background APB traffic, recorded for the reset checks
-  // ------------------------------------------------------------------
 
   localparam int RECORDS = 2048;
 
@@ -1148,9 +1144,7 @@ module pyr_tb;
     end
   endtask
 
-  // ------------------------------------------------------------------
   // Runs
-  // ------------------------------------------------------------------
 
   task automatic run_smoke();
     int index;
@@ -1163,12 +1157,14 @@ module pyr_tb;
     wait_frames(200000);
     wait_idle();
     check_status(32'h1 << FRAME_DONE, "after one frame");
+    read_expect(STATUS_ADDRESS, 32'(STEPPING_B) << INPUT_OVERRUN, 32'h1 << INPUT_OVERRUN,
+                "STATUS.INPUT_OVERRUN after the input was held off");
     read_expect(FRAME_COUNT_ADDRESS, 32'd1, 32'h0000_FFFF, "FRAME_COUNT after one frame");
     if (source_refused == 0)
       fail("the input was never held off at four pixels a cycle");
     check_stall_count("after one frame");
-    write_expect(STATUS_ADDRESS, 32'h1 << FRAME_DONE, 1'b0, "STATUS");
-    check_status(32'd0, "after FRAME_DONE was cleared");
+    write_expect(STATUS_ADDRESS, (32'h1 << FRAME_DONE) | (32'h1 << INPUT_OVERRUN), 1'b0, "STATUS");
+    read_expect(STATUS_ADDRESS, 32'd0, 32'h0000_007F, "STATUS after FRAME_DONE and INPUT_OVERRUN were cleared");
   endtask
 
   task automatic run_sizes();
@@ -1387,6 +1383,7 @@ module pyr_tb;
   task automatic run_core_reset();
     int index;
     int after;
+    int errors;
     longint beats;
     watchdog_ns = 1500000.0;
 
@@ -1429,6 +1426,11 @@ module pyr_tb;
     #(600.0);
     stop_traffic();
     check_records(size_word(index));
+    errors = 0;
+    for (int record = 0; record < records; record++)
+      errors += record_error[record];
+    if (errors < 9)
+      fail($sformatf("bench: only %0d of %0d accesses met a core reset", errors, records));
 
     // Everything back at its reset value, and a whole frame
     core_reset_pulse(reset_minimum);
@@ -1439,6 +1441,13 @@ module pyr_tb;
     wait_frames(300000);
     wait_idle();
     read_expect(FRAME_COUNT_ADDRESS, 32'd1, 32'h0000_FFFF, "FRAME_COUNT after a core reset and a frame");
+  endtask
+
+  // The front end leaves reset two pclk edges after presetn rises, and only then ends a held access
+  task automatic check_held_access(input int offset);
+    if (apb_end_time > apb_reset_start[apb_resets - 1] && apb_end_time < apb_reset_end[apb_resets - 1] + 2.0 * PCLK_PERIOD)
+      fail($sformatf("access held across presetn (offset %0d) ended %0.1f ns after presetn rose, before the front end left reset",
+                     offset, apb_end_time - apb_reset_end[apb_resets - 1]));
   endtask
 
   task automatic run_apb_reset();
@@ -1461,6 +1470,7 @@ module pyr_tb;
       join
       if (error)
         fail($sformatf("coefficient write held across presetn (offset %0d) completed with PSLVERR", offset));
+      check_held_access(offset);
       read_expect(HCOEF_ADDRESS + 12'(4 * offset), sign_extend(target[8:0]), 32'hFFFF_FFFF,
                   $sformatf("HCOEF[%0d] after presetn %0.1f ns into its write", offset, 8.7 * offset + 3.1));
     end
@@ -1484,6 +1494,7 @@ module pyr_tb;
       join
       if (error)
         fail($sformatf("FRAME_SIZE write held across presetn (offset %0d) completed with PSLVERR", offset));
+      check_held_access(offset);
 
       // A read held across presetn
       fork
@@ -1753,12 +1764,10 @@ module pyr_tb;
       fail($sformatf("the input was refused for %0d cycles at one pixel a cycle", source_refused));
     check_stall_count("after the workload");
     read_expect(FRAME_COUNT_ADDRESS, 32'd1, 32'h0000_FFFF, "FRAME_COUNT after the workload");
-    check_status(32'h1 << FRAME_DONE, "after the workload");
+    read_expect(STATUS_ADDRESS, 32'h1 << FRAME_DONE, 32'h0000_007F, "STATUS after the workload");
   endtask
 
-  // ------------------------------------------------------------------
   // Main
-  // ------------------------------------------------------------------
 
   task automatic load_cases();
     int previous;
@@ -1766,8 +1775,8 @@ module pyr_tb;
     int width;
     int height;
     $readmemh("tests/cases/frames.hex", frame_table);
-    $readmemh("tests/cases/pixels.hex", pixel_memory);
-    $readmemh("tests/cases/signatures.hex", signature_memory);
+    $readmemh({"tests/cases/pixels", EXPECTED, ".hex"}, pixel_memory);
+    $readmemh({"tests/cases/signatures", EXPECTED, ".hex"}, signature_memory);
     $readmemh("tests/cases/coefficients.hex", coefficient_memory);
 
     // The bench's level sizes must give the generator's offsets

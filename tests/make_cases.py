@@ -125,37 +125,38 @@ def main(arguments):
         (REGISTERS, DEFAULT_TABLE, 13, 32, 32),
     ]
 
-    # Full pixels of levels 1 to 6 for the small frames
-    entries = []
-    pixels = []
-    for tag, table, seed, width, height in frames:
-        frame = image(width, height, seed)
-        if table & SHORT:
-            frame[height - 1] = image(width, 1, seed + 1)[0]
-        levels = pyramid.build_pyramid(frame, *tables[table & 0x0F])
-        entries.append((tag, table, seed, width, height, len(pixels)))
+    files = {}
+    for suffix, round_even in (("", False), ("_even", True)):
+        # Full pixels of levels 1 to 6 for the small frames
+        entries = []
+        pixels = []
+        for tag, table, seed, width, height in frames:
+            frame = image(width, height, seed)
+            if table & SHORT:
+                frame[height - 1] = image(width, 1, seed + 1)[0]
+            levels = pyramid.build_pyramid(frame, *tables[table & 0x0F], round_even=round_even)
+            entries.append((tag, table, seed, width, height, len(pixels)))
+            for level in levels[1:]:
+                for row in level:
+                    pixels.extend(row)
+
+        # Row signatures of levels 1 to 6 for the full-size frame
+        signatures = []
+        width = height = 1024
+        seed = 14
+        levels = pyramid.build_pyramid(image(width, height, seed), vcoef, hcoef, round_even=round_even)
+        entries.append((WORKLOAD, DEFAULT_TABLE, seed, width, height, 0))
         for level in levels[1:]:
-            for row in level:
-                pixels.extend(row)
+            signatures.extend(signature(row) for row in level)
 
-    # Row signatures of levels 1 to 6 for the full-size frame
-    signatures = []
-    width = height = 1024
-    seed = 14
-    levels = pyramid.build_pyramid(image(width, height, seed), vcoef, hcoef)
-    entries.append((WORKLOAD, DEFAULT_TABLE, seed, width, height, 0))
-    for level in levels[1:]:
-        signatures.extend(signature(row) for row in level)
+        # A closing entry gives the end of the last frame's pixels
+        entries.append((0, 0, 0, 0, 0, len(pixels)))
 
-    # A closing entry gives the end of the last frame's pixels
-    entries.append((0, 0, 0, 0, 0, len(pixels)))
+        files["pixels%s.hex" % suffix] = ["%02x" % pixel for pixel in pixels]
+        files["signatures%s.hex" % suffix] = ["%08x" % value for value in signatures]
 
-    files = {
-        "frames.hex": ["%02x_%02x_%04x_%04x_%04x_%08x" % entry for entry in entries],
-        "pixels.hex": ["%02x" % pixel for pixel in pixels],
-        "signatures.hex": ["%08x" % value for value in signatures],
-        "coefficients.hex": [hex9(value) for pair in tables for table in pair for row in table for value in row],
-    }
+    files["frames.hex"] = ["%02x_%02x_%04x_%04x_%04x_%08x" % entry for entry in entries]
+    files["coefficients.hex"] = [hex9(value) for pair in tables for table in pair for row in table for value in row]
 
     stale = []
     for name, lines in files.items():
