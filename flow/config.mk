@@ -1,0 +1,87 @@
+# pyr_top in IHP SG13G2, ORFS design settings by stage
+
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_DIR    := $(PROJECT_DIR)/flow
+SRAM_DIR    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM        := RM_IHPSG13_2P_512x32_c2_bm_bist
+
+export DESIGN_NAME     = pyr_top
+export DESIGN_NICKNAME = pyr_top
+export PLATFORM        = ihp-sg13g2
+
+# Design
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))'))
+export SDC_FILE       = $(FLOW_DIR)/constraints/pyr_top_func.sdc
+export FLOW_SDC_FILE  = $(SDC_FILE)
+
+# The flow leaves scan_en and scan_mode free, so that shift paths are timed in the functional session
+export PYR_TEST_FREE = 1
+
+# SRAM views at every corner
+export ADDITIONAL_LEFS      = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_LIBS      = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_TYP_LIBS  = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export CORNERS              = slow fast
+
+# Synthesis
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_HIERARCHICAL     = 0
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/scripts/synth_keep.tcl
+export ABC_AREA               = 1
+export REMOVE_ABC_BUFFERS     = 1
+export VERILOG_TOP_PARAMS    ?= LANES 2
+
+# Floorplan
+export OUTLINE_UTILIZATION = 52
+export OUTLINE_ASPECT      = 1.6
+export CORE_MARGIN         = 4
+export MAKE_TRACKS         = $(FLOW_DIR)/scripts/make_tracks.tcl
+export FASTROUTE_TCL       = $(FLOW_DIR)/scripts/fastroute.tcl
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/scripts/outline.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/scan_replace.tcl
+export IO_CONSTRAINTS      = $(FLOW_DIR)/scripts/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scripts/keepouts.tcl
+export TAPCELL_TCL         = $(FLOW_DIR)/scripts/rows.tcl
+export PDN_TCL             = $(FLOW_DIR)/scripts/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/scripts/spares.tcl
+export PIN_ORDER_FILE      = $(RESULTS_DIR)/pin_order.csv
+export SPARE_MAP_FILE      = $(RESULTS_DIR)/spare_map.csv
+
+# Macro stacks and keep-outs (um)
+export SRAM_MASTER        = $(SRAM)
+export SRAM_CHANNEL       = 80
+export SRAM_PAIR_GAP      = 20
+export EDGE_COLUMN        = 40
+export SRAM_HALO_X        = 5
+export SRAM_HALO_Y        = 8
+export FEEDTHROUGH_CORRIDOR = 80
+export SPARE_PITCH        = 120
+export SPARE_REACH        = 88
+
+# Scan chains in scan_in order, one clock each
+export SCAN_CHAIN_CLOCKS = clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_fab pclk
+
+# Placement
+export PLACE_DENSITY         = 0.60
+export GPL_TIMING_DRIVEN     = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place_done.tcl
+export SCAN_CHAIN_FILE       = $(RESULTS_DIR)/scan_chains.csv
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/supplies.tcl
+
+# Clock
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 0.03
+export SETUP_SLACK_MARGIN     = 0.0
+export TNS_END_PERCENT        = 100
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
