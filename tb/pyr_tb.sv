@@ -273,7 +273,6 @@ module pyr_tb;
   // Output checker
 
   // Frames expected at the output, in the order they were sent
-  int     queue_case [0:63];
   int     queue_width [0:63][0:6];
   int     queue_height [0:63][0:6];
   int     queue_base [0:63][0:6];
@@ -327,7 +326,6 @@ module pyr_tb;
     slot = queue_count;
     if (slot >= 64)
       return -1;
-    queue_case[slot] = index;
     queue_signature[slot] = (frame_tag(index) == WORKLOAD);
     queue_aborted[slot] = 1'b0;
     queue_levels_done[slot] = 0;
@@ -505,7 +503,6 @@ module pyr_tb;
   localparam int MARK_EARLY    = 1;
   localparam int MARK_MISSING  = 2;
   localparam int MARK_TUSER    = 3;
-  localparam int MARK_SHORT    = 4;
 
   localparam int GAP_RANDOM    = -1;
 
@@ -673,7 +670,6 @@ module pyr_tb;
   real  apb_start_time = 0.0;
   real  apb_end_time = 0.0;
   int   apb_waits = 0;
-  bit   apb_hold_check = 1'b1;
 
   // Starts with a setup phase at a pclk negedge and returns at the negedge where PREADY is seen
   task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] wdata,
@@ -773,7 +769,6 @@ module pyr_tb;
   endtask
 
   task automatic check_coefficients(input int table_number, input string what);
-    logic [31:0] data;
     for (int entry = 0; entry < 64; entry++) begin
       read_expect(VCOEF_ADDRESS + 12'(4 * entry), sign_extend(coefficient_memory[128 * table_number + entry]),
                   32'hFFFF_FFFF, $sformatf("VCOEF[%0d] %s", entry, what));
@@ -1088,12 +1083,15 @@ module pyr_tb;
   // Judges the recorded accesses against the core resets that happened meanwhile
   task automatic check_records(input logic [31:0] frame_size_before);
     logic [31:0] frame_size;
+    logic [31:0] before_reset;
+    logic [31:0] expected;
     real seen;
     real start;
     real finish;
     real previous;
     bit  excused;
     frame_size = frame_size_before;
+    before_reset = frame_size_before;
     previous = 0.0;
     for (int index = 0; index < records; index++) begin
       start = record_start[index];
@@ -1124,22 +1122,26 @@ module pyr_tb;
 
         if (start >= core_reset_start[reset] - 12.0 * PCLK_PERIOD && start <= core_reset_end[reset] + 4.0 * PCLK_PERIOD)
           excused = 1'b1;
-        if (core_reset_start[reset] > previous && core_reset_start[reset] <= finish)
+        if (core_reset_start[reset] > previous && core_reset_start[reset] <= finish) begin
+          before_reset = frame_size;
           frame_size = FRAME_SIZE_RESET;
+        end
       end
       previous = finish;
       if (record_error[index] && !excused)
         fail($sformatf("APB access to %h at %0.1f ns, clear of every core reset, completed with PSLVERR",
                        record_address[index], start));
 
-      // Register contents, from the accesses that were carried out
-      if (!record_error[index] && !inside_core_reset(finish, 0.0)) begin
-        if (record_write[index])
+      // Register contents. An access that ends normally inside a core reset was carried out before it.
+      if (!record_error[index]) begin
+        expected = inside_core_reset(finish, 0.0) ? before_reset : frame_size;
+        if (record_write[index] && !inside_core_reset(finish, 0.0))
           frame_size = record_data[index];
-        else if (record_address[index] == ID_ADDRESS && record_data[index] !== ID_VALUE)
-          fail($sformatf("ID read %h during reset traffic", record_data[index]));
-        else if (record_address[index] == FRAME_SIZE_ADDRESS && (record_data[index] & 32'h07FF_07FF) !== frame_size)
-          fail($sformatf("FRAME_SIZE read %h at %0.1f ns, expected %h", record_data[index], finish, frame_size));
+        else if (!record_write[index] && record_address[index] == ID_ADDRESS && record_data[index] !== ID_VALUE)
+          fail($sformatf("ID read %h at %0.1f ns, during reset traffic", record_data[index], finish));
+        else if (!record_write[index] && record_address[index] == FRAME_SIZE_ADDRESS
+                 && (record_data[index] & 32'h07FF_07FF) !== expected)
+          fail($sformatf("FRAME_SIZE read %h at %0.1f ns, expected %h", record_data[index], finish, expected));
       end
     end
   endtask
@@ -1274,7 +1276,6 @@ module pyr_tb;
 
   task automatic run_coefficients();
     int index;
-    logic [31:0] data;
     logic [31:0] earlier;
     watchdog_ns = 1500000.0;
     index = find_frame(COEFFICIENTS, 0);
@@ -1453,7 +1454,6 @@ module pyr_tb;
   task automatic run_apb_reset();
     int index;
     logic [31:0] target;
-    logic [31:0] earlier;
     logic error;
     watchdog_ns = 1500000.0;
 
@@ -1520,16 +1520,20 @@ module pyr_tb;
     check_stall_count("across APB resets");
   endtask
 
-  // One write with each reset combination at one offset; returns the outcome through the checks
-  task automatic reset_during_write(input int combination, input real offset);
+  // One access with a reset combination at one offset into it
+  task automatic reset_during_access(input int combination, input real offset, input bit read);
     logic [31:0] target;
     logic [31:0] expected;
+    logic [31:0] data;
     logic error;
     real reset_time;
     target = {5'd0, 11'(32 + 4 * pick(0, 248)), 5'd0, 11'(32 + 4 * pick(0, 248))};
     reset_time = 0.0;
     fork
-      apb_write(FRAME_SIZE_ADDRESS, target, error);
+      if (read)
+        apb_read(ID_ADDRESS, data, error);
+      else
+        apb_write(FRAME_SIZE_ADDRESS, target, error);
       begin
         @(negedge pclk);
         #(offset);
@@ -1553,7 +1557,18 @@ module pyr_tb;
       end
     join
 
+    // A read either fails or returns the right value, whenever it was carried out
+    if (read && !error && data !== ID_VALUE)
+      fail($sformatf("ID read across reset combination %0d at %0.1f ns completed normally with %h",
+                     combination, offset, data));
+    if (read && error && combination == 1)
+      fail($sformatf("read held across presetn at %0.1f ns completed with PSLVERR", offset));
+    if (read)
+      target = FRAME_SIZE_RESET;
+
     // What the write must have left: a core reset clears whatever was carried out before it
+    if (combination == 1 && read)
+      return;
     if (combination == 1) begin
       if (error)
         fail($sformatf("write held across presetn at %0.1f ns completed with PSLVERR", offset));
@@ -1561,12 +1576,12 @@ module pyr_tb;
     end else begin
       expected = (!error && apb_end_time > core_reset_end[core_resets - 1]) ? target : FRAME_SIZE_RESET;
       if (!error && apb_end_time > reset_time + 4.0 * PCLK_PERIOD && combination == 0)
-        fail($sformatf("write pending at a core reset (%0.1f ns into it) completed normally %0.1f ns after the reset",
+        fail($sformatf("access pending at a core reset (%0.1f ns into it) completed normally %0.1f ns after the reset",
                        offset, apb_end_time - reset_time));
     end
     repeat (5) @(negedge pclk);
     read_expect(FRAME_SIZE_ADDRESS, expected, 32'h07FF_07FF,
-                $sformatf("FRAME_SIZE after reset combination %0d at %0.1f ns into a write (%s)", combination, offset,
+                $sformatf("FRAME_SIZE after reset combination %0d at %0.1f ns into an access (%s)", combination, offset,
                           error ? "PSLVERR" : "completed"));
     if (combination != 1) begin
       read_expect(CTRL_ADDRESS, 32'd0, 32'h0000_0001, "CTRL after a minimum core reset");
@@ -1589,7 +1604,7 @@ module pyr_tb;
           fork_frame(index, GAP_RANDOM, MARK_NONE);
           repeat (pick(0, 1500)) @(negedge clk_core);
         end
-        reset_during_write(combination, 9.7 * step + 0.3 * combination);
+        reset_during_access(combination, 9.7 * step + 0.3 * combination, step % 2 == 1);
       end
       wait_source();
       wait_frames(100000);
@@ -1737,8 +1752,6 @@ module pyr_tb;
 
   task automatic run_workload();
     int index;
-    logic [31:0] data;
-    logic error;
     longint cycles;
     watchdog_ns = 14000000.0;
     index = find_frame(WORKLOAD, 0);
