@@ -16,3 +16,45 @@ sdc = ["flow/constraints/pyr_top_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/constraints/pyr_top_shift.sdc"]
+
+# Scan, added by the flow
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the floorplan step swaps every flop for its scan twin and the placement step stitches the chains, so the RTL's scan_out is tied low"
+
+# Crossings
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_core_n", "presetn"]
+reason = "scan_mode hands both raw resets straight to every flop of their domain, and the tester holds them still while it shifts"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.request", "u_core_regs.acknowledge"]
+reason = "register handshake levels, each through a two-stage pyr_sync into the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.request_address", "u_apb_regs.request_write", "u_apb_regs.request_wdata"]
+reason = "held by the APB side from before the request rises until the acknowledge is seen, and read by the core only once its synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.response_rdata", "u_core_regs.response_error"]
+reason = "held by the core from before the acknowledge rises until the request falls, and taken by the APB side only once its synchronized acknowledge is high"
+
+[[crossing]]
+scheme = "synchroniser"
+modes = ["func"]
+from = ["rst_core_n", "presetn"]
+to = ["u_apb_regs.u_core_reset_sync.stage1", "u_core_regs.u_apb_reset_sync.stage1"]
+reason = "each raw reset also reaches the other domain as a level, through a two-stage pyr_sync, so that both ends of the handshake are cleared"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "presetn"]
+reason = "raw resets, asserted at any time and released through their own two-stage pyr_reset_sync"

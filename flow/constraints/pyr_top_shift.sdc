@@ -16,6 +16,12 @@ set_clock_uncertainty -hold 0.05 [get_clocks pclk]
 
 set_max_transition -clock_path 0.25 [all_clocks]
 
+# On-chip variation, 5% each way on cells and wires
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
 # Test mode on
 # Every flop takes its scan input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]

@@ -1,4 +1,4 @@
-# Slow-corner setup of the placed design in functional mode, with 5% OCV, by path class
+# Slow-corner setup of the placed design in functional mode, by path class, with the SDC's 5% OCV
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -7,11 +7,6 @@ read_db $::env(ODB)
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 estimate_parasitics -placement
-
-set_timing_derate -early -cell_delay 0.95
-set_timing_derate -late -cell_delay 1.05
-set_timing_derate -early -net_delay 0.95
-set_timing_derate -late -net_delay 1.05
 
 # clk_core totals
 set wns 0.0
