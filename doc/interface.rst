@@ -76,13 +76,18 @@ What a reset of one domain alone does:
   starts later is carried out normally.
 
 ``presetn`` alone
-  The APB front end is cleared. While it is in reset, ``apb_pready`` is low, so an access
-  is held in its access phase until the front end leaves reset, two ``pclk`` edges after
-  ``presetn`` rises, and is then carried out normally. A request that had already reached
-  the core is either carried out whole or not at all, because the held address and data
-  have no reset and stay stable for the whole minimum reset length. The core's registers and
-  the engine keep running. The core drops its acknowledge synchronously once it sees the
-  APB reset.
+  The APB front end is cleared and ``apb_pready`` is low while it is in reset. As the APB
+  protocol requires, the master drives ``apb_psel`` and ``apb_penable`` low while
+  ``presetn`` is low, so an access that was in flight is ended by the reset. If its request
+  had already reached the core, it is carried out whole or not at all, because the held
+  address and data have no reset and stay stable for the whole minimum reset length. It is
+  never carried out again after the reset. An access that starts in the first cycle after
+  ``presetn`` rises is held in wait states until the front end leaves reset, two ``pclk``
+  edges later, and is then carried out normally. The core's registers and the engine keep
+  running. The core drops its acknowledge synchronously once it sees the APB reset.
+
+  A master that keeps its access on the bus through ``presetn``, against the protocol, has
+  it carried out again after the reset, because the front end cannot tell it from a new one.
 
 ``rst_fab_n`` alone
   ``fte_valid`` and ``ftw_credit`` are low from the first ``clk_fab`` edge with the reset
@@ -246,9 +251,9 @@ words; ``apb_paddr[1:0]`` is ignored.
      - ``FRAME_SIZE``
      - RW
      - 0x0400_0400
-     - Bits 10:0 width W, bits 26:16 height H. W is a multiple of 4 from 32 to 1024, H
-       from 32 to 1024. A write of any other value completes with PSLVERR and changes
-       nothing. A change takes effect at the next frame start.
+     - Bits 10:0 width W, bits 26:16 height H, other bits 0. W is a multiple of 4 from 32
+       to 1024, H from 32 to 1024. A write of any other value completes with PSLVERR and
+       changes nothing. A change takes effect at the next frame start.
    * - 0x00C
      - ``STATUS``
      - RO and W1C
