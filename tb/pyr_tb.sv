@@ -1657,8 +1657,9 @@ module pyr_tb;
     32'h0401_0020, 32'h0000_0400, 32'h0020_0021, 32'h07FF_07FC, 32'h0020_0023
   };
 
-  logic [11:0] unmapped [0:7] = '{
-    12'h018, 12'h01C, 12'h0FC, 12'h300, 12'h304, 12'h500, 12'hB00, 12'hFFC
+  logic [11:0] unmapped [0:13] = '{
+    12'h018, 12'h01C, 12'h020, 12'h0C0, 12'h0FC, 12'h300, 12'h3FC, 12'h400, 12'h500, 12'h600,
+    12'h800, 12'hA00, 12'hB04, 12'hFFC
   };
 
   task automatic run_registers();
