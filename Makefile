@@ -33,7 +33,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-.PHONY: all synth floorplan global-place detail-place place ci ci-place early timing clean FORCE
+.PHONY: all synth floorplan global-place detail-place place ci ci-place early timing image clean FORCE
 all: place
 
 # Synthesis
@@ -90,6 +90,11 @@ timing: $(RESULTS)/3_place.odb
 	  SRAM_LIB=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
 	  $(OPENROAD) $(CURDIR)/flow/scripts/report_place.tcl | tee $(WORK_DIR)/reports/place_timing.rpt
 
+# Picture of the placed layout for runs/
+image: $(RESULTS)/3_place.odb
+	cd $(WORK_DIR) && ODB=$< BOXES=$(WORK_DIR)/reports/placed_boxes.txt $(OPENROAD) $(CURDIR)/flow/scripts/layout_dump.tcl
+	timeout 10m $(PYTHON_EXE) flow/scripts/layout_image.py $(WORK_DIR)/reports/placed_boxes.txt runs/pyr_top_placed.png
+
 # Constraints and taps at every mode and corner, on the placed layout
 EARLY_ODB ?= $(RESULTS)/3_place.odb
 early: $(EARLY_ODB)
@@ -102,8 +107,8 @@ ci-place: $(RESULTS)/3_3_place_gp.odb
 	  (cd $(WORK_DIR) && ODB=$< SDC=$(CURDIR)/flow/constraints/pyr_top_$$mode.sdc \
 	    $(OPENROAD) $(CURDIR)/flow/scripts/ci_checks.tcl) || exit 1; \
 	done
-	cd $(WORK_DIR) && ODB=$< SYNTH_ODB=$(RESULTS)/1_synth.odb FLOW_CONFIG=$(CURDIR)/flow/config.mk PIN_ORDER=$(CURDIR)/flow/pin_order.csv \
-	  $(OPENROAD) $(CURDIR)/scripts/check_floorplan.tcl
+	cd $(WORK_DIR) && ODB=$< LEGALIZE=1 SYNTH_ODB=$(RESULTS)/1_synth.odb FLOW_CONFIG=$(CURDIR)/flow/config.mk \
+	  PIN_ORDER=$(CURDIR)/flow/pin_order.csv $(OPENROAD) $(CURDIR)/scripts/check_floorplan.tcl
 
 # Everything CI runs on a landing
 ci:

@@ -1,6 +1,7 @@
 # Holds a placed pyr_top and the flow settings to the floorplan and scan targets
 # Run in openroad with ODB (the placed database), SYNTH_ODB (the synthesized one), FLOW_CONFIG and, optionally,
-# PIN_ORDER (the committed pin order, compared with the one the flow wrote beside ODB). Exits 1 on any miss.
+# PIN_ORDER (the committed pin order, compared with the one the flow wrote beside ODB). With LEGALIZE=1 the cells
+# are first legalized in this session, for a database straight from global placement. Exits 1 on any miss.
 
 set failures 0
 proc fail {message} {
@@ -65,6 +66,10 @@ foreach inst [[[$synth getChip] getBlock] getInsts] {
 }
 
 read_db $::env(ODB)
+if {[info exists ::env(LEGALIZE)] && $::env(LEGALIZE)} {
+  read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  detailed_placement
+}
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_x0 [um [$core xMin]]
@@ -106,6 +111,7 @@ foreach group {a b} {
     continue
   }
   set srams [concat $srams $found]
+  set before $::failures
   set x0 [lindex $found 0 1]
   set x1 [lindex $found 0 3]
   foreach entry $found orient {MX R0 MX R0} {
@@ -126,7 +132,9 @@ foreach group {a b} {
     fail [format "group %s leaves a %.2f um column" $group $column]
   }
   if {($group eq "a") != ($x1 < ($core_x0 + $core_x1) / 2.0)} { fail "group $group is on the wrong side" }
-  pass [format "group %s stack at x %.2f, channels and gap %s um" $group $x0 [join [lmap s $spacings {format %.2f $s}] ", "]]
+  if {$::failures == $before} {
+    pass [format "group %s stack at x %.2f, channels and gap %s um" $group $x0 [join [lmap s $spacings {format %.2f $s}] ", "]]
+  }
 }
 
 # Halos and keep-outs
