@@ -670,11 +670,29 @@ module pyr_tb;
   real  apb_start_time = 0.0;
   real  apb_end_time = 0.0;
   int   apb_waits = 0;
+  bit   apb_aborted = 1'b0;
 
-  // Starts with a setup phase at a pclk negedge and returns at the negedge where PREADY is seen
+  // The master is reset with the front end, so PSEL and PENABLE fall at once
+  always @(negedge presetn)
+    abort_access();
+
+  function automatic void abort_access();
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_aborted = 1'b1;
+    apb_end_time = $realtime;
+  endfunction
+
+  // Starts with a setup phase at a pclk negedge and returns at the negedge where PREADY is seen,
+  // or at once when presetn ends the access
   task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output logic error);
+    rdata = '0;
+    error = 1'b1;
     @(negedge pclk);
+    apb_aborted = !presetn;
+    if (apb_aborted)
+      return;
     apb_start_time = $realtime;
     apb_psel = 1'b1;
     apb_penable = 1'b0;
@@ -682,11 +700,19 @@ module pyr_tb;
     apb_paddr = address;
     apb_pwdata = wdata;
     @(negedge pclk);
+    if (apb_aborted || !presetn) begin
+      abort_access();
+      return;
+    end
     apb_penable = 1'b1;
     apb_waits = 0;
     #0.001;
     while (!apb_pready) begin
-      @(negedge pclk);
+      @(negedge pclk or negedge presetn);
+      if (apb_aborted || !presetn) begin
+        abort_access();
+        return;
+      end
       #0.001;
       apb_waits++;
       if (apb_waits > APB_TIMEOUT) begin
@@ -789,7 +815,7 @@ module pyr_tb;
   task automatic check_reset_values(input bit all_coefficients);
     read_expect(ID_ADDRESS, ID_VALUE, 32'hFFFF_FFFF, "ID");
     read_expect(CTRL_ADDRESS, 32'd0, 32'h0000_0001, "CTRL after reset");
-    read_expect(FRAME_SIZE_ADDRESS, FRAME_SIZE_RESET, 32'h07FF_07FF, "FRAME_SIZE after reset");
+    read_expect(FRAME_SIZE_ADDRESS, FRAME_SIZE_RESET, 32'hFFFF_FFFF, "FRAME_SIZE after reset");
     check_status(32'd0, "after reset");
     read_expect(FRAME_COUNT_ADDRESS, 32'd0, 32'h0000_FFFF, "FRAME_COUNT after reset");
     read_expect(STALL_COUNT_ADDRESS, 32'd0, 32'h00FF_FFFF, "STALL_COUNT after reset");
@@ -1140,7 +1166,7 @@ module pyr_tb;
         else if (!record_write[index] && record_address[index] == ID_ADDRESS && record_data[index] !== ID_VALUE)
           fail($sformatf("ID read %h at %0.1f ns, during reset traffic", record_data[index], finish));
         else if (!record_write[index] && record_address[index] == FRAME_SIZE_ADDRESS
-                 && (record_data[index] & 32'h07FF_07FF) !== expected)
+                 && record_data[index] !== expected)
           fail($sformatf("FRAME_SIZE read %h at %0.1f ns, expected %h", record_data[index], finish, expected));
       end
     end
@@ -1182,7 +1208,7 @@ module pyr_tb;
       if (index < 0)
         break;
       write_expect(FRAME_SIZE_ADDRESS, size_word(index), 1'b0, "FRAME_SIZE");
-      read_expect(FRAME_SIZE_ADDRESS, size_word(index), 32'h07FF_07FF, "FRAME_SIZE");
+      read_expect(FRAME_SIZE_ADDRESS, size_word(index), 32'hFFFF_FFFF, "FRAME_SIZE");
       gap = (number % 3 == 0) ? 3 : (number % 3 == 1) ? 0 : GAP_RANDOM;
       sink_mode = (gap == 3 || number % 2 == 0) ? READY_ALWAYS : READY_RANDOM;
       sink_percent = 80;
@@ -1444,22 +1470,24 @@ module pyr_tb;
     read_expect(FRAME_COUNT_ADDRESS, 32'd1, 32'h0000_FFFF, "FRAME_COUNT after a core reset and a frame");
   endtask
 
-  // The front end leaves reset two pclk edges after presetn rises, and only then ends a held access
-  task automatic check_held_access(input int offset);
-    if (apb_end_time > apb_reset_start[apb_resets - 1] && apb_end_time < apb_reset_end[apb_resets - 1] + 2.0 * PCLK_PERIOD)
-      fail($sformatf("access held across presetn (offset %0d) ended %0.1f ns after presetn rose, before the front end left reset",
-                     offset, apb_end_time - apb_reset_end[apb_resets - 1]));
-  endtask
-
   task automatic run_apb_reset();
     int index;
+    int carried;
+    int dropped;
+    bit aborted;
     logic [31:0] target;
+    logic [31:0] old;
+    logic [31:0] data;
+    logic [31:0] later;
     logic error;
     watchdog_ns = 1500000.0;
+    carried = 0;
+    dropped = 0;
 
-    // APB reset at every offset of a coefficient write, whole or not at all
+    // APB reset at every offset of a coefficient write: the write is whole or not at all
     for (int offset = 0; offset < 24; offset++) begin
-      target = (offset % 2 == 0) ? 32'h0000_0155 : 32'h0000_00AA;
+      target = sign_extend((offset % 2 == 0) ? 9'h155 : 9'h0AA);
+      old = sign_extend(coefficient_memory[64 + offset]);
       fork
         apb_write(HCOEF_ADDRESS + 12'(4 * offset), target, error);
         begin
@@ -1468,12 +1496,27 @@ module pyr_tb;
           apb_reset_pulse(reset_minimum + 3.3 * (offset % 3));
         end
       join
-      if (error)
-        fail($sformatf("coefficient write held across presetn (offset %0d) completed with PSLVERR", offset));
-      check_held_access(offset);
-      read_expect(HCOEF_ADDRESS + 12'(4 * offset), sign_extend(target[8:0]), 32'hFFFF_FFFF,
-                  $sformatf("HCOEF[%0d] after presetn %0.1f ns into its write", offset, 8.7 * offset + 3.1));
+      aborted = apb_aborted;
+      if (!aborted && error)
+        fail($sformatf("coefficient write ended before presetn (offset %0d) with PSLVERR", offset));
+      read_value(HCOEF_ADDRESS + 12'(4 * offset), data);
+      if (data !== target && (data !== old || !aborted))
+        fail($sformatf("HCOEF[%0d] reads %h after presetn %0.1f ns into its write of %h, from %h (%s)", offset,
+                       data, 8.7 * offset + 3.1, target, old, aborted ? "ended by the reset" : "completed"));
+      if (aborted && data === target)
+        carried++;
+      else if (aborted)
+        dropped++;
+
+      // Not carried out again later
+      later = sign_extend(9'(offset * 37 + 5));
+      write_expect(HCOEF_ADDRESS + 12'(4 * offset), later, 1'b0, $sformatf("HCOEF[%0d]", offset));
+      repeat (24) @(negedge pclk);
+      read_expect(HCOEF_ADDRESS + 12'(4 * offset), later, 32'hFFFF_FFFF,
+                  $sformatf("HCOEF[%0d] some cycles after a write that followed presetn", offset));
     end
+    if (carried == 0 || dropped == 0)
+      fail($sformatf("bench: of the writes that presetn ended, %0d were carried out and %0d not", carried, dropped));
     read_expect(HCOEF_ADDRESS + 12'(4 * 24), sign_extend(coefficient_memory[64 + 24]), 32'hFFFF_FFFF,
                 "HCOEF[24], never written");
     load_coefficients(0);
@@ -1483,7 +1526,8 @@ module pyr_tb;
     start_frames(index);
     fork_frame(index, 3, MARK_NONE);
     for (int offset = 0; offset < 16; offset++) begin
-      target = (offset % 2 == 0) ? 32'h02A8_0154 : 32'h0154_02A8;
+      read_value(FRAME_SIZE_ADDRESS, old);
+      target = (old == 32'h02A8_0154) ? 32'h0154_02A8 : 32'h02A8_0154;
       fork
         apb_write(FRAME_SIZE_ADDRESS, target, error);
         begin
@@ -1492,23 +1536,29 @@ module pyr_tb;
           apb_reset_pulse(reset_minimum + 2.1 * (offset % 4));
         end
       join
-      if (error)
-        fail($sformatf("FRAME_SIZE write held across presetn (offset %0d) completed with PSLVERR", offset));
-      check_held_access(offset);
 
-      // A read held across presetn
+      // An access in the first cycle after presetn ends waits for the front end
+      apb_read(FRAME_SIZE_ADDRESS, data, error);
+      if (error || apb_aborted)
+        fail($sformatf("read in the first cycle after presetn (offset %0d) %s", offset,
+                       apb_aborted ? "was ended" : "completed with PSLVERR"));
+      else if (apb_end_time < apb_reset_end[apb_resets - 1] + 2.0 * PCLK_PERIOD)
+        fail($sformatf("read in the first cycle after presetn ended %0.1f ns after it, before the front end left reset",
+                       apb_end_time - apb_reset_end[apb_resets - 1]));
+      else if (data !== target && data !== old)
+        fail($sformatf("FRAME_SIZE reads %h after presetn ended its write of %h, from %h", data, target, old));
+
+      // A read that presetn ends, then ID in the first cycle after the reset
       fork
-        read_expect(FRAME_SIZE_ADDRESS, target, 32'h07FF_07FF, "FRAME_SIZE read held across presetn");
+        apb_read(ID_ADDRESS, data, error);
         begin
           @(negedge pclk);
           #(9.1 * offset + 1.7);
-          apb_reset_pulse(reset_minimum);
+          apb_reset_pulse(reset_minimum + 0.7 * offset);
         end
       join
-
-      // An access in the first cycle after presetn ends
-      #(1.9 * offset);
-      apb_reset_pulse(reset_minimum + 0.7 * offset);
+      if (!apb_aborted && (error || data !== ID_VALUE))
+        fail($sformatf("ID read that ended before presetn gave %h%s", data, error ? " with PSLVERR" : ""));
       read_expect(ID_ADDRESS, ID_VALUE, 32'hFFFF_FFFF, "ID in the first cycle after presetn");
     end
     write_expect(FRAME_SIZE_ADDRESS, size_word(index), 1'b0, "FRAME_SIZE");
@@ -1523,11 +1573,14 @@ module pyr_tb;
   // One access with a reset combination at one offset into it
   task automatic reset_during_access(input int combination, input real offset, input bit read);
     logic [31:0] target;
+    logic [31:0] old;
     logic [31:0] expected;
     logic [31:0] data;
     logic error;
+    bit aborted;
     real reset_time;
     target = {5'd0, 11'(32 + 4 * pick(0, 248)), 5'd0, 11'(32 + 4 * pick(0, 248))};
+    read_value(FRAME_SIZE_ADDRESS, old);
     reset_time = 0.0;
     fork
       if (read)
@@ -1556,33 +1609,35 @@ module pyr_tb;
         endcase
       end
     join
+    aborted = apb_aborted;
 
     // A read either fails or returns the right value, whenever it was carried out
     if (read && !error && data !== ID_VALUE)
       fail($sformatf("ID read across reset combination %0d at %0.1f ns completed normally with %h",
                      combination, offset, data));
-    if (read && error && combination == 1)
-      fail($sformatf("read held across presetn at %0.1f ns completed with PSLVERR", offset));
     if (read)
-      target = FRAME_SIZE_RESET;
+      target = (combination == 1) ? old : FRAME_SIZE_RESET;
 
-    // What the write must have left: a core reset clears whatever was carried out before it
-    if (combination == 1 && read)
-      return;
+    // What the write must have left. A core reset clears whatever was carried out before it, and
+    // an access that presetn ended is carried out whole or not at all.
     if (combination == 1) begin
-      if (error)
-        fail($sformatf("write held across presetn at %0.1f ns completed with PSLVERR", offset));
-      expected = target;
-    end else begin
+      if (!aborted && error)
+        fail($sformatf("access ended before presetn at %0.1f ns completed with PSLVERR", offset));
+      expected = aborted ? old : target;
+    end else if (combination == 0) begin
       expected = (!error && apb_end_time > core_reset_end[core_resets - 1]) ? target : FRAME_SIZE_RESET;
-      if (!error && apb_end_time > reset_time + 4.0 * PCLK_PERIOD && combination == 0)
+      if (!error && apb_end_time > reset_time + 4.0 * PCLK_PERIOD)
         fail($sformatf("access pending at a core reset (%0.1f ns into it) completed normally %0.1f ns after the reset",
                        offset, apb_end_time - reset_time));
+    end else begin
+      expected = FRAME_SIZE_RESET;
     end
     repeat (5) @(negedge pclk);
-    read_expect(FRAME_SIZE_ADDRESS, expected, 32'h07FF_07FF,
-                $sformatf("FRAME_SIZE after reset combination %0d at %0.1f ns into an access (%s)", combination, offset,
-                          error ? "PSLVERR" : "completed"));
+    read_value(FRAME_SIZE_ADDRESS, data);
+    if (data !== expected && !(combination == 1 && aborted && data === target))
+      fail($sformatf("FRAME_SIZE reads %h after reset combination %0d at %0.1f ns into an access of %h (%s), expected %h",
+                     data, combination, offset, target,
+                     aborted ? "ended by presetn" : error ? "PSLVERR" : "completed", expected));
     if (combination != 1) begin
       read_expect(CTRL_ADDRESS, 32'd0, 32'h0000_0001, "CTRL after a minimum core reset");
       read_expect(STALL_COUNT_ADDRESS, 32'd0, 32'h00FF_FFFF, "STALL_COUNT after a minimum core reset");
@@ -1652,9 +1707,10 @@ module pyr_tb;
   endtask
 
   // Frame sizes outside the range, and addresses outside the map
-  logic [31:0] bad_sizes [0:9] = '{
+  logic [31:0] bad_sizes [0:13] = '{
     32'h0020_001C, 32'h0020_0022, 32'h0020_0404, 32'h0020_0000, 32'h001F_0020,
-    32'h0401_0020, 32'h0000_0400, 32'h0020_0021, 32'h07FF_07FC, 32'h0020_0023
+    32'h0401_0020, 32'h0000_0400, 32'h0020_0021, 32'h07FF_07FC, 32'h0020_0023,
+    32'h0020_0820, 32'h0020_8020, 32'h0820_0020, 32'h8020_0020
   };
 
   logic [11:0] unmapped [0:13] = '{
@@ -1687,16 +1743,16 @@ module pyr_tb;
 
     // FRAME_SIZE range check
     write_expect(FRAME_SIZE_ADDRESS, 32'h0020_0020, 1'b0, "FRAME_SIZE 32 x 32");
-    read_expect(FRAME_SIZE_ADDRESS, 32'h0020_0020, 32'h07FF_07FF, "FRAME_SIZE");
+    read_expect(FRAME_SIZE_ADDRESS, 32'h0020_0020, 32'hFFFF_FFFF, "FRAME_SIZE");
     write_expect(FRAME_SIZE_ADDRESS, 32'h0400_0400, 1'b0, "FRAME_SIZE 1024 x 1024");
-    read_expect(FRAME_SIZE_ADDRESS, 32'h0400_0400, 32'h07FF_07FF, "FRAME_SIZE");
+    read_expect(FRAME_SIZE_ADDRESS, 32'h0400_0400, 32'hFFFF_FFFF, "FRAME_SIZE");
     write_expect(FRAME_SIZE_ADDRESS, 32'h0021_0024, 1'b0, "FRAME_SIZE 36 x 33");
-    read_expect(FRAME_SIZE_ADDRESS, 32'h0021_0024, 32'h07FF_07FF, "FRAME_SIZE");
+    read_expect(FRAME_SIZE_ADDRESS, 32'h0021_0024, 32'hFFFF_FFFF, "FRAME_SIZE");
     write_expect(FRAME_SIZE_ADDRESS, 32'h03FF_03FC, 1'b0, "FRAME_SIZE 1020 x 1023");
-    read_expect(FRAME_SIZE_ADDRESS, 32'h03FF_03FC, 32'h07FF_07FF, "FRAME_SIZE");
+    read_expect(FRAME_SIZE_ADDRESS, 32'h03FF_03FC, 32'hFFFF_FFFF, "FRAME_SIZE");
     foreach (bad_sizes[entry]) begin
       write_expect(FRAME_SIZE_ADDRESS, bad_sizes[entry], 1'b1, $sformatf("FRAME_SIZE %h", bad_sizes[entry]));
-      read_expect(FRAME_SIZE_ADDRESS, 32'h03FF_03FC, 32'h07FF_07FF, $sformatf("FRAME_SIZE after writing %h", bad_sizes[entry]));
+      read_expect(FRAME_SIZE_ADDRESS, 32'h03FF_03FC, 32'hFFFF_FFFF, $sformatf("FRAME_SIZE after writing %h", bad_sizes[entry]));
     end
 
     // Coefficients: nine bits, read back sign-extended
@@ -1720,7 +1776,7 @@ module pyr_tb;
       write_expect(unmapped[entry], 32'h0000_0004, 1'b1, $sformatf("unmapped %h", unmapped[entry]));
     end
     read_expect(CTRL_ADDRESS, 32'd0, 32'h0000_0001, "CTRL after unmapped writes");
-    read_expect(FRAME_SIZE_ADDRESS, 32'h03FF_03FC, 32'h07FF_07FF, "FRAME_SIZE after unmapped writes");
+    read_expect(FRAME_SIZE_ADDRESS, 32'h03FF_03FC, 32'hFFFF_FFFF, "FRAME_SIZE after unmapped writes");
     read_expect(VCOEF_ADDRESS, 32'hFFFF_FF00, 32'hFFFF_FFFF, "VCOEF[0] after unmapped writes");
     read_expect(HCOEF_ADDRESS, 32'hFFFF_FFFF, 32'hFFFF_FFFF, "HCOEF[0] after unmapped writes");
     read_expect(HCOEF_ADDRESS + 12'h0FC, 32'h0000_0055, 32'hFFFF_FFFF, "HCOEF[63] after unmapped writes");
