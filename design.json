@@ -37,7 +37,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=smoke", "+test=registers", "+test=markers", "+test=coefficients", "+test=back_to_back", "+test=core_reset", "+test=apb_reset", "+test=reset_minimum", "+test=feedthrough", "+test=sizes", "+test=backpressure", "+test=workload"]
   },
   "spec": "doc/plan.rst",
   "model": "model/pyramid.py",
