@@ -105,6 +105,7 @@ module pyr_engine #(
   pyr_line_buffer u_line_buffer (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .writer_valid   (write_valid),
     .writer_slot    (write_slot),
     .writer_address (write_address),

@@ -16,7 +16,11 @@ module pyr_horizontal_lane #(
 );
 
   localparam int WIDTH = 21;
-  localparam int PRODUCTS = 20;
+  localparam int PRODUCTS = 21;
+
+  // Each signed partial product enters with its sign bit inverted, and one constant takes
+  // the place of all the sign extensions
+  localparam logic [WIDTH-1:0] OFFSET = WIDTH'(-4 * ((1 << 10) + (1 << 12) + (1 << 14) + (1 << 16) + (1 << 18)));
 
   // Highest window column that tap 0 of this lane can use
   localparam int REACH = (LANE == 0) ? 3 : (LANE == 1) ? 5 : 6;
@@ -53,12 +57,18 @@ module pyr_horizontal_lane #(
   logic signed [8:0]  tap_coefficient [4];
   logic signed [10:0] tap_triple [4];
 
-  logic [9:0] column_value [12];
+  logic [9:0]  column_value [12];
+  logic [35:0] horizontal_table [16];
+  logic [35:0] phase_coefficients;
 
   always_comb begin
     for (int column = 0; column < 12; column++)
       column_value[column] = window[column*10 +: 10];
+    for (int entry = 0; entry < 16; entry++)
+      horizontal_table[entry] = cfg_hcoef[entry*36 +: 36];
   end
+
+  assign phase_coefficients = horizontal_table[phase];
 
   always_ff @(posedge stage_clock[0]) begin
     for (int tap = 0; tap < 4; tap++) begin
@@ -68,7 +78,7 @@ module pyr_horizontal_lane #(
       if (index > 4'(REACH + tap))
         index = 4'(REACH + tap);
       tap_value[tap] <= column_value[index];
-      weight = cfg_hcoef[(phase*4+tap)*9 +: 9];
+      weight = phase_coefficients[tap*9 +: 9];
       tap_coefficient[tap] <= weight;
       tap_triple[tap] <= 11'(weight) + (11'(weight) <<< 1);
     end
@@ -116,9 +126,10 @@ module pyr_horizontal_lane #(
           2'd2:    multiple = 11'(tap_coefficient[tap]) <<< 1;
           default: multiple = tap_triple[tap];
         endcase
-        products[tap*5+digit] = WIDTH'(multiple) << (2 * digit);
+        products[tap*5+digit] = WIDTH'({~multiple[10], multiple[9:0]}) << (2 * digit);
       end
     end
+    products[20] = OFFSET;
   end
 
   assign reduced = compress(products);

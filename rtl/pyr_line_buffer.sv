@@ -2,6 +2,7 @@
 module pyr_line_buffer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Level-0 writes from the input writer, group A
   input  logic         writer_valid,
@@ -34,36 +35,48 @@ module pyr_line_buffer (
 
   assign port_busy = store_group ? 4'd0 : store_select;
 
-  // Write registers in front of port A
+  // Write registers in front of port A, each clocked only for a write of its own SRAM
   logic [7:0]  write_enable;
   logic [8:0]  write_address [8];
   logic [31:0] write_data [8];
+  logic [7:0]  write_next;
+  logic [7:0]  store_next;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_enable <= 8'd0;
-    end else begin
-      for (int slot = 0; slot < 4; slot++) begin
-        write_enable[slot] <= (store_select[slot] && !store_group) || (writer_valid && writer_slot == 2'(slot));
-        write_enable[slot+4] <= store_select[slot] && store_group;
-      end
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      store_next[slot] = store_select[slot] && !store_group;
+      store_next[slot+4] = store_select[slot] && store_group;
+      write_next[slot] = store_next[slot] || (writer_valid && writer_slot == 2'(slot));
+      write_next[slot+4] = store_next[slot+4];
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 4; slot++) begin
-      if (store_select[slot] && !store_group) begin
-        write_address[slot] <= store_address;
-        write_data[slot] <= store_data;
-      end else if (writer_valid && writer_slot == 2'(slot)) begin
-        write_address[slot] <= {1'b0, writer_address};
-        write_data[slot] <= writer_data;
-      end
-      if (store_select[slot] && store_group) begin
-        write_address[slot+4] <= store_address;
-        write_data[slot+4] <= store_data;
-      end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      write_enable <= 8'd0;
+    else
+      write_enable <= write_next;
+  end
+
+  for (genvar index = 0; index < 8; index++) begin : g_write
+    logic        write_clock;
+    logic [8:0]  address;
+    logic [31:0] data;
+
+    pyr_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (write_next[index]),
+      .test_enable (scan_en),
+      .gated_clk   (write_clock)
+    );
+
+    always_ff @(posedge write_clock) begin
+      address <= store_next[index] ? store_address : {1'b0, writer_address};
+      data <= store_next[index] ? store_data : writer_data;
     end
+
+    assign write_address[index] = address;
+    assign write_data[index] = data;
   end
 
   // Read registers in front of port B, one address a group

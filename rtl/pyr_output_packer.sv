@@ -185,16 +185,29 @@ module pyr_output_packer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      if (skid_valid)
-        m_axis_tdata <= skid[63:0];
-      else if (pop)
-        m_axis_tdata <= head[63:0];
-    end
-    if (!load && pop)
-      skid <= head;
-  end
+  // Data registers, clocked only when they take a beat
+  logic out_clock;
+  logic skid_clock;
+
+  pyr_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (load && (skid_valid || pop)),
+    .test_enable (scan_en),
+    .gated_clk   (out_clock)
+  );
+
+  pyr_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (!load && pop),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clock)
+  );
+
+  always_ff @(posedge out_clock)
+    m_axis_tdata <= skid_valid ? skid[63:0] : head[63:0];
+
+  always_ff @(posedge skid_clock)
+    skid <= head;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)

@@ -57,14 +57,16 @@ module pyr_row_arbiter #(
   localparam logic signed [14:0] SLACK = 15'sd16;
   localparam logic signed [14:0] FAR = 15'sd8191;
 
-  // Level sizes
+  // Level sizes and lane cycles of a row, one level a cycle after the start
   logic [10:0] widths [LEVELS+1];
   logic [10:0] heights [LEVELS+1];
+  logic [10:0] cost [LEVELS+1];
   logic [2:0]  size_step;
-  logic [10:0] next_width;
-  logic [10:0] next_height;
   logic [24:0] width_product;
   logic [24:0] height_product;
+  logic [10:0] next_width;
+  logic [10:0] next_height;
+  logic [10:0] next_cost;
 
   // The count of i with i x 82575 < n x 65536, exact for n up to 1024
   assign width_product = widths[size_step] * 25'd13003 + 25'd16600;
@@ -72,113 +74,201 @@ module pyr_row_arbiter #(
   assign next_width = width_product[24:14];
   assign next_height = height_product[24:14];
 
+  if (LANES == 1) begin : g_cost_one
+    assign next_cost = next_width;
+  end else if (LANES == 2) begin : g_cost_two
+    assign next_cost = (next_width + 11'd1) >> 1;
+  end else begin : g_cost_three
+    logic [21:0] third;
+    assign third = (22'(next_width) + 22'd2) * 22'd683;
+    assign next_cost = third[21:11];
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       size_step <= 3'd6;
-      for (int level = 0; level <= LEVELS; level++) begin
-        widths[level] <= 11'd0;
-        heights[level] <= 11'd0;
-      end
-    end else if (frame_start) begin
+    else if (frame_start)
       size_step <= 3'd0;
-      widths[0] <= frame_width;
-      heights[0] <= frame_height;
-    end else if (size_step != 3'd6) begin
+    else if (size_step != 3'd6)
       size_step <= size_step + 3'd1;
-      widths[size_step+1] <= next_width;
-      heights[size_step+1] <= next_height;
-    end
   end
 
-  // Lane cycles of a row and source words, by level
-  logic [10:0] cost [LEVELS+1];
-  logic [8:0]  source_words [LEVELS+1];
+  for (genvar level = 0; level <= LEVELS; level++) begin : g_size
+    logic size_clock;
+    logic load;
 
-  always_comb begin
-    cost[0] = 11'd0;
-    source_words[0] = 9'd0;
-    for (int level = 1; level <= LEVELS; level++) begin
-      source_words[level] = 9'((widths[level-1] + 11'd3) >> 2);
-      if (LANES == 1)
-        cost[level] = widths[level];
-      else if (LANES == 2)
-        cost[level] = (widths[level] + 11'd1) >> 1;
-      else
-        cost[level] = 11'(((22'(widths[level]) + 22'd2) * 22'd683) >> 11);
+    if (level == 0) begin : g_input
+      assign load = frame_start;
+    end else begin : g_derived
+      assign load = size_step == 3'(level - 1);
     end
-  end
-
-  // Per-level row state
-  logic [10:0] next_row [LEVELS+1];
-  logic [26:0] position [LEVELS+1];
-  logic [10:0] done [LEVELS+1];
-  logic [10:0] top [LEVELS+1];
-  logic [10:0] bottom [LEVELS+1];
-  logic        rows_left [LEVELS+2];
-
-  logic        grant_valid;
-  logic [2:0]  grant_level;
-
-  logic [LEVELS:1] level_clock;
-  logic [LEVELS:1] level_enable;
-
-  // Each level's state is clocked only when its row advances or a row completes
-  for (genvar level = 1; level <= LEVELS; level++) begin : g_level
-    logic        row_advance;
-    logic        row_complete;
-    logic [10:0] row_count;
-    logic [26:0] row_position;
-    logic [10:0] rows_done;
-    logic [10:0] middle;
-
-    assign row_advance = grant_valid && grant_level == 3'(level);
-    assign row_complete = store_done && store_level == 3'(level);
-    assign level_enable[level] = frame_start || row_advance || row_complete;
 
     pyr_clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (level_enable[level]),
+      .enable      (load),
       .test_enable (scan_en),
-      .gated_clk   (level_clock[level])
+      .gated_clk   (size_clock)
     );
 
-    always_ff @(posedge level_clock[level] or negedge rst_n) begin
+    logic [10:0] level_width;
+    logic [10:0] level_height;
+    logic [10:0] level_cost;
+
+    always_ff @(posedge size_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        level_width <= 11'd0;
+        level_height <= 11'd0;
+        level_cost <= 11'd0;
+      end else if (level == 0) begin
+        level_width <= frame_width;
+        level_height <= frame_height;
+        level_cost <= 11'd0;
+      end else begin
+        level_width <= next_width;
+        level_height <= next_height;
+        level_cost <= next_cost;
+      end
+    end
+
+    assign widths[level] = level_width;
+    assign heights[level] = level_height;
+    assign cost[level] = level_cost;
+  end
+
+  // Grant, and the granted level's next row computed once for all levels
+  logic        grant_valid;
+  logic [2:0]  grant_level;
+  logic        prep_valid;
+  logic [2:0]  prep_level;
+  logic [10:0] next_row [LEVELS+1];
+  logic [26:0] position [LEVELS+1];
+  logic [10:0] done [LEVELS+1];
+  logic [10:0] top_limit [LEVELS+2];
+  logic [10:0] bottom [LEVELS+1];
+  logic        finished [LEVELS+2];
+
+  logic [10:0] granted_row;
+  logic [26:0] granted_position;
+  logic [10:0] granted_middle;
+  logic [10:0] source_height;
+  logic        granted_last;
+
+  assign granted_row = next_row[grant_level];
+  assign granted_position = position[grant_level];
+  assign granted_middle = granted_position[26:16];
+  assign source_height = heights[grant_level - 3'd1];
+  assign granted_last = granted_row == heights[grant_level] - 11'd1;
+
+  // The granted level's next row is worked out over the two cycles after the grant, and
+  // the level takes it before the next grant can be decided
+  logic        advance_clock;
+  logic [10:0] advanced_row;
+  logic [26:0] advanced_position;
+  logic [10:0] advanced_height;
+  logic        advanced_last;
+  logic [10:0] advanced_middle;
+  logic [10:0] advanced_top_limit;
+  logic [10:0] advanced_bottom;
+
+  pyr_clock_gate u_advance_gate (
+    .clk         (clk),
+    .enable      (grant_valid),
+    .test_enable (scan_en),
+    .gated_clk   (advance_clock)
+  );
+
+  always_ff @(posedge advance_clock) begin
+    advanced_row <= granted_row + 11'd1;
+    advanced_position <= granted_position + STEP;
+    advanced_height <= source_height;
+    advanced_last <= granted_last;
+  end
+
+  // Source rows m - 1 to m + 2, clamped. The top is kept as top + 4, which is the first
+  // source row that may overwrite it.
+  assign advanced_middle = advanced_position[26:16];
+  assign advanced_top_limit = (advanced_middle == 11'd0) ? 11'd4 : advanced_middle + 11'd3;
+  assign advanced_bottom = (advanced_middle + 11'd2 >= advanced_height) ? advanced_height - 11'd1
+                                                                        : advanced_middle + 11'd2;
+
+  // Each level's row state is clocked only when its row advances, its count of finished
+  // rows only when one of its rows is stored
+  for (genvar level = 1; level <= LEVELS; level++) begin : g_level
+    logic        row_advance;
+    logic        row_complete;
+    logic        row_clock;
+    logic        done_clock;
+    logic [10:0] row_count;
+    logic [26:0] row_position;
+    logic [10:0] row_top_limit;
+    logic [10:0] row_bottom;
+    logic        rows_granted;
+    logic [10:0] rows_done;
+
+    assign row_advance = prep_valid && prep_level == 3'(level);
+    assign row_complete = store_done && store_level == 3'(level);
+
+    pyr_clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (frame_start || row_advance),
+      .test_enable (scan_en),
+      .gated_clk   (row_clock)
+    );
+
+    pyr_clock_gate u_done_gate (
+      .clk         (clk),
+      .enable      (frame_start || row_complete),
+      .test_enable (scan_en),
+      .gated_clk   (done_clock)
+    );
+
+    always_ff @(posedge row_clock or negedge rst_n) begin
       if (!rst_n) begin
         row_count <= 11'd0;
         row_position <= 27'd0;
-        rows_done <= 11'd0;
+        row_top_limit <= 11'd4;
+        row_bottom <= 11'd2;
+        rows_granted <= 1'b0;
       end else if (frame_start) begin
         row_count <= 11'd0;
         row_position <= 27'd0;
-        rows_done <= 11'd0;
+        row_top_limit <= 11'd4;
+        row_bottom <= 11'd2;
+        rows_granted <= 1'b0;
       end else begin
-        if (row_advance) begin
-          row_count <= row_count + 11'd1;
-          row_position <= row_position + STEP;
-        end
-        if (row_complete)
-          rows_done <= rows_done + 11'd1;
+        row_count <= advanced_row;
+        row_position <= advanced_position;
+        row_top_limit <= advanced_top_limit;
+        row_bottom <= advanced_bottom;
+        rows_granted <= advanced_last;
       end
+    end
+
+    always_ff @(posedge done_clock or negedge rst_n) begin
+      if (!rst_n)
+        rows_done <= 11'd0;
+      else if (frame_start)
+        rows_done <= 11'd0;
+      else
+        rows_done <= rows_done + 11'd1;
     end
 
     assign next_row[level] = row_count;
     assign position[level] = row_position;
+    assign top_limit[level] = row_top_limit;
+    assign bottom[level] = row_bottom;
+    assign finished[level] = rows_granted;
     assign done[level] = rows_done;
-
-    // Top and bottom source rows of the next row, clamped to the source
-    assign middle = row_position[26:16];
-    assign top[level] = (middle == 11'd0) ? 11'd0 : middle - 11'd1;
-    assign bottom[level] = (middle + 11'd2 >= heights[level-1]) ? heights[level-1] - 11'd1 : middle + 11'd2;
-    assign rows_left[level] = row_count < heights[level];
   end
 
   assign next_row[0] = 11'd0;
   assign position[0] = 27'd0;
   assign done[0] = write_row;
-  assign top[0] = 11'd0;
+  assign top_limit[0] = 11'd0;
+  assign top_limit[LEVELS+1] = 11'd0;
   assign bottom[0] = 11'd0;
-  assign rows_left[0] = 1'b0;
-  assign rows_left[LEVELS+1] = 1'b0;
+  assign finished[0] = 1'b1;
+  assign finished[LEVELS+1] = 1'b1;
 
   // Readiness. A row of levels 2 to 6 may start once its bottom source row is granted,
   // since its reads of that row wait behind the write-back word by word.
@@ -186,20 +276,18 @@ module pyr_row_arbiter #(
   logic [LEVELS:1] slot_free;
 
   always_comb begin
-    source_ready[1] = rows_left[1] && write_row > bottom[1];
+    source_ready[1] = !finished[1] && write_row > bottom[1];
     for (int level = 2; level <= LEVELS; level++)
-      source_ready[level] = rows_left[level] && done[level-1] >= bottom[level]
+      source_ready[level] = !finished[level] && done[level-1] >= bottom[level]
                             && next_row[level-1] > bottom[level];
-    for (int level = 1; level < LEVELS; level++)
-      slot_free[level] = next_row[level] < 11'd4 || !rows_left[level+1]
-                         || top[level+1] + 11'd4 > next_row[level];
-    slot_free[LEVELS] = 1'b1;
+    for (int level = 1; level <= LEVELS; level++)
+      slot_free[level] = finished[level+1] || top_limit[level+1] > next_row[level];
   end
 
   // Cycles until the writer needs level 1's next row, at one pixel a cycle
   logic [10:0]        rows_ahead;
-  logic signed [14:0] deadline;
   logic [12:0]        rows_cycles;
+  logic signed [14:0] deadline;
 
   assign rows_ahead = bottom[1] - write_row;
 
@@ -209,7 +297,7 @@ module pyr_row_arbiter #(
       2'd1:    rows_cycles = 13'(frame_width) << 1;
       default: rows_cycles = (13'(frame_width) << 1) + 13'(frame_width);
     endcase
-    if (!rows_left[1] || input_done || (bottom[1] >= write_row && rows_ahead > 11'd2))
+    if (finished[1] || input_done || (bottom[1] >= write_row && rows_ahead > 11'd2))
       deadline = FAR;
     else if (bottom[1] < write_row)
       deadline = 15'sd0;
@@ -239,17 +327,16 @@ module pyr_row_arbiter #(
   end
 
   // Grant decision
-  logic        prep_valid;
-  logic        pending_valid;
-  logic        read_active;
-  logic [7:0]  read_left;
-  logic        frame_active;
-  logic        may_decide;
-  logic [2:0]  chain_head;
-  logic [2:0]  choice;
+  logic               pending_valid;
+  logic               read_active;
+  logic [7:0]         read_left;
+  logic               frame_active;
+  logic               may_decide;
+  logic [2:0]         chain_head;
+  logic [2:0]         choice;
   logic signed [14:0] room;
-  logic [LEVELS:2] fitting;
-  logic [LEVELS:2] blocking;
+  logic [LEVELS:2]    fitting;
+  logic [LEVELS:2]    blocking;
 
   assign may_decide = frame_active && !grant_valid && !prep_valid && !pending_valid
                       && (!read_active || read_left < 8'd4);
@@ -285,14 +372,28 @@ module pyr_row_arbiter #(
     end
   end
 
+  // The granted level's phase is picked with the grant, since a 16-way table select follows
+  logic [3:0] choice_phase;
+  logic [3:0] granted_phase;
+
+  always_comb begin
+    choice_phase = 4'd0;
+    for (int level = 1; level <= LEVELS; level++)
+      if (choice == 3'(level))
+        choice_phase = position[level][15:12];
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       grant_valid <= 1'b0;
-      grant_level <= 3'd0;
+      grant_level <= 3'd1;
+      granted_phase <= 4'd0;
     end else begin
       grant_valid <= may_decide && choice != 3'd0;
-      if (may_decide)
+      if (may_decide && choice != 3'd0) begin
         grant_level <= choice;
+        granted_phase <= choice_phase;
+      end
     end
   end
 
@@ -302,7 +403,7 @@ module pyr_row_arbiter #(
   always_comb begin
     all_granted = 1'b1;
     for (int level = 1; level <= LEVELS; level++)
-      if (rows_left[level])
+      if (!finished[level])
         all_granted = 1'b0;
   end
 
@@ -316,65 +417,71 @@ module pyr_row_arbiter #(
   end
 
   // Row set, first stage: tap rows, slot enables and the phase's coefficients
-  logic [10:0] granted_middle;
-  logic [3:0]  granted_phase;
-  logic [10:0] granted_row;
-  logic [10:0] source_height;
   logic        clamp_top;
   logic        clamp_one;
   logic        clamp_two;
   logic [3:0]  presence;
   logic [1:0]  rotation;
   logic [3:0]  granted_enables;
-  logic [35:0] phase_coefficients;
+  logic [35:0] vertical_table [16];
 
-  assign granted_middle = position[grant_level][26:16];
-  assign granted_phase = position[grant_level][15:12];
-  assign granted_row = next_row[grant_level];
-  assign source_height = heights[grant_level - 3'd1];
   assign clamp_top = granted_middle == 11'd0;
   assign clamp_one = granted_middle + 11'd1 >= source_height;
   assign clamp_two = granted_middle + 11'd2 >= source_height;
   assign presence = {!clamp_two, !clamp_one, 1'b1, !clamp_top};
   assign rotation = granted_middle[1:0] - 2'd1;
-  assign phase_coefficients = cfg_vcoef[granted_phase*36 +: 36];
 
-  // Tap t of the window at rows m-1 to m+2 lives in slot (m - 1 + t) mod 4
+  always_comb begin
+    for (int phase = 0; phase < 16; phase++)
+      vertical_table[phase] = cfg_vcoef[phase*36 +: 36];
+  end
+
+  // Tap t of the window at rows m - 1 to m + 2 lives in slot (m - 1 + t) mod 4
   always_comb begin
     for (int slot = 0; slot < 4; slot++)
       granted_enables[slot] = presence[2'(slot) - rotation];
   end
 
-  logic [2:0]  prep_level;
-  logic [10:0] prep_row;
+  logic        prep_clock;
+  logic [1:0]  prep_slot;
   logic [35:0] prep_coefficients;
   logic [2:0]  prep_clamps;
   logic [1:0]  prep_rotation;
   logic [3:0]  prep_enables;
   logic [10:0] prep_bottom;
+  logic        prep_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       prep_valid <= 1'b0;
-      prep_level <= 3'd0;
+    else
+      prep_valid <= grant_valid;
+  end
+
+  pyr_clock_gate u_prep_gate (
+    .clk         (clk),
+    .enable      (grant_valid),
+    .test_enable (scan_en),
+    .gated_clk   (prep_clock)
+  );
+
+  always_ff @(posedge prep_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      prep_level <= 3'd1;
       prep_enables <= 4'd0;
     end else begin
-      prep_valid <= grant_valid;
-      if (grant_valid) begin
-        prep_level <= grant_level;
-        prep_enables <= granted_enables;
-      end
+      prep_level <= grant_level;
+      prep_enables <= granted_enables;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (grant_valid) begin
-      prep_row <= granted_row;
-      prep_coefficients <= phase_coefficients;
-      prep_clamps <= {clamp_two, clamp_one, clamp_top};
-      prep_rotation <= rotation;
-      prep_bottom <= bottom[grant_level];
-    end
+  always_ff @(posedge prep_clock) begin
+    prep_slot <= granted_row[1:0];
+    prep_coefficients <= vertical_table[granted_phase];
+    prep_clamps <= {clamp_two, clamp_one, clamp_top};
+    prep_rotation <= rotation;
+    prep_bottom <= bottom[grant_level];
+    prep_last <= granted_last;
   end
 
   // Row set, second stage: taps that clamp onto one row add their coefficients
@@ -399,38 +506,49 @@ module pyr_row_arbiter #(
   end
 
   // Pending row, waiting for the reads of the current one to end
+  logic        pending_clock;
   logic [2:0]  pending_level;
-  logic [10:0] pending_row;
+  logic [1:0]  pending_slot;
   logic [3:0]  pending_enables;
   logic [43:0] pending_coefficients;
   logic [10:0] pending_bottom;
+  logic        pending_last;
   logic        read_start;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       pending_valid <= 1'b0;
-      pending_level <= 3'd0;
+    else if (prep_valid)
+      pending_valid <= 1'b1;
+    else if (read_start)
+      pending_valid <= 1'b0;
+  end
+
+  pyr_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (prep_valid),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clock)
+  );
+
+  always_ff @(posedge pending_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_level <= 3'd1;
       pending_enables <= 4'd0;
     end else begin
-      if (prep_valid) begin
-        pending_valid <= 1'b1;
-        pending_level <= prep_level;
-        pending_enables <= prep_enables;
-      end else if (read_start) begin
-        pending_valid <= 1'b0;
-      end
+      pending_level <= prep_level;
+      pending_enables <= prep_enables;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (prep_valid) begin
-      pending_row <= prep_row;
-      pending_coefficients <= slot_coefficients;
-      pending_bottom <= prep_bottom;
-    end
+  always_ff @(posedge pending_clock) begin
+    pending_slot <= prep_slot;
+    pending_coefficients <= slot_coefficients;
+    pending_bottom <= prep_bottom;
+    pending_last <= prep_last;
   end
 
-  // Source group and base address of each level's store
+  // Base address of each level's store
   function automatic logic [8:0] level_base(input logic [2:0] level);
     case (level)
       3'd1:    level_base = 9'd256;
@@ -441,19 +559,27 @@ module pyr_row_arbiter #(
     endcase
   endfunction
 
+  // Source words of the pending row, four pixels each
+  logic [10:0] pending_source_width;
+  logic [8:0]  pending_words;
+
+  assign pending_source_width = widths[pending_level - 3'd1];
+  assign pending_words = 9'((pending_source_width + 11'd3) >> 2);
+
   // Reads of the current row
+  logic        read_clock;
   logic [2:0]  read_level;
   logic        read_source_group;
-  logic [8:0]  read_next;
-  logic [7:0]  read_word;
   logic [3:0]  read_slots;
   logic [10:0] read_bottom;
+  logic [8:0]  read_next;
+  logic [7:0]  read_word;
   logic [3:0]  outstanding;
   logic [9:0]  issued_words;
+  logic [2:0]  source_level;
   logic        readable;
   logic        gap_ok;
   logic        issue;
-  logic [2:0]  source_level;
 
   assign source_level = read_level - 3'd1;
 
@@ -465,25 +591,42 @@ module pyr_row_arbiter #(
   assign read_start = pending_valid && row_room && (!read_active || (issue && read_left == 8'd0));
   assign issue = read_active && outstanding < 4'(BUFFER_WORDS) && readable && gap_ok;
 
+  pyr_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_start),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock)
+  );
+
+  always_ff @(posedge read_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      read_level <= 3'd1;
+      read_source_group <= 1'b0;
+      read_slots <= 4'd0;
+      read_bottom <= 11'd0;
+    end else begin
+      read_level <= pending_level;
+      read_source_group <= pending_level >= 3'd3;
+      read_slots <= pending_enables;
+      read_bottom <= pending_bottom;
+    end
+  end
+
+  // Row set held for the vertical filter from the row's first read until it is captured
+  always_ff @(posedge read_clock)
+    row_coefficients <= pending_coefficients;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_active <= 1'b0;
-      read_level <= 3'd0;
-      read_source_group <= 1'b0;
       read_next <= 9'd0;
       read_word <= 8'd0;
       read_left <= 8'd0;
-      read_slots <= 4'd0;
-      read_bottom <= 11'd0;
     end else if (read_start) begin
       read_active <= 1'b1;
-      read_level <= pending_level;
-      read_source_group <= pending_level >= 3'd3;
       read_next <= level_base(pending_level - 3'd1);
       read_word <= 8'd0;
-      read_left <= 8'(source_words[pending_level] - 9'd1);
-      read_slots <= pending_enables;
-      read_bottom <= pending_bottom;
+      read_left <= 8'(pending_words - 9'd1);
     end else if (issue) begin
       read_next <= read_next + 9'd1;
       read_word <= read_word + 8'd1;
@@ -523,21 +666,15 @@ module pyr_row_arbiter #(
   assign read_enables = read_slots;
   assign read_first = issue && read_word == 8'd0;
 
-  // Row set held for the vertical filter from the row's first read until it is captured
-  always_ff @(posedge clk) begin
-    if (read_start)
-      row_coefficients <= pending_coefficients;
-  end
-
   // Row handed to the lanes
   assign row_valid = read_start;
   assign row_level = pending_level;
-  assign row_slot = pending_row[1:0];
-  assign row_last = pending_row == heights[pending_level] - 11'd1;
-  assign row_source_width = widths[pending_level - 3'd1];
+  assign row_slot = pending_slot;
+  assign row_last = pending_last;
+  assign row_source_width = pending_source_width;
   assign row_width = widths[pending_level];
-  assign row_words = source_words[pending_level];
-  assign row_first_word = issued_words + 10'(issue);
+  assign row_words = pending_words;
+  assign row_first_word = issue ? issued_words + 10'd1 : issued_words;
 
   // Lane cycles granted but not yet issued
   always_ff @(posedge clk or negedge rst_n) begin
@@ -557,7 +694,7 @@ module pyr_row_arbiter #(
   logic       guard_read;
 
   assign write_slot = write_row[1:0];
-  assign guard_next = write_row >= 11'd4 && rows_left[1] && top[1] + 11'd4 <= write_row;
+  assign guard_next = !finished[1] && top_limit[1] <= write_row;
   assign guard_prep = prep_valid && prep_level == 3'd1 && prep_enables[write_slot];
   assign guard_pending = pending_valid && pending_level == 3'd1 && pending_enables[write_slot];
   assign guard_read = read_active && read_level == 3'd1 && read_slots[write_slot] && write_word >= read_word;

@@ -49,8 +49,12 @@ module pyr_vertical_filter #(
 
   localparam int COLUMNS = (LANES == 1) ? 2 : 4;
   localparam int HALVES = 4 / COLUMNS;
-  localparam int WIDTH = 20;
+  localparam int WIDTH = 19;
   localparam int PRODUCTS = 17;
+
+  // Each signed partial product enters with its sign bit inverted, and one constant takes
+  // the place of all the sign extensions, together with the rounding constant 16
+  localparam logic [WIDTH-1:0] OFFSET = WIDTH'(16 - 4 * ((1 << 12) + (1 << 14) + (1 << 16) + (1 << 18)));
   localparam logic [26:0] STEP = 27'd82575;
   localparam int BEATS = 4;
 
@@ -78,14 +82,20 @@ module pyr_vertical_filter #(
   // coefficient is made here once a row, so a radix-4 digit of a pixel selects 0, c, 2c or 3c.
   logic signed [10:0] coefficient [4];
   logic signed [12:0] coefficient_triple [4];
+  logic               set_clock;
 
-  always_ff @(posedge clk) begin
-    if (first_capture) begin
-      for (int slot = 0; slot < 4; slot++) begin
-        coefficient[slot] <= row_coefficients[slot*11 +: 11];
-        coefficient_triple[slot] <= 13'(signed'(row_coefficients[slot*11 +: 11]))
-                                    + (13'(signed'(row_coefficients[slot*11 +: 11])) <<< 1);
-      end
+  pyr_clock_gate u_set_gate (
+    .clk         (clk),
+    .enable      (first_capture),
+    .test_enable (scan_en),
+    .gated_clk   (set_clock)
+  );
+
+  always_ff @(posedge set_clock) begin
+    for (int slot = 0; slot < 4; slot++) begin
+      coefficient[slot] <= row_coefficients[slot*11 +: 11];
+      coefficient_triple[slot] <= 13'(signed'(row_coefficients[slot*11 +: 11]))
+                                  + (13'(signed'(row_coefficients[slot*11 +: 11])) <<< 1);
     end
   end
 
@@ -159,10 +169,10 @@ module pyr_vertical_filter #(
             2'd2:    multiple = 13'(coefficient[slot]) <<< 1;
             default: multiple = coefficient_triple[slot];
           endcase
-          products[slot*4+digit] = WIDTH'(multiple) << (2 * digit);
+          products[slot*4+digit] = WIDTH'({~multiple[12], multiple[11:0]}) << (2 * digit);
         end
       end
-      products[16] = WIDTH'(16);
+      products[16] = OFFSET;
     end
 
     assign reduced = compress(products);
@@ -256,67 +266,102 @@ module pyr_vertical_filter #(
 
   assign row_room = !waiting;
 
-  // Source columns that this group's pixels need
+  // What a group of pixels needs: its lanes, the first and last source word, whether it
+  // ends the row, and the beats it completes in the packer's queue
+  typedef struct packed {
+    logic [LANES-1:0] lanes;
+    logic [8:0]       base_word;
+    logic [8:0]       end_word;
+    logic             row_end;
+    logic [1:0]       beats;
+  } group_plan_t;
+
+  function automatic group_plan_t plan_group(input logic [10:0] pixel, input logic [10:0] lane_whole [LANES],
+                                             input logic [10:0] width, input logic [10:0] source_last);
+    group_plan_t plan;
+    logic [10:0] low;
+    logic [10:0] high;
+    logic [10:0] top_whole;
+    top_whole = lane_whole[0];
+    for (int lane = 0; lane < LANES; lane++) begin
+      plan.lanes[lane] = pixel + 11'(lane) < width;
+      if (plan.lanes[lane])
+        top_whole = lane_whole[lane];
+    end
+    low = (lane_whole[0] == 11'd0) ? 11'd0 : lane_whole[0] - 11'd1;
+    high = (top_whole + 11'd2 > source_last) ? source_last : top_whole + 11'd2;
+    plan.base_word = low[10:2];
+    plan.end_word = high[10:2];
+    plan.row_end = pixel + 11'(LANES) >= width;
+    plan.beats = 2'd0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (plan.lanes[lane] && 3'(pixel + 11'(lane)) == 3'd7)
+        plan.beats = plan.beats + 2'd1;
+    if (plan.row_end && 3'(width - 11'd1) != 3'd7)
+      plan.beats = plan.beats + 2'd1;
+    return plan;
+  endfunction
+
+  // The plan of the group in turn is registered, made a cycle ahead from the next positions
+  group_plan_t plan;
   logic [10:0] whole [LANES];
-  logic [LANES-1:0] pixel_valid;
-  logic [10:0] low_column;
-  logic [10:0] last_whole;
-  logic [10:0] high_column;
-  logic [8:0]  base_word;
-  logic [8:0]  end_word;
   logic [9:0]  available;
-  logic        row_end;
-  logic [1:0]  beats;
   logic [2:0]  credits;
   logic        advance;
+  logic [1:0]  beats;
+  logic        row_end;
+  logic [LANES-1:0] pixel_valid;
+  logic [8:0]  base_word;
 
   always_comb begin
-    last_whole = 11'd0;
-    for (int lane = 0; lane < LANES; lane++) begin
+    for (int lane = 0; lane < LANES; lane++)
       whole[lane] = lane_position[lane][26:16];
-      pixel_valid[lane] = pixel_index + 11'(lane) < active_width;
-      if (pixel_valid[lane])
-        last_whole = whole[lane];
-    end
-    low_column = (whole[0] == 11'd0) ? 11'd0 : whole[0] - 11'd1;
-    high_column = (last_whole + 11'd2 > active_source_last) ? active_source_last : last_whole + 11'd2;
-    base_word = low_column[10:2];
-    end_word = high_column[10:2];
+
     // The counts wrap, and a row's first word may not be written yet, which reads as negative
     available = written_words - active_first;
-    row_end = pixel_index + 11'(LANES) >= active_width;
-
-    // A group that ends a beat, or a row, needs a free place in the packer's queue
-    beats = 2'd0;
-    for (int lane = 0; lane < LANES; lane++)
-      if (pixel_valid[lane] && 3'(pixel_index + 11'(lane)) == 3'd7)
-        beats = beats + 2'd1;
-    if (row_end && 3'(active_width - 11'd1) != 3'd7)
-      beats = beats + 2'd1;
-
-    advance = active && !available[9] && {1'b0, end_word} < available && credits >= 3'(beats);
+    advance = active && !available[9] && {1'b0, plan.end_word} < available && credits >= 3'(plan.beats);
   end
 
+  assign beats = plan.beats;
+  assign row_end = plan.row_end;
+  assign pixel_valid = plan.lanes;
+  assign base_word = plan.base_word;
+
   logic load_active;
+  logic take_waiting;
+  logic active_clock;
+  logic waiting_clock;
 
   assign load_active = (!active || (advance && row_end)) && (waiting || row_valid);
+  assign take_waiting = waiting;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
       waiting <= 1'b0;
-      active_level <= 3'd0;
-      active_slot <= 2'd0;
-      active_last <= 1'b0;
-      active_source_last <= 11'd0;
-      active_width <= 11'd0;
-      active_words <= 9'd0;
-      active_first <= 10'd0;
-      pixel_index <= 11'd0;
-      freed <= 9'd0;
-      for (int lane = 0; lane < LANES; lane++)
-        lane_position[lane] <= 27'd0;
-      waiting_level <= 3'd0;
+    end else begin
+      if (load_active)
+        active <= 1'b1;
+      else if (advance && row_end)
+        active <= 1'b0;
+      if (load_active)
+        waiting <= 1'b0;
+      else if (row_valid)
+        waiting <= 1'b1;
+    end
+  end
+
+  // Row parameters: the waiting row's on its arrival, the active row's when it starts
+  pyr_clock_gate u_waiting_gate (
+    .clk         (clk),
+    .enable      (row_valid),
+    .test_enable (scan_en),
+    .gated_clk   (waiting_clock)
+  );
+
+  always_ff @(posedge waiting_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting_level <= 3'd1;
       waiting_slot <= 2'd0;
       waiting_last <= 1'b0;
       waiting_source_width <= 11'd0;
@@ -324,40 +369,87 @@ module pyr_vertical_filter #(
       waiting_words <= 9'd0;
       waiting_first <= 10'd0;
     end else begin
-      if (load_active) begin
-        active <= 1'b1;
-        active_level <= waiting ? waiting_level : row_level;
-        active_slot <= waiting ? waiting_slot : row_slot;
-        active_last <= waiting ? waiting_last : row_last;
-        active_source_last <= (waiting ? waiting_source_width : row_source_width) - 11'd1;
-        active_width <= waiting ? waiting_width : row_width;
-        active_words <= waiting ? waiting_words : row_words;
-        active_first <= waiting ? waiting_first : row_first_word;
-        pixel_index <= 11'd0;
-        freed <= 9'd0;
-        for (int lane = 0; lane < LANES; lane++)
-          lane_position[lane] <= 27'(lane) * STEP;
-        waiting <= 1'b0;
-      end else begin
-        if (advance && row_end)
-          active <= 1'b0;
-        if (advance) begin
-          pixel_index <= pixel_index + 11'(LANES);
-          freed <= base_word;
-          for (int lane = 0; lane < LANES; lane++)
-            lane_position[lane] <= lane_position[lane] + 27'(LANES) * STEP;
-        end
-        if (row_valid) begin
-          waiting <= 1'b1;
-          waiting_level <= row_level;
-          waiting_slot <= row_slot;
-          waiting_last <= row_last;
-          waiting_source_width <= row_source_width;
-          waiting_width <= row_width;
-          waiting_words <= row_words;
-          waiting_first <= row_first_word;
-        end
-      end
+      waiting_level <= row_level;
+      waiting_slot <= row_slot;
+      waiting_last <= row_last;
+      waiting_source_width <= row_source_width;
+      waiting_width <= row_width;
+      waiting_words <= row_words;
+      waiting_first <= row_first_word;
+    end
+  end
+
+  pyr_clock_gate u_active_gate (
+    .clk         (clk),
+    .enable      (load_active),
+    .test_enable (scan_en),
+    .gated_clk   (active_clock)
+  );
+
+  always_ff @(posedge active_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      active_level <= 3'd1;
+      active_slot <= 2'd0;
+      active_last <= 1'b0;
+      active_source_last <= 11'd0;
+      active_width <= 11'd0;
+      active_words <= 9'd0;
+      active_first <= 10'd0;
+    end else begin
+      active_level <= take_waiting ? waiting_level : row_level;
+      active_slot <= take_waiting ? waiting_slot : row_slot;
+      active_last <= take_waiting ? waiting_last : row_last;
+      active_source_last <= (take_waiting ? waiting_source_width : row_source_width) - 11'd1;
+      active_width <= take_waiting ? waiting_width : row_width;
+      active_words <= take_waiting ? waiting_words : row_words;
+      active_first <= take_waiting ? waiting_first : row_first_word;
+    end
+  end
+
+  // Group position in the row, and the plan of the next group, both for the row in the
+  // lanes and for a row that starts
+  logic [10:0] next_pixel;
+  logic [26:0] next_position [LANES];
+  logic [10:0] next_whole [LANES];
+  logic [10:0] start_whole [LANES];
+  logic [10:0] incoming_width;
+  logic [10:0] incoming_source_last;
+  group_plan_t next_plan;
+  group_plan_t start_plan;
+
+  assign incoming_width = take_waiting ? waiting_width : row_width;
+  assign incoming_source_last = (take_waiting ? waiting_source_width : row_source_width) - 11'd1;
+
+  always_comb begin
+    next_pixel = pixel_index + 11'(LANES);
+    for (int lane = 0; lane < LANES; lane++) begin
+      next_position[lane] = lane_position[lane] + 27'(LANES) * STEP;
+      next_whole[lane] = next_position[lane][26:16];
+      start_whole[lane] = 11'((lane * STEP) >> 16);
+    end
+    next_plan = plan_group(next_pixel, next_whole, active_width, active_source_last);
+    start_plan = plan_group(11'd0, start_whole, incoming_width, incoming_source_last);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pixel_index <= 11'd0;
+      freed <= 9'd0;
+      plan <= '0;
+      for (int lane = 0; lane < LANES; lane++)
+        lane_position[lane] <= 27'd0;
+    end else if (load_active) begin
+      pixel_index <= 11'd0;
+      freed <= 9'd0;
+      plan <= start_plan;
+      for (int lane = 0; lane < LANES; lane++)
+        lane_position[lane] <= 27'(lane) * STEP;
+    end else if (advance) begin
+      pixel_index <= next_pixel;
+      freed <= base_word;
+      plan <= next_plan;
+      for (int lane = 0; lane < LANES; lane++)
+        lane_position[lane] <= next_position[lane];
     end
   end
 
@@ -419,22 +511,27 @@ module pyr_vertical_filter #(
     end else begin
       issue_valid <= advance;
       issue_lanes <= advance ? pixel_valid : '0;
-      if (advance) begin
-        issue_level <= active_level;
-        issue_slot <= active_slot;
-      end
+      issue_level <= active_level;
+      issue_slot <= active_slot;
       issue_row_end <= advance && row_end;
       issue_frame_end <= advance && row_end && active_last && active_level == 3'd6;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      issue_pointer <= 3'(active_first + base_word);
-      issue_taps <= taps;
-      for (int lane = 0; lane < LANES; lane++)
-        issue_phase[lane*4 +: 4] <= lane_position[lane][15:12];
-    end
+  logic issue_clock;
+
+  pyr_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clock)
+  );
+
+  always_ff @(posedge issue_clock) begin
+    issue_pointer <= 3'(active_first + 10'(base_word));
+    issue_taps <= taps;
+    for (int lane = 0; lane < LANES; lane++)
+      issue_phase[lane*4 +: 4] <= lane_position[lane][15:12];
   end
 
   // Tap window
