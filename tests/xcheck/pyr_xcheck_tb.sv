@@ -8,6 +8,9 @@ module pyr_xcheck_tb;
   localparam integer WIDTH    = 32;
   localparam integer HEIGHT   = 32;
 
+  // Output beats of levels 1 to 6 of a 32 x 32 frame
+  localparam integer BEATS    = 26 * 4 + 21 * 3 + 17 * 3 + 14 * 2 + 12 * 2 + 10 * 2;
+
   reg          clk_core = 1'b0;
   reg          rst_core_n = 1'b0;
   reg          pclk = 1'b0;
@@ -230,6 +233,13 @@ module pyr_xcheck_tb;
     end
   endtask
 
+  // Watchdog
+  initial begin
+    #100000.0;
+    $display("XCHECK FAIL watchdog: the run did not finish within 100 us");
+    $finish;
+  end
+
   integer cycle;
 
   initial begin
@@ -249,13 +259,13 @@ module pyr_xcheck_tb;
     apb_access(1'b1, 12'h008, {5'd0, 11'd32, 5'd0, 11'd32});
     apb_access(1'b1, 12'h004, 32'd1);
     send_frame;
-    for (cycle = 0; cycle < 40 && output_beats < 100; cycle = cycle + 1)
+    for (cycle = 0; cycle < 100 && output_beats < BEATS; cycle = cycle + 1)
       apb_access(1'b0, 12'h00C, 32'd0);
-    repeat (200)
+    repeat (100)
       @(negedge clk_core);
 
-    if (output_beats < 100)
-      $display("XCHECK FAIL only %0d output beats came out of a %0d x %0d frame", output_beats, WIDTH, HEIGHT);
+    if (output_beats != BEATS)
+      $display("XCHECK FAIL %0d output beats came out of a %0d x %0d frame, not %0d", output_beats, WIDTH, HEIGHT, BEATS);
     else if (unknowns > 0)
       $display("XCHECK FAIL %0d unknown samples", unknowns);
     else

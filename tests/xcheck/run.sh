@@ -17,43 +17,38 @@ fail() {
 
 [ -d "$cells" ] || fail "no IHP SG13G2 kit under PDK_ROOT"
 [ -n "$rtl" ] || fail "no RTL folder ${XCHECK_RTL:-rtl}"
+command -v yosys > /dev/null || fail "yosys is not installed"
 command -v iverilog > /dev/null || fail "iverilog is not installed"
-mkdir -p "$out/rtl" || fail "cannot make $out"
+mkdir -p "$out" || fail "cannot make $out"
 
-# Icarus has no concurrent assertions, so each RTL file is copied without them
-files=$(python3 - "$root/design.json" "$rtl" "$out/rtl" <<'PYTHON'
-import json, os, re, sys
+files=$(python3 -c "import json, sys; print(' '.join('$rtl/' + name.split('/')[-1] for name in json.load(sys.stdin)['files']))" \
+  < "$root/design.json") || fail "cannot read the file list of design.json"
 
-design, source, target = sys.argv[1:]
-names = []
-for path in json.load(open(design))["files"]:
-    text = open(os.path.join(source, os.path.basename(path))).read()
-    while True:
-        found = re.search(r"(\w+\s*:\s*)?\bassert\s+property\s*\(", text)
-        if not found:
-            break
-        depth, end = 1, found.end()
-        while depth:
-            depth += {"(": 1, ")": -1}.get(text[end], 0)
-            end += 1
-        end = text.index(";", end) + 1
-        text = text[:found.start()] + "\n" * text.count("\n", found.start(), end) + text[end:]
-    name = os.path.join(target, os.path.basename(path))
-    open(name, "w").write(text)
-    names.append(name)
-print(" ".join(names))
-PYTHON
-) || fail "cannot read the RTL that design.json names"
+# Icarus lacks parts of SystemVerilog that the RTL uses (unpacked array arguments, properties),
+# so Yosys first writes the RTL out as plain Verilog processes. Kit cells and the SRAM stay
+# instances, and simulate on the kit's own models.
+yosys -q -l "$out/yosys.log" -p "
+  read_liberty -lib $cells/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+  read_liberty -lib $cells/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+  read_slang --ignore-assertions $files --top pyr_top
+  proc
+  bwmuxmap
+  demuxmap
+  opt_clean
+  write_verilog -noattr $out/pyr_top.v" > /dev/null 2>&1 \
+  || fail "Yosys does not read the RTL, see build/bench/xcheck/yosys.log: $(grep -m 1 -i error "$out/yosys.log")"
 
-iverilog -g2012 -gno-assertions -DFUNCTIONAL -o "$out/xcheck.vvp" -s pyr_xcheck_tb $files \
+iverilog -g2012 -DFUNCTIONAL -o "$out/xcheck.vvp" -s pyr_xcheck_tb "$out/pyr_top.v" \
   "$cells/sg13g2_stdcell/verilog/sg13g2_stdcell.v" "$cells/sg13g2_stdcell/verilog/sg13g2_udp.v" \
   "$cells/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
   "$cells/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   "$root/tests/xcheck/pyr_xcheck_tb.sv" > "$out/build.log" 2>&1 \
   || fail "Icarus does not build the design, see build/bench/xcheck/build.log: $(grep -v 'sorry: ifnone' "$out/build.log" | head -1)"
 
-timeout 900 vvp -n "$out/xcheck.vvp" > "$out/xcheck.log" 2>&1 || fail "the simulation crashed or timed out, see build/bench/xcheck/xcheck.log"
+timeout 900 vvp -n "$out/xcheck.vvp" > "$out/xcheck.log" 2>&1
+status=$?
 grep "XCHECK FAIL" "$out/xcheck.log" && exit 1
+[ $status -eq 0 ] || fail "the simulation crashed or timed out, see build/bench/xcheck/xcheck.log"
 last=$(grep "XCHECK" "$out/xcheck.log" | tail -1)
 case "$last" in
   "XCHECK PASS"*) echo "$last" ;;
