@@ -17,7 +17,7 @@ ORFS = timeout $(TIMEOUT) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_DIR) \
   RESULTS_DIR=$(RESULTS) LOG_DIR=$(WORK_DIR)/logs REPORTS_DIR=$(WORK_DIR)/reports OBJECTS_DIR=$(WORK_DIR)/objects \
   NUM_CORES=$(NUM_CORES) VERILOG_TOP_PARAMS="LANES $(LANES)" \
-  $(if $(VERILOG_FILES),VERILOG_FILES="$(VERILOG_FILES)" RTL_FILES="$(VERILOG_FILES)")
+  $(if $(VERILOG_FILES),VERILOG_FILES="$(VERILOG_FILES)") $(FLOW_ARGS)
 
 OPENROAD = timeout $(TIMEOUT) openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
@@ -28,7 +28,7 @@ settings = awk '/^\# (Design|Synthesis|Floorplan|Placement|Clock|Routing)$$/ {ke
 # changes, so a stage reruns on new content and never on a new date alone.
 define stamp
 	@mkdir -p $(STAMPS)
-	@{ $(if $(3),cat $(3);) sha256sum $(1); $(call settings,Design); $(call settings,$(2)); echo '$(4)'; } \
+	@{ $(if $(3),cat $(3);) sha256sum $(1); $(call settings,Design); $(call settings,$(2)); echo '$(4) $(FLOW_ARGS)'; } \
 	  | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
@@ -53,7 +53,7 @@ synth: $(RESULTS)/1_synth.v
 FLOORPLAN_INPUTS := flow/constraints/pyr_top_func.sdc flow/constraints/pyr_top_shift.sdc \
   flow/scripts/make_tracks.tcl flow/scripts/fastroute.tcl flow/scripts/scan_replace.tcl flow/scripts/macro_place.tcl \
   flow/scripts/outline.tcl flow/scripts/floorplan_util.tcl flow/scripts/pins.tcl \
-  flow/scripts/keepouts.tcl flow/scripts/rows.tcl flow/scripts/pdn.tcl flow/scripts/spares.tcl
+  flow/scripts/keepouts.tcl flow/scripts/rows.tcl flow/scripts/pdn.tcl flow/scripts/pdn_done.tcl flow/scripts/spares.tcl
 
 $(STAMPS)/floorplan: $(STAMPS)/synth FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS),Floorplan,$<)

@@ -28,6 +28,8 @@ export CORNERS              = slow fast
 
 # Synthesis
 export SYNTH_HDL_FRONTEND     = slang
+# Unpacked arrays stay flops. Some are written on per-entry gated clocks, which no yosys memory can map.
+export SYNTH_SLANG_ARGS       = --no-implicit-memories
 export SYNTH_HIERARCHICAL     = 0
 export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/scripts/synth_keep.tcl
 export ABC_AREA               = 1
@@ -47,12 +49,15 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scripts/keepouts.tcl
 export TAPCELL_TCL         = $(FLOW_DIR)/scripts/rows.tcl
 export PDN_TCL             = $(FLOW_DIR)/scripts/pdn.tcl
-export POST_PDN_TCL        = $(FLOW_DIR)/scripts/spares.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/scripts/pdn_done.tcl
 export PIN_ORDER_FILE      = $(RESULTS_DIR)/pin_order.csv
+export SUPPLY_PIN_FILE     = $(RESULTS_DIR)/supply_pins.csv
 export SPARE_MAP_FILE      = $(RESULTS_DIR)/spare_map.csv
 
 # Macro stacks and keep-outs (um)
 export SRAM_MASTER        = $(SRAM)
+export SRAM_GROUP_A       = *u_sram_a* *group_a*
+export SRAM_GROUP_B       = *u_sram_b* *group_b*
 export SRAM_CHANNEL       = 80
 export SRAM_PAIR_GAP      = 20
 export EDGE_COLUMN        = 40

@@ -100,9 +100,13 @@ set srams {}
 foreach group {a b} {
   set found {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $master_name && [string match "*u_sram_${group}*" [$inst getName]]} {
-      set box [$inst getBBox]
-      lappend found [list $inst [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    if {[[$inst getMaster] getName] ne $master_name} { continue }
+    foreach pattern [setting SRAM_GROUP_[string toupper $group]] {
+      if {[string match $pattern [$inst getName]]} {
+        set box [$inst getBBox]
+        lappend found [list $inst [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+        break
+      }
     }
   }
   set found [lsort -real -index 2 $found]

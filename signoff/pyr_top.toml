@@ -58,3 +58,9 @@ scheme = "reset"
 modes = ["func"]
 from = ["rst_core_n", "presetn"]
 reason = "raw resets, asserted at any time and released through their own two-stage pyr_reset_sync"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "every register is a 32-bit word, so the interface ignores the two byte-address bits"

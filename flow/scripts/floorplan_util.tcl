@@ -14,12 +14,14 @@ proc core_box {} {
   return [list [to_um [$core xMin]] [to_um [$core yMin]] [to_um [$core xMax]] [to_um [$core yMax]]]
 }
 
-# The SRAM instances of one group (a or b), lowest slot first
+# The SRAM instances of one group (a or b), lowest slot first, by the group's name patterns
 proc sram_group {group} {
+  set patterns $::env(SRAM_GROUP_[string toupper $group])
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $::env(SRAM_MASTER) && [string match "*u_sram_${group}*" [$inst getName]]} {
-      lappend found [$inst getName]
+    if {[[$inst getMaster] getName] ne $::env(SRAM_MASTER)} { continue }
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} { lappend found [$inst getName]; break }
     }
   }
   return [lsort -dictionary $found]

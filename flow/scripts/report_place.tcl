@@ -22,7 +22,8 @@ puts [format "clk_core setup: WNS %.3f ns, TNS %.3f ns, %d failing endpoints" $w
 
 # Worst path of each class
 set srams [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_2P_512x32_c2_bm_bist"]
-set inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_full_name $port}] {^(clk_core|clk_fab|pclk)$}]
+set inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_full_name $port}] {^(clk_core|clk_fab|pclk|scan_.*)$}]
+set outputs [lsearch -all -inline -not -regexp [lmap port [all_outputs] {get_full_name $port}] {^scan_}]
 set classes [list \
   "SRAM read"       [list -from $srams] \
   "SRAM write"      [list -to $srams] \
@@ -30,7 +31,7 @@ set classes [list \
   "lanes"           [list -through [get_cells -hierarchical -quiet *lane*]] \
   "vertical filter" [list -through [get_cells -hierarchical -quiet *u_vertical_filter*]] \
   "input ports"     [list -from [get_ports $inputs]] \
-  "output ports"    [list -to [all_outputs]] \
+  "output ports"    [list -to [get_ports $outputs]] \
 ]
 
 puts [format "%-16s %9s  %s" class slack path]
