@@ -65,7 +65,8 @@ export SRAM_HALO_X        = 5
 export SRAM_HALO_Y        = 8
 export FEEDTHROUGH_CORRIDOR = 80
 export SPARE_PITCH        = 120
-export SPARE_REACH        = 88
+# 100 um less the 5.7 um by which the spare script's 8 um sample lattice can miss the worst point
+export SPARE_REACH        = 94
 
 # Scan chains in scan_in order, one clock each
 export SCAN_CHAIN_CLOCKS = clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_fab pclk

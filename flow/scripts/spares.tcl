@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
 set pitch $::env(SPARE_PITCH)
 set reach $::env(SPARE_REACH)
-set step 12.0
+set step 8.0
 
 # Clusters and their cells, by kind of spare
 set clusters [dict create]
