@@ -141,7 +141,7 @@ module pyr_tb;
     return low + int'(shuffle(main_random) % (high - low + 1));
   endfunction
 
-  // Test image, as tests/make_cases.py computes it
+  // Test image, as in tests/make_cases.py
   function automatic logic [7:0] image_pixel(input int x, input int y, input int seed);
     logic [31:0] value;
     value = 32'(x) * 32'h9E37_79B1 + 32'(y) * 32'h85EB_CA77 + 32'(seed) * 32'hC2B2_AE3D;
@@ -272,7 +272,7 @@ module pyr_tb;
 
   // Output checker
 
-  // Frames expected at the output, in the order they were sent
+  // Expected frames
   int     queue_width [0:63][0:6];
   int     queue_height [0:63][0:6];
   int     queue_base [0:63][0:6];
@@ -299,7 +299,7 @@ module pyr_tb;
     end
   end
 
-  // Ready policies for m_axis_tready
+  // Ready policies
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_BURSTS = 2;
@@ -453,7 +453,7 @@ module pyr_tb;
   endtask
 
   always @(negedge clk_core) begin
-    // No output and no input acceptance in reset
+    // Ports closed in reset
     if ((!rst_core_n && core_edges_in_reset > 0) || (rst_core_n && core_edges_since_release < 3)) begin
       if (m_axis_tvalid)
         fail("m_axis_tvalid high while the core is in reset");
@@ -461,7 +461,7 @@ module pyr_tb;
         fail("s_axis_tready high while the core is in reset");
     end
 
-    // AXI4-Stream rules at the output
+    // Output stream rules
     if (hold_pending && !core_reset_seen) begin
       if (!m_axis_tvalid)
         fail("m_axis_tvalid dropped before the beat was taken");
@@ -473,7 +473,7 @@ module pyr_tb;
     end
     core_reset_seen = !rst_core_n;
 
-    // Ready for the coming edge
+    // Next ready
     case (sink_mode)
       READY_ALWAYS: m_axis_tready = 1'b1;
       READY_RANDOM: m_axis_tready = (shuffle(sink_random) % 100) < sink_percent;
@@ -561,7 +561,7 @@ module pyr_tb;
             image_pixel(x + 1, y, seed), image_pixel(x, y, seed)};
   endfunction
 
-  // Sends rows of a test image from its first row
+  // Rows of a test image
   task automatic send_image(input int width, input int rows, input int seed, input int gap_policy, input int markers);
     int beats;
     logic user;
@@ -586,7 +586,7 @@ module pyr_tb;
     end
   endtask
 
-  // Sends one frame of the case table, whose output is then checked
+  // One checked frame
   task automatic send_frame(input int index, input int gap_policy, input int markers);
     source_busy = 1'b1;
     source_aborted = 1'b0;
@@ -610,7 +610,7 @@ module pyr_tb;
     source_busy = 1'b0;
   endtask
 
-  // Beats without TUSER, which are outside any frame
+  // Loose beats, outside any frame
   task automatic send_loose_beats(input int count, input int gap_policy);
     source_busy = 1'b1;
     source_aborted = 1'b0;
@@ -621,7 +621,7 @@ module pyr_tb;
     source_busy = 1'b0;
   endtask
 
-  // Starts a frame in its own process and returns once it is expected at the output
+  // Frame in its own process
   task automatic fork_frame(input int index, input int gap_policy, input int markers);
     int pushed;
     pushed = queue_count;
@@ -683,8 +683,7 @@ module pyr_tb;
     apb_end_time = $realtime;
   endfunction
 
-  // Starts with a setup phase at a pclk negedge and returns at the negedge where PREADY is seen,
-  // or at once when presetn ends the access
+  // One access, driven on falling edges
   task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output logic error);
     rdata = '0;
@@ -767,7 +766,7 @@ module pyr_tb;
       fail($sformatf("read of %h completed with PSLVERR", address));
   endtask
 
-  // PREADY stays low while the APB front end is in reset
+  // PREADY low in APB reset
   bit presetn_seen_low = 1'b0;
   always @(negedge pclk) begin
     if (presetn_seen_low && !presetn && apb_pready)
@@ -779,7 +778,7 @@ module pyr_tb;
     read_expect(STATUS_ADDRESS, expected, STATUS_MASK, $sformatf("STATUS %s", what));
   endtask
 
-  // BUSY falls shortly after the last beat of a frame
+  // Wait for BUSY to fall
   task automatic wait_idle();
     logic [31:0] status;
     for (int attempt = 0; attempt < 32; attempt++) begin
@@ -870,7 +869,7 @@ module pyr_tb;
     logic expected_valid;
     logic expected_credit;
 
-    // Outputs against the inputs of two cycles ago
+    // Outputs two cycles late
     if (fab_cycle >= 2) begin
       expected_valid = fab_valid[1] && fab_reset[1] && fab_reset[0];
       expected_credit = fab_credit[1] && fab_reset[1] && fab_reset[0];
@@ -894,7 +893,7 @@ module pyr_tb;
         fail($sformatf("the west side holds %0d credits, more than the %0d it started with", west_credits, CREDITS));
     end
 
-    // Fabric reset, asserted and released on this clock
+    // Fabric reset
     if (fab_reset_request > 0) begin
       rst_fab_n = 1'b0;
       fab_reset_request--;
@@ -958,7 +957,7 @@ module pyr_tb;
     fab_reset[0] = rst_fab_n;
   end
 
-  // The loop starts empty, so nothing from random traffic is still in flight
+  // Credit loop from empty
   task automatic start_credit_loop();
     fab_mode = FAB_QUIET;
     repeat (3) @(negedge clk_fab);
@@ -967,7 +966,7 @@ module pyr_tb;
     fab_mode = FAB_CREDITS;
   endtask
 
-  // Every credit returns once the west side stops sending
+  // Credit loop drained
   task automatic check_credit_loop();
     fab_mode = FAB_DRAIN;
     for (int cycle = 0; cycle < 40 && (west_credits != CREDITS || east_owed != 0); cycle++)
@@ -1017,7 +1016,7 @@ module pyr_tb;
       apb_resets++;
   endtask
 
-  // All three resets at their minimum length, from whatever state the design starts in
+  // Power-on reset at minimum length
   task automatic power_on_reset();
     #0.5;
     rst_core_n = 1'b0;
@@ -1032,7 +1031,7 @@ module pyr_tb;
     repeat (6) @(negedge pclk);
   endtask
 
-  // Background APB traffic, recorded for the reset checks
+  // Recorded APB traffic
 
   localparam int RECORDS = 2048;
 
@@ -1106,7 +1105,7 @@ module pyr_tb;
     return 1'b0;
   endfunction
 
-  // Judges the recorded accesses against the core resets that happened meanwhile
+  // Recorded accesses against core resets
   task automatic check_records(input logic [31:0] frame_size_before);
     logic [31:0] frame_size;
     logic [31:0] before_reset;
@@ -1136,7 +1135,7 @@ module pyr_tb;
                            record_address[index], record_waits[index]));
         end
 
-        // Pending when the APB side sees it
+        // Pending when seen
         if (start < seen && finish > seen) begin
           if (!record_error[index])
             fail($sformatf("APB access to %h pending at a core reset completed normally %0.1f ns after it",
@@ -1235,7 +1234,7 @@ module pyr_tb;
     watchdog_ns = 3000000.0;
     write_expect(CTRL_ADDRESS, 32'd1, 1'b0, "CTRL");
 
-    // Random ready with random input gaps
+    // Random ready
     index = find_frame(BACKPRESSURE, 0);
     write_expect(FRAME_SIZE_ADDRESS, size_word(index), 1'b0, "FRAME_SIZE");
     sink_mode = READY_RANDOM;
@@ -1287,7 +1286,7 @@ module pyr_tb;
     join_none
     wait (queue_count > 0);
 
-    // The second size is written while the first frame streams in
+    // Size change during the first frame
     wait (source_beats > 200);
     write_expect(FRAME_SIZE_ADDRESS, size_word(second), 1'b0, "FRAME_SIZE");
     if (source_beats >= frame_width(first) / 4 * frame_height(first))
@@ -1311,7 +1310,7 @@ module pyr_tb;
     start_frames(index);
     fork_frame(index, 0, MARK_NONE);
 
-    // Refused while BUSY, and the table unchanged
+    // Refused while BUSY
     wait (level_row[1] >= 2);
     check_status(32'h1 << BUSY, "during a frame");
     read_value(VCOEF_ADDRESS + 12'd20, earlier);
@@ -1325,7 +1324,7 @@ module pyr_tb;
     wait_idle();
     check_coefficients(frame_coefficients(index), "after the frame");
 
-    // Writes are taken again once idle
+    // Accepted again when idle
     write_expect(VCOEF_ADDRESS + 12'd20, 32'h0000_0155, 1'b0, "VCOEF[5] when idle");
     read_expect(VCOEF_ADDRESS + 12'd20, 32'h0000_0155 | 32'hFFFF_FE00, 32'hFFFF_FFFF, "VCOEF[5]");
     write_expect(HCOEF_ADDRESS + 12'd164, 32'h0000_00AA, 1'b0, "HCOEF[41] when idle");
@@ -1375,7 +1374,7 @@ module pyr_tb;
     write_expect(STATUS_ADDRESS, 32'h1 << TLAST_MISSING, 1'b0, "STATUS");
     check_status(32'h1 << FRAME_DONE, "after clearing TLAST_MISSING");
 
-    // TUSER inside a frame, then beats after it
+    // TUSER mid-frame, then loose beats
     send_frame(index, GAP_RANDOM, MARK_TUSER);
     send_loose_beats(5, 0);
     wait_frames(300000);
@@ -1441,7 +1440,7 @@ module pyr_tb;
     check_status(32'h1 << DISCARDED, "after a core reset and the rest of the frame");
     read_expect(FRAME_COUNT_ADDRESS, 32'd0, 32'h0000_FFFF, "FRAME_COUNT after a core reset");
 
-    // More core resets during the traffic alone, at other phases
+    // More core resets at other phases
     traffic_on = 1'b1;
     fork
       apb_traffic(1'b1);
@@ -1459,7 +1458,7 @@ module pyr_tb;
     if (errors < 9)
       fail($sformatf("bench: only %0d of %0d accesses met a core reset", errors, records));
 
-    // Everything back at its reset value, and a whole frame
+    // Reset values, then a whole frame
     core_reset_pulse(reset_minimum);
     repeat (5) @(negedge pclk);
     check_reset_values(1'b1);
@@ -1508,7 +1507,7 @@ module pyr_tb;
       else if (aborted)
         dropped++;
 
-      // Not carried out again later
+      // Never carried out again
       later = sign_extend(9'(offset * 37 + 5));
       write_expect(HCOEF_ADDRESS + 12'(4 * offset), later, 1'b0, $sformatf("HCOEF[%0d]", offset));
       repeat (24) @(negedge pclk);
@@ -1570,7 +1569,7 @@ module pyr_tb;
     check_stall_count("across APB resets");
   endtask
 
-  // One access with a reset combination at one offset into it
+  // One access meeting a reset combination
   task automatic reset_during_access(input int combination, input real offset, input bit read);
     logic [31:0] target;
     logic [31:0] old;
@@ -1651,7 +1650,7 @@ module pyr_tb;
     for (int combination = 0; combination < 4; combination++) begin
       source_abort_on_reset = 1'b1;
       for (int step = 0; step < 20; step++) begin
-        // Random start state: a frame interrupted at a random point
+        // Random start state
         if (step % 4 == 0) begin
           wait_source();
           wait_frames(100000);
@@ -1687,14 +1686,14 @@ module pyr_tb;
       fab_reset_pulse(2 + pulse % 3);
     end
 
-    // Core and APB resets leave the feedthrough alone
+    // Feedthrough across other resets
     fork
       core_reset_pulse(reset_minimum);
       apb_reset_pulse(reset_minimum * 1.5);
     join
     repeat (500) @(negedge clk_fab);
 
-    // Credit loop across fabric resets in mid-traffic
+    // Credit loop across fabric resets
     start_credit_loop();
     for (int pulse = 0; pulse < 12; pulse++) begin
       repeat (pick(10, 300)) @(negedge clk_fab);
@@ -1706,7 +1705,7 @@ module pyr_tb;
       fail("bench: too little feedthrough traffic");
   endtask
 
-  // Frame sizes outside the range, and addresses outside the map
+  // Illegal sizes and unmapped addresses
   logic [31:0] bad_sizes [0:13] = '{
     32'h0020_001C, 32'h0020_0022, 32'h0020_0404, 32'h0020_0000, 32'h001F_0020,
     32'h0401_0020, 32'h0000_0400, 32'h0020_0021, 32'h07FF_07FC, 32'h0020_0023,
@@ -1755,7 +1754,7 @@ module pyr_tb;
       read_expect(FRAME_SIZE_ADDRESS, 32'h03FF_03FC, 32'hFFFF_FFFF, $sformatf("FRAME_SIZE after writing %h", bad_sizes[entry]));
     end
 
-    // Coefficients: nine bits, read back sign-extended
+    // Coefficient sign extension
     write_expect(VCOEF_ADDRESS, 32'h0000_0100, 1'b0, "VCOEF[0]");
     read_expect(VCOEF_ADDRESS, 32'hFFFF_FF00, 32'hFFFF_FFFF, "VCOEF[0]");
     write_expect(VCOEF_ADDRESS + 12'h0FC, 32'hFFFF_F0FF, 1'b0, "VCOEF[63]");
@@ -1767,7 +1766,7 @@ module pyr_tb;
     read_expect(VCOEF_ADDRESS + 12'h004, sign_extend(coefficient_memory[1]), 32'hFFFF_FFFF, "VCOEF[1]");
     read_expect(HCOEF_ADDRESS + 12'h0F8, sign_extend(coefficient_memory[64 + 62]), 32'hFFFF_FFFF, "HCOEF[62]");
 
-    // Unmapped addresses read 0 with PSLVERR, and writes there change nothing
+    // Unmapped addresses
     foreach (unmapped[entry]) begin
       logic error;
       apb_read(unmapped[entry], data, error);
@@ -1783,7 +1782,7 @@ module pyr_tb;
     check_status(32'd0, "after unmapped writes");
     load_coefficients(0);
 
-    // STALL_COUNT counts a waiting TUSER beat, and a write clears it
+    // STALL_COUNT and its clear
     write_expect(FRAME_SIZE_ADDRESS, size_word(index), 1'b0, "FRAME_SIZE");
     fork_frame(index, 0, MARK_NONE);
     repeat (400) @(negedge clk_core);
@@ -1815,7 +1814,7 @@ module pyr_tb;
     start_frames(index);
     fork_frame(index, 3, MARK_NONE);
 
-    // Register reads alongside the frame
+    // Register reads alongside
     while (source_busy || !frames_complete()) begin
       repeat (200) @(negedge pclk);
       read_expect(ID_ADDRESS, ID_VALUE, 32'hFFFF_FFFF, "ID during the workload");
@@ -1849,7 +1848,7 @@ module pyr_tb;
     $readmemh({"tests/cases/signatures", EXPECTED, ".hex"}, signature_memory);
     $readmemh("tests/cases/coefficients.hex", coefficient_memory);
 
-    // The bench's level sizes must give the generator's offsets
+    // Level sizes against the generator
     previous = -1;
     for (int index = 0; index < 64; index++) begin
       if (frame_tag(index) == WORKLOAD)
