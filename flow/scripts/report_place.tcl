@@ -9,16 +9,15 @@ source $platform/setRC.tcl
 estimate_parasitics -placement
 
 # clk_core totals
-set wns 0.0
+set wns [get_property [lindex [find_timing_paths -path_delay max -path_group clk_core -group_path_count 1] 0] slack]
 set tns 0.0
 set failing 0
 foreach path [find_timing_paths -path_delay max -path_group clk_core -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0] {
   set slack [get_property $path slack]
-  set wns [expr {min($wns, $slack)}]
   set tns [expr {$tns + $slack}]
   incr failing
 }
-puts [format "clk_core setup: WNS %.3f ns, TNS %.3f ns, %d failing endpoints" $wns $tns $failing]
+puts [format "clk_core setup: worst slack %.3f ns, TNS %.3f ns, %d failing endpoints" $wns $tns $failing]
 
 # Worst path of each class
 set srams [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_2P_512x32_c2_bm_bist"]
