@@ -217,11 +217,21 @@ foreach bterm [$block getBTerms] {
   }
 }
 if {!$misplaced} { pass "every pin on its edge and layer" }
+# The order of pins on each edge must be the committed one. Their positions follow the outline, which moves with
+# the cell count until RTL freeze, so only edge, index, name and layer are compared.
+proc pin_order {file} {
+  set rows {}
+  foreach line [split [exec cat $file] "\n"] {
+    if {[string match "#*" $line] || $line eq ""} { continue }
+    lappend rows [join [lrange [split $line ","] 0 3] ","]
+  }
+  return $rows
+}
 if {[info exists ::env(PIN_ORDER)]} {
   set written [file join [file dirname $::env(ODB)] pin_order.csv]
   if {![file exists $written] || ![file exists $::env(PIN_ORDER)]} {
     fail "pin order file missing ($written or $::env(PIN_ORDER))"
-  } elseif {[exec cat $written] ne [exec cat $::env(PIN_ORDER)]} {
+  } elseif {[pin_order $written] ne [pin_order $::env(PIN_ORDER)]} {
     fail "the flow wrote a pin order that differs from $::env(PIN_ORDER)"
   } else {
     pass "pin order equals $::env(PIN_ORDER)"
