@@ -50,12 +50,14 @@ module pyr_output_packer #(
         filled = filled + 4'd1;
     beat = spill_valid ? 64'd0 : current;
     carry = 64'd0;
+    // Byte slots by constant index; a computed part-select offset here is written out
+    // by yosys in a form that Verilator misreads in the mutation runs
     for (int lane = 0; lane < LANES; lane++) begin
-      if (tag_valid && tag_lanes[lane]) begin
-        if (4'(position) + 4'(lane) < 4'd8)
-          beat[(position + 3'(lane))*8 +: 8] = pixels[lane*8 +: 8];
-        else
-          carry[(position + 3'(lane))*8 +: 8] = pixels[lane*8 +: 8];
+      for (int slot = 0; slot < 8; slot++) begin
+        if (tag_valid && tag_lanes[lane] && 4'(position) + 4'(lane) == 4'(slot))
+          beat[slot*8 +: 8] = pixels[lane*8 +: 8];
+        if (tag_valid && tag_lanes[lane] && 4'(position) + 4'(lane) == 4'(slot + 8))
+          carry[slot*8 +: 8] = pixels[lane*8 +: 8];
       end
     end
     complete = tag_valid && (filled >= 4'd8 || tag_row_end);

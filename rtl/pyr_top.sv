@@ -58,7 +58,7 @@ module pyr_top #(
   output logic [11:0]  scan_out
 );
 
-  localparam int SPARE_CLUSTERS = 200;
+  localparam int SPARE_CLUSTERS = 220;
 
   // Chains are stitched after synthesis
   assign scan_out = '0;

@@ -62,12 +62,13 @@ module pyr_write_back #(
         filled = filled + 3'd1;
     word = spill_valid ? 32'd0 : current;
     carry = 32'd0;
+    // Byte slots by constant index, as in the output packer
     for (int lane = 0; lane < LANES; lane++) begin
-      if (stored && tag_lanes[lane]) begin
-        if (3'(position) + 3'(lane) < 3'd4)
-          word[2'(position + 2'(lane))*8 +: 8] = pixels[lane*8 +: 8];
-        else
-          carry[2'(position + 2'(lane))*8 +: 8] = pixels[lane*8 +: 8];
+      for (int slot = 0; slot < 4; slot++) begin
+        if (stored && tag_lanes[lane] && 3'(position) + 3'(lane) == 3'(slot))
+          word[slot*8 +: 8] = pixels[lane*8 +: 8];
+        if (stored && tag_lanes[lane] && 3'(position) + 3'(lane) == 3'(slot + 4))
+          carry[slot*8 +: 8] = pixels[lane*8 +: 8];
       end
     end
     complete = stored && (filled >= 3'd4 || tag_row_end);

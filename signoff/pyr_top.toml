@@ -17,6 +17,25 @@ sdc = ["flow/constraints/pyr_top_func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/pyr_top_shift.sdc"]
 
+# Port budgets for the ports that the specification's named entries leave out: clocks, resets and scan.
+# The named entries of the limits bind first.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Shift mode at 40 ns: every port, scan included, keeps a quarter of the period outside.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 # Scan, added by the flow
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
