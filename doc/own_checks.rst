@@ -1,0 +1,223 @@
+Own checks
+==========
+
+Sign-off judges timing, layout, DRC, LVS and the bench, but a few of the block's targets
+are outside what it measures. Six scripts in ``scripts/checks`` cover them on the final
+layout. Each one runs from the project's root, prints one line ``CHECK <name> PASS|FAIL
+<figure>`` at the end, and exits with 0 on a pass, 1 on a miss and 2 when it cannot run. A
+missing file, an unread report line, a tool error or a time-out is never a pass.
+
+The timing scripts read the parasitics that ``signoff run`` extracts for each corner into
+``build/signoff/pyr_top/parasitics``, so they run after sign-off and before the next run
+empties that folder. Every session loads the kit's Liberty of one corner only, reads the
+committed SDC of one mode, and propagates the built tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Measures
+     - Fails when
+   * - ``clock_slew``
+     - slew at every clock-network pin, func and shift, slow, typical and fast
+     - a pin is over the SDC's ``set_max_transition -clock_path`` (250 ps)
+   * - ``clock_report``
+     - utilization, insertion delay and skew per clock at slow and fast, SRAM clock lead
+     - an SRAM clock pin is not 0.3 to 0.6 ns ahead of the ``clk_core`` leaves at slow
+   * - ``spares``
+     - spare area share, distance from every logic cell to the nearest spare of each kind
+     - the share is under 2%, or a distance is over 100 um
+   * - ``rounding_hook``
+     - slow-corner setup slack of the rounding stage with each lane's tie-high input cut
+     - the slack is negative (a warning under 1 ns)
+   * - ``gds_layers``
+     - shapes on TopMetal2 and TopVia2, and whose shapes TopMetal1 and TopVia1 hold
+     - any TopMetal2 shape, or a TopMetal1 shape that is not on a supply net
+   * - ``scan_shift``
+     - a shift simulation of the final netlist through all twelve chains
+     - a chain's output is not its input delayed by exactly the chain's length
+
+The command lines, with the defaults that point at ``build/pyr_top/results`` and at
+sign-off's parasitics, are these::
+
+    scripts/checks/clock_slew
+    scripts/checks/clock_report
+    scripts/checks/spares
+    scripts/checks/rounding_hook
+    scripts/checks/gds_layers
+    scripts/checks/scan_shift
+
+Each takes ``--odb``, ``--gds``, ``--netlist``, ``--chains``, ``--parasitics`` or
+``--constraints`` as its inputs need, and ``--out`` for its scratch folder under
+``build/checks``. ``clock_slew`` runs four sessions at a time, and ``scan_shift`` builds
+with four jobs.
+
+Clock slew
+----------
+
+The timer's own view of the clock network gives the pins: the clock ports, both pins of
+every buffer, inverter, gate and mux on a tree, and every register and SRAM clock pin. We
+read the larger of the rise and fall slew at each one and compare it with the SDC's
+clock-path limit. A limit above the specification's 250 ps fails too. Every register clock
+pin must be on a clock network, and every clock net with loads must carry parasitics, or
+the check cannot vouch for it. Note that OpenSTA's own ``report_check_types -max_slew``
+listed none of the pins that this check finds over the limit on the trial layout below.
+
+The worst figure at the typical corner is printed against the 150 ps that the tree is built
+for. It is not judged here, because sign-off already holds clock-pin slew at typical to
+150 ps.
+
+Clock report
+------------
+
+Each arrival is the mean of the early and late rise arrival at the pin, so the 5% derates
+cancel out. Insertion delay is that arrival at the register leaves of a clock, and skew is
+its spread over them. Clock gates and SRAMs are not leaves. The SRAM clock lead is the mean
+``clk_core`` leaf arrival minus the arrival at each ``A_CLK`` and ``B_CLK``. The 0.3 to
+0.6 ns window is judged at the slow corner, where the plan derives it from the SRAM's
+clock-to-output and hold, and the fast corner is reported. Utilization is given both ways:
+cells and SRAMs over the core, as the floorplan counts it, and standard cells over the core
+outside the SRAMs.
+
+Spares
+------
+
+Spares are the cells inside ``g_spare[*].u_spare``. Their kinds are taken from the master
+(inverter, NAND2, NOR2, AOI21, OAI21, MUX2 and scan flop), and a cluster cell of any other
+kind but the tie cell fails. The area share counts the spare kinds only, against the area
+of every standard cell except fill and decap. A logic cell is every other cell with a signal
+output, tie cells and clock buffers included. For each one we take the straight-line
+distance between cell centres to the nearest spare of each kind.
+
+Stepping B rounding
+-------------------
+
+Every lane must have exactly one tie cell matching ``*g_lane*u_lane*u_round_tie*``, and it
+must be a tie-high cell that drives a cell. In stepping A the OR that the tie feeds is a
+constant, so no path runs through it. We set case analysis 0 on each tie output, as the
+metal change of stepping B does, and report the worst setup slack of the paths through the
+outputs of the cells that read the tie. The run uses the functional SDC at the slow corner
+with that corner's SPEF.
+
+GDS layers
+----------
+
+Layer numbers come from the kit's layer map (``libs.tech/klayout/tech/sg13g2.map``). Any
+shape or label on TopMetal2 or TopVia2 fails. On TopMetal1 and TopVia1, the drawn, pin and
+via shapes of the GDS must lie inside the database's shapes of supply nets on those layers
+(special wires, their vias and the block pins), and no signal wire of the database may use
+TopMetal1. Fill on TopMetal1 is reported and allowed, since it belongs to no net. Sign-off's
+routing check judges the database's layers, and this check judges the GDS against it.
+
+Scan shift
+----------
+
+The chain lengths come from the flow's chain report (``scan_chains.csv``). Its flops must be
+exactly the scan flops of the netlist, with twelve chains of one clock each. The cell models
+are written by Yosys from the kit's typical Liberty. Liberty gives no function for the clock
+gates, so ``scan_cells.v`` models ``sg13g2_slgcp_1`` and ``sg13g2_lgcp_1`` by hand (a latch
+that is open while the clock is low), and the SRAMs are empty shells. Verilator builds the
+netlist with ``scan_shift_tb.sv``, which holds ``scan_en`` and ``scan_mode`` at 1, the
+resets released and the functional inputs low, and runs all three clocks from one 25 MHz
+source. A random bit goes into every ``scan_in`` on each falling edge for twice the longest
+chain plus 16 cycles, and bit n must come out of ``scan_out`` at cycle n plus the chain's
+length. Initial flop states are random. Where a chain fails, the script also searches for
+the delay at which the pattern does arrive, which tells a wrong length from a broken chain.
+
+Results on the trial layout
+---------------------------
+
+No final layout of the real RTL exists yet. We routed the flow's first placement (made
+with the interim engine RTL, before the horizontal lanes landed) through the flow's clock
+tree and routing stages in ``build/checks``, with no timing repair after the tree, and had
+sign-off extract its parasitics. Its routing keeps 81 router violations, which none of
+these checks depends on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure
+   * - ``clock_slew``
+     - FAIL
+     - slow: ``clk_fab`` 488.6 ps at a leaf buffer input, ``clk_core`` 319.1 ps at an SRAM
+       ``B_CLK``, ``pclk`` 97.2 ps, alike in both modes; typical worst 423.2 ps
+   * - ``clock_report``
+     - FAIL
+     - SRAM lead -0.075 to 0.257 ns at slow (-0.006 to 0.120 at fast), so no advance is built
+       yet. Utilization 58.6%.
+   * - ``spares``
+     - PASS
+     - 5.36% of cell area, worst 85.2 um (AOI21 and OAI21) over 44,028 logic cells
+   * - ``rounding_hook``
+     - cannot run
+     - the interim RTL has no ``u_round_tie``. With its own tie cells given by ``--ties``,
+       lane 0 keeps 5.906 ns, and the tie of lane 1 drives nothing, which fails.
+   * - ``gds_layers``
+     - PASS
+     - nothing on TopMetal2, 7,628 TopMetal1 and 14,896 TopVia1 shapes, all on VDD and VSS
+   * - ``scan_shift``
+     - PASS
+     - 12 of 12 chains, 2,954 flops, 25 s in all
+
+Insertion delay and skew of the trial tree at the two corners:
+
+=========  ======  =====================  ===========  =====================  ===========
+Clock      Leaves  Insertion, slow (ns)   Skew, slow   Insertion, fast (ns)   Skew, fast
+=========  ======  =====================  ===========  =====================  ===========
+clk_core   2,586   2.226                  0.256        0.989                  0.139
+clk_fab    294     1.758                  0.447        0.844                  0.283
+pclk       74      0.470                  0.020        0.200                  0.018
+=========  ======  =====================  ===========  =====================  ===========
+
+The ``clk_fab`` tree serves both edge columns, about 2.2 mm apart, from buffers in the centre
+of the core. Its worst net runs about 1.2 mm east from a buffer at x = 1,023 um to three leaf
+buffers and a register at x = 2,190 to 2,211 um, and that is what breaks the slew limit. The
+final tree must buffer that span and build the SRAM clock advance.
+
+Seen to fail
+------------
+
+Every check was run once on a bad input. The generators are in ``scripts/checks/faults``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``clock_slew``
+     - the trial layout itself; and SDCs without ``set_max_transition``
+     - FAIL at 488.6 ps; cannot run, no limit
+   * - ``clock_report``
+     - the trial layout itself; and a parasitics folder without the fast SPEF
+     - FAIL on all 16 SRAM pins; cannot run
+   * - ``spares``
+     - ``remove_spares.tcl`` with ``KEEP='$index % 2 == 0'``, then ``% 10``
+     - FAIL at 157.9 um; FAIL at 0.57% and 575.6 um
+   * - ``rounding_hook``
+     - functional SDC with the ``clk_core`` period at 3.0 ns, then 2.0 ns
+     - WARN at 0.573 ns; FAIL at -0.427 ns
+   * - ``gds_layers``
+     - ``add_top_metal.py`` (a TopMetal2 box and a stray TopMetal1 box), and
+       ``signal_on_top_metal.tcl`` (a signal wire on TopMetal1 in the database)
+     - FAIL on both shapes; FAIL on the wire
+   * - ``scan_shift``
+     - ``break_chain.py`` with one flop's ``SCD`` tied low, then with the clock gate's
+       ``SCE`` tied low
+     - FAIL on chain 3; FAIL on chains 8 and 9, which hold the gated flops
+   * - all six
+     - no ``build/pyr_top/results``
+     - cannot run
+
+Not yet checked: the scripts have not run on a layout of the real RTL, so the rounding hook
+has not seen ``u_round_tie``, and no tree with an SRAM clock advance has been measured.
+
+Flat timing
+-----------
+
+The requirements ask for a script of flat timing across a hierarchy. It does not apply here,
+because ``pyr_top`` is one flat level with no hardened partition. Sign-off times the whole
+block flat from its own layout, so there is no second level whose Liberty view could hide a
+path, and the IR-drop limit is not shared between levels.
