@@ -211,8 +211,12 @@ Every check was run once on a bad input. The generators are in ``scripts/checks/
      - no ``build/pyr_top/results``
      - cannot run
 
-Not yet checked: the scripts have not run on a layout of the real RTL, so the rounding hook
-has not seen ``u_round_tie``, and no tree with an SRAM clock advance has been measured.
+The scripts have not yet run on a routed layout of the real RTL, and no tree with an SRAM
+clock advance has been measured. As a test of structure only, the rounding hook's session ran
+on the real RTL's floorplan database with no parasitics and ideal clocks. It found the tie of
+both lanes feeding ``u_round_any``, whose output is constant in stepping A. With the cut, the
+path from the sticky bits (``total[0]``) to the lane's ``pixel`` register appeared in both
+lanes.
 
 Flat timing
 -----------
