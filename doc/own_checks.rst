@@ -224,4 +224,4 @@ Flat timing
 The requirements ask for a script of flat timing across a hierarchy. It does not apply here,
 because ``pyr_top`` is one flat level with no hardened partition. Sign-off times the whole
 block flat from its own layout, so there is no second level whose Liberty view could hide a
-path, and the IR-drop limit is not shared between levels.
+path, and the whole IR-drop limit belongs to this one level.

@@ -1,4 +1,4 @@
-# Shared pieces of the project's own layout and netlist checks
+# Common pieces of the project's own layout and netlist checks
 import os
 import re
 import subprocess
