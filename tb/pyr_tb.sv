@@ -47,6 +47,7 @@ module pyr_tb;
   localparam int WORKLOAD      = 11;
 
   localparam real PCLK_PERIOD = 20.0;
+  localparam real SLOW_CORE_PERIOD = 40.0;
   localparam real FAB_PERIOD  = 10.0;
   localparam int  STEP        = 82575;
   localparam int  APB_TIMEOUT = 64;
@@ -102,6 +103,7 @@ module pyr_tb;
 
   string test_name = "";
   real   core_period = 8.333;
+  real   nominal_period = 8.333;
   real   reset_minimum = 160.0;
   real   watchdog_ns = 100000.0;
   bit    failed = 1'b0;
@@ -126,6 +128,7 @@ module pyr_tb;
   int unsigned source_random = 32'h0BAD_CAFE;
   int unsigned sink_random   = 32'h5EED_0001;
   int unsigned fab_random    = 32'hFAB0_0FAB;
+  int unsigned bus_random    = 32'hA9B0_0C1D;
 
   // Seed every stream from the main process. A stream that only its own process touches is
   // made local by Verilator and loses its initial value.
@@ -135,6 +138,7 @@ module pyr_tb;
     source_random = source_random ^ (run_seed * 32'h85EB_CA6B);
     sink_random = sink_random ^ (run_seed * 32'hC2B2_AE35);
     fab_random = fab_random ^ (run_seed * 32'h27D4_EB2F);
+    bus_random = bus_random ^ (run_seed * 32'h1656_67B1);
   endtask
 
   function automatic int pick(input int low, input int high);
@@ -676,6 +680,18 @@ module pyr_tb;
   always @(negedge presetn)
     abort_access();
 
+  // Idle bus. While PSEL is low, between accesses and through presetn, the master drives
+  // random address, direction and data, which APB allows. This runs 5 ns after each falling
+  // edge, so that an access set up on that edge already holds PSEL high.
+  always @(negedge pclk) begin
+    #5.0;
+    if (!apb_psel) begin
+      apb_paddr = 12'(shuffle(bus_random));
+      apb_pwdata = shuffle(bus_random);
+      apb_pwrite = shuffle(bus_random) > 32'h7FFF_FFFF;
+    end
+  end
+
   function automatic void abort_access();
     apb_psel = 1'b0;
     apb_penable = 1'b0;
@@ -1014,6 +1030,14 @@ module pyr_tb;
     apb_reset_end[apb_resets] = $realtime;
     if (apb_resets < 255)
       apb_resets++;
+  endtask
+
+  // The minimum reset length follows the slower of pclk and clk_core
+  task automatic set_core_period(input real period);
+    @(negedge clk_core);
+    core_period = period;
+    reset_minimum = (8.0 * PCLK_PERIOD > 8.0 * core_period) ? 8.0 * PCLK_PERIOD : 8.0 * core_period;
+    repeat (4) @(negedge clk_core);
   endtask
 
   // Power-on reset at minimum length
@@ -1474,50 +1498,71 @@ module pyr_tb;
     int carried;
     int dropped;
     bit aborted;
+    real spacing;
+    logic [11:0] base;
     logic [31:0] target;
     logic [31:0] old;
     logic [31:0] data;
     logic [31:0] later;
     logic error;
     watchdog_ns = 1500000.0;
-    carried = 0;
-    dropped = 0;
 
-    // APB reset at every offset of a coefficient write: the write is whole or not at all
-    for (int offset = 0; offset < 24; offset++) begin
-      target = sign_extend((offset % 2 == 0) ? 9'h155 : 9'h0AA);
-      old = sign_extend(coefficient_memory[64 + offset]);
-      fork
-        apb_write(HCOEF_ADDRESS + 12'(4 * offset), target, error);
-        begin
-          @(negedge pclk);
-          #(8.7 * offset + 3.1);
-          apb_reset_pulse(reset_minimum + 3.3 * (offset % 3));
-        end
-      join
-      aborted = apb_aborted;
-      if (!aborted && error)
-        fail($sformatf("coefficient write ended before presetn (offset %0d) with PSLVERR", offset));
-      read_value(HCOEF_ADDRESS + 12'(4 * offset), data);
-      if (data !== target && (data !== old || !aborted))
-        fail($sformatf("HCOEF[%0d] reads %h after presetn %0.1f ns into its write of %h, from %h (%s)", offset,
-                       data, 8.7 * offset + 3.1, target, old, aborted ? "ended by the reset" : "completed"));
-      if (aborted && data === target)
-        carried++;
-      else if (aborted)
-        dropped++;
+    // APB reset at every offset of a coefficient write: the write is whole, with its own data,
+    // or not at all. The second pass runs clk_core slower than pclk, so that the core carries
+    // out a request some pclk cycles after presetn, while the idle bus already shows other data.
+    for (int pass = 0; pass < 2; pass++) begin
+      base = (pass == 0) ? HCOEF_ADDRESS : VCOEF_ADDRESS;
+      spacing = (pass == 0) ? 8.7 : 12.1;
+      carried = 0;
+      dropped = 0;
+      if (pass == 1)
+        set_core_period(SLOW_CORE_PERIOD);
+      for (int offset = 0; offset < 24; offset++) begin
+        target = sign_extend((offset % 2 == 0) ? 9'h155 : 9'h0AA);
+        old = sign_extend(coefficient_memory[(pass == 0 ? 64 : 0) + offset]);
+        fork
+          apb_write(base + 12'(4 * offset), target, error);
+          begin
+            @(negedge pclk);
+            #(spacing * offset + 3.1);
+            apb_reset_pulse(reset_minimum + 3.3 * (offset % 3));
+          end
+        join
+        aborted = apb_aborted;
+        if (!aborted && error)
+          fail($sformatf("coefficient write ended before presetn (offset %0d) with PSLVERR", offset));
+        read_value(base + 12'(4 * offset), data);
+        if (data !== target && (data !== old || !aborted))
+          fail($sformatf("%s[%0d] reads %h after presetn %0.1f ns into its write of %h, from %h (%s, clk_core at %0.1f ns)",
+                         pass == 0 ? "HCOEF" : "VCOEF", offset, data, spacing * offset + 3.1, target, old,
+                         aborted ? "ended by the reset" : "completed", core_period));
+        if (aborted && data === target)
+          carried++;
+        else if (aborted)
+          dropped++;
 
-      // Never carried out again
-      later = sign_extend(9'(offset * 37 + 5));
-      write_expect(HCOEF_ADDRESS + 12'(4 * offset), later, 1'b0, $sformatf("HCOEF[%0d]", offset));
-      repeat (24) @(negedge pclk);
-      read_expect(HCOEF_ADDRESS + 12'(4 * offset), later, 32'hFFFF_FFFF,
-                  $sformatf("HCOEF[%0d] some cycles after a write that followed presetn", offset));
+        // Never carried out again
+        later = sign_extend(9'(offset * (pass == 0 ? 37 : 53) + 5));
+        write_expect(base + 12'(4 * offset), later, 1'b0, $sformatf("coefficient at %h", base + 12'(4 * offset)));
+        repeat (24) @(negedge pclk);
+        read_expect(base + 12'(4 * offset), later, 32'hFFFF_FFFF,
+                    $sformatf("coefficient at %h some cycles after a write that followed presetn", base + 12'(4 * offset)));
+      end
+      if (carried == 0 || dropped == 0)
+        fail($sformatf("bench: of the writes that presetn ended with clk_core at %0.1f ns, %0d were carried out and %0d not",
+                       core_period, carried, dropped));
     end
-    if (carried == 0 || dropped == 0)
-      fail($sformatf("bench: of the writes that presetn ended, %0d were carried out and %0d not", carried, dropped));
-    read_expect(HCOEF_ADDRESS + 12'(4 * 24), sign_extend(coefficient_memory[64 + 24]), 32'hFFFF_FFFF,
-                "HCOEF[24], never written");
+    set_core_period(nominal_period);
+
+    // No other coefficient changed
+    for (int entry = 0; entry < 64; entry++) begin
+      read_expect(HCOEF_ADDRESS + 12'(4 * entry),
+                  entry < 24 ? sign_extend(9'(entry * 37 + 5)) : sign_extend(coefficient_memory[64 + entry]),
+                  32'hFFFF_FFFF, $sformatf("HCOEF[%0d] after the presetn passes", entry));
+      read_expect(VCOEF_ADDRESS + 12'(4 * entry),
+                  entry < 24 ? sign_extend(9'(entry * 53 + 5)) : sign_extend(coefficient_memory[entry]),
+                  32'hFFFF_FFFF, $sformatf("VCOEF[%0d] after the presetn passes", entry));
+    end
     load_coefficients(0);
 
     // APB resets while a frame runs, which the engine must not notice
@@ -1877,6 +1922,7 @@ module pyr_tb;
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 8.333;
+    nominal_period = core_period;
     void'($value$plusargs("test=%s", test_name));
     seed_streams();
     reset_minimum = (8.0 * PCLK_PERIOD > 8.0 * core_period) ? 8.0 * PCLK_PERIOD : 8.0 * core_period;
