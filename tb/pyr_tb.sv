@@ -635,6 +635,19 @@ module pyr_tb;
     wait (queue_count > pushed);
   endtask
 
+  // Returns once the input has taken no beat for the given number of cycles
+  task automatic wait_input_stopped(input int quiet_cycles);
+    longint beats;
+    int quiet;
+    quiet = 0;
+    beats = source_beats;
+    while (quiet < quiet_cycles) begin
+      @(negedge clk_core);
+      quiet = (source_beats == beats) ? quiet + 1 : 0;
+      beats = source_beats;
+    end
+  endtask
+
   task automatic wait_source();
     while (source_busy)
       @(negedge clk_core);
@@ -1258,6 +1271,21 @@ module pyr_tb;
     watchdog_ns = 3000000.0;
     write_expect(CTRL_ADDRESS, 32'd1, 1'b0, "CTRL");
 
+    // Output stopped from the frame start. Level 1's first row reads level-0 rows 0 to 2
+    // alone, so the four level-0 slots still take four whole rows before the input waits.
+    index = find_frame(BACKPRESSURE, 1);
+    write_expect(FRAME_SIZE_ADDRESS, size_word(index), 1'b0, "FRAME_SIZE");
+    sink_mode = READY_NEVER;
+    beats = source_beats;
+    fork_frame(index, 0, MARK_NONE);
+    wait_input_stopped(400);
+    if (source_beats - beats < frame_width(index))
+      fail($sformatf("the input took %0d beats of a %0d-pixel-wide frame with the output stopped from its start, fewer than four rows",
+                     source_beats - beats, frame_width(index)));
+    sink_mode = READY_ALWAYS;
+    wait_source();
+    wait_frames(400000);
+
     // Random ready
     index = find_frame(BACKPRESSURE, 0);
     write_expect(FRAME_SIZE_ADDRESS, size_word(index), 1'b0, "FRAME_SIZE");
@@ -1290,7 +1318,7 @@ module pyr_tb;
     if (source_refused == 0)
       fail("back-pressure never reached the input");
     check_stall_count("after back-pressure");
-    read_expect(FRAME_COUNT_ADDRESS, 32'd2, 32'h0000_FFFF, "FRAME_COUNT");
+    read_expect(FRAME_COUNT_ADDRESS, 32'd3, 32'h0000_FFFF, "FRAME_COUNT");
     write_expect(STALL_COUNT_ADDRESS, 32'hFFFF_FFFF, 1'b0, "STALL_COUNT");
     read_expect(STALL_COUNT_ADDRESS, 32'd0, 32'h00FF_FFFF, "STALL_COUNT after a write");
   endtask
