@@ -57,77 +57,88 @@ module pyr_row_arbiter #(
   localparam logic signed [14:0] SLACK = 15'sd16;
   localparam logic signed [14:0] FAR = 15'sd8191;
 
-  // Level sizes and lane cycles of a row, one level a cycle after the start
-  logic [10:0] widths [LEVELS+1];
-  logic [10:0] heights [LEVELS+1];
-  logic [10:0] cost [LEVELS+1];
+  // Level sizes, one level a cycle after the start, and each level's lane cycles a cycle
+  // after its width. Arrays indexed by a level number cover all eight values of its bits.
+  logic [10:0] widths [8];
+  logic [10:0] heights [8];
+  logic [10:0] cost [8];
   logic [2:0]  size_step;
+  logic [10:0] last_width;
+  logic [10:0] last_height;
   logic [24:0] width_product;
   logic [24:0] height_product;
   logic [10:0] next_width;
   logic [10:0] next_height;
-  logic [10:0] next_cost;
+  logic [10:0] last_cost;
 
   // The count of i with i x 82575 < n x 65536, exact for n up to 1024
-  assign width_product = widths[size_step] * 25'd13003 + 25'd16600;
-  assign height_product = heights[size_step] * 25'd13003 + 25'd16600;
+  assign width_product = last_width * 25'd13003 + 25'd16600;
+  assign height_product = last_height * 25'd13003 + 25'd16600;
   assign next_width = width_product[24:14];
   assign next_height = height_product[24:14];
 
   if (LANES == 1) begin : g_cost_one
-    assign next_cost = next_width;
+    assign last_cost = last_width;
   end else if (LANES == 2) begin : g_cost_two
-    assign next_cost = (next_width + 11'd1) >> 1;
+    assign last_cost = (last_width + 11'd1) >> 1;
   end else begin : g_cost_three
     logic [21:0] third;
-    assign third = (22'(next_width) + 22'd2) * 22'd683;
-    assign next_cost = third[21:11];
+    assign third = (22'(last_width) + 22'd2) * 22'd683;
+    assign last_cost = third[21:11];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      size_step <= 3'd6;
-    else if (frame_start)
+    if (!rst_n) begin
+      size_step <= 3'd7;
+      last_width <= 11'd0;
+      last_height <= 11'd0;
+    end else if (frame_start) begin
       size_step <= 3'd0;
-    else if (size_step != 3'd6)
+      last_width <= frame_width;
+      last_height <= frame_height;
+    end else if (size_step != 3'd7) begin
       size_step <= size_step + 3'd1;
+      last_width <= next_width;
+      last_height <= next_height;
+    end
   end
 
-  for (genvar level = 0; level <= LEVELS; level++) begin : g_size
-    logic size_clock;
-    logic load;
+  for (genvar level = 1; level <= LEVELS; level++) begin : g_size
+    logic        size_clock;
+    logic        cost_clock;
+    logic [10:0] level_width;
+    logic [10:0] level_height;
+    logic [10:0] level_cost;
 
-    if (level == 0) begin : g_input
-      assign load = frame_start;
-    end else begin : g_derived
-      assign load = size_step == 3'(level - 1);
-    end
-
-    pyr_clock_gate u_clock_gate (
+    pyr_clock_gate u_size_gate (
       .clk         (clk),
-      .enable      (load),
+      .enable      (size_step == 3'(level - 1)),
       .test_enable (scan_en),
       .gated_clk   (size_clock)
     );
 
-    logic [10:0] level_width;
-    logic [10:0] level_height;
-    logic [10:0] level_cost;
+    pyr_clock_gate u_cost_gate (
+      .clk         (clk),
+      .enable      (size_step == 3'(level)),
+      .test_enable (scan_en),
+      .gated_clk   (cost_clock)
+    );
 
     always_ff @(posedge size_clock or negedge rst_n) begin
       if (!rst_n) begin
         level_width <= 11'd0;
         level_height <= 11'd0;
-        level_cost <= 11'd0;
-      end else if (level == 0) begin
-        level_width <= frame_width;
-        level_height <= frame_height;
-        level_cost <= 11'd0;
       end else begin
         level_width <= next_width;
         level_height <= next_height;
-        level_cost <= next_cost;
       end
+    end
+
+    always_ff @(posedge cost_clock or negedge rst_n) begin
+      if (!rst_n)
+        level_cost <= 11'd0;
+      else
+        level_cost <= last_cost;
     end
 
     assign widths[level] = level_width;
@@ -135,17 +146,24 @@ module pyr_row_arbiter #(
     assign cost[level] = level_cost;
   end
 
+  assign widths[0] = frame_width;
+  assign heights[0] = frame_height;
+  assign cost[0] = 11'd0;
+  assign widths[7] = 11'd0;
+  assign heights[7] = 11'd0;
+  assign cost[7] = 11'd0;
+
   // Grant, and the granted level's next row computed once for all levels
   logic        grant_valid;
   logic [2:0]  grant_level;
   logic        prep_valid;
   logic [2:0]  prep_level;
-  logic [10:0] next_row [LEVELS+1];
-  logic [26:0] position [LEVELS+1];
-  logic [10:0] done [LEVELS+1];
-  logic [10:0] top_limit [LEVELS+2];
-  logic [10:0] bottom [LEVELS+1];
-  logic        finished [LEVELS+2];
+  logic [10:0] next_row [8];
+  logic [26:0] position [8];
+  logic [10:0] done [8];
+  logic [10:0] top_limit [8];
+  logic [10:0] bottom [8];
+  logic        finished [8];
 
   logic [10:0] granted_row;
   logic [26:0] granted_position;
@@ -262,13 +280,17 @@ module pyr_row_arbiter #(
   end
 
   assign next_row[0] = 11'd0;
+  assign next_row[7] = 11'd0;
   assign position[0] = 27'd0;
+  assign position[7] = 27'd0;
   assign done[0] = write_row;
+  assign done[7] = 11'd0;
   assign top_limit[0] = 11'd0;
-  assign top_limit[LEVELS+1] = 11'd0;
+  assign top_limit[7] = 11'd0;
   assign bottom[0] = 11'd0;
+  assign bottom[7] = 11'd0;
   assign finished[0] = 1'b1;
-  assign finished[LEVELS+1] = 1'b1;
+  assign finished[7] = 1'b1;
 
   // Readiness. A row of levels 2 to 6 may start once its bottom source row is granted,
   // since its reads of that row wait behind the write-back word by word.
@@ -412,7 +434,7 @@ module pyr_row_arbiter #(
       frame_active <= 1'b0;
     else if (frame_start)
       frame_active <= 1'b1;
-    else if (size_step == 3'd6 && all_granted)
+    else if (size_step == 3'd7 && all_granted)
       frame_active <= 1'b0;
   end
 

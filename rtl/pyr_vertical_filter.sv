@@ -327,13 +327,13 @@ module pyr_vertical_filter #(
   assign pixel_valid = plan.lanes;
   assign base_word = plan.base_word;
 
+  // A row enters the lanes from the waiting register, a cycle after its reads start at
+  // the earliest, which is long before its first word is written
   logic load_active;
-  logic take_waiting;
   logic active_clock;
   logic waiting_clock;
 
-  assign load_active = (!active || (advance && row_end)) && (waiting || row_valid);
-  assign take_waiting = waiting;
+  assign load_active = (!active || (advance && row_end)) && waiting;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -396,13 +396,13 @@ module pyr_vertical_filter #(
       active_words <= 9'd0;
       active_first <= 10'd0;
     end else begin
-      active_level <= take_waiting ? waiting_level : row_level;
-      active_slot <= take_waiting ? waiting_slot : row_slot;
-      active_last <= take_waiting ? waiting_last : row_last;
-      active_source_last <= (take_waiting ? waiting_source_width : row_source_width) - 11'd1;
-      active_width <= take_waiting ? waiting_width : row_width;
-      active_words <= take_waiting ? waiting_words : row_words;
-      active_first <= take_waiting ? waiting_first : row_first_word;
+      active_level <= waiting_level;
+      active_slot <= waiting_slot;
+      active_last <= waiting_last;
+      active_source_last <= waiting_source_width - 11'd1;
+      active_width <= waiting_width;
+      active_words <= waiting_words;
+      active_first <= waiting_first;
     end
   end
 
@@ -417,8 +417,8 @@ module pyr_vertical_filter #(
   group_plan_t next_plan;
   group_plan_t start_plan;
 
-  assign incoming_width = take_waiting ? waiting_width : row_width;
-  assign incoming_source_last = (take_waiting ? waiting_source_width : row_source_width) - 11'd1;
+  assign incoming_width = waiting_width;
+  assign incoming_source_last = waiting_source_width - 11'd1;
 
   always_comb begin
     next_pixel = pixel_index + 11'(LANES);
