@@ -457,8 +457,8 @@ module pyr_tb;
   endtask
 
   always @(negedge clk_core) begin
-    // Ports closed in reset
-    if ((!rst_core_n && core_edges_in_reset > 0) || (rst_core_n && core_edges_since_release < 3)) begin
+    // Ports closed in reset, and for two edges after it unless scan_mode bypasses the synchronizer
+    if ((!rst_core_n && core_edges_in_reset > 0) || (rst_core_n && !scan_mode && core_edges_since_release < 3)) begin
       if (m_axis_tvalid)
         fail("m_axis_tvalid high while the core is in reset");
       if (s_axis_tready)
@@ -1718,6 +1718,10 @@ module pyr_tb;
 
   task automatic run_reset_minimum();
     int index;
+    int functional_edges;
+    int test_edges;
+    real functional_wait;
+    real test_wait;
     watchdog_ns = 3000000.0;
     index = find_frame(RESET_MINIMUM, 0);
     for (int combination = 0; combination < 4; combination++) begin
@@ -1748,6 +1752,49 @@ module pyr_tb;
       wait_frames(100000);
       wait_idle();
     end
+
+    // Test mode with scan_en low: the reset pins act directly
+    measure_release(functional_edges, functional_wait);
+    scan_mode = 1'b1;
+    measure_release(test_edges, test_wait);
+    scan_mode = 1'b0;
+    $display("Reset release: s_axis_tready after %0d clk_core edges, first access done after %0.1f ns (functional); %0d edges, %0.1f ns (test mode)",
+             functional_edges, functional_wait, test_edges, test_wait);
+    if (test_edges > functional_edges - 2)
+      fail($sformatf("s_axis_tready rose %0d clk_core edges after rst_core_n in test mode and %0d in functional mode, not two fewer",
+                     test_edges, functional_edges));
+    if (test_wait > functional_wait - PCLK_PERIOD + 0.1)
+      fail($sformatf("an access in the first cycle after presetn ended %0.1f ns after it in test mode and %0.1f ns in functional mode, not a pclk cycle sooner",
+                     test_wait, functional_wait));
+  endtask
+
+  // Edges from the rise of rst_core_n to s_axis_tready, and the time from the rise of presetn
+  // to the end of an access in the first cycle after it. Both resets start 1 ns after a rising
+  // edge of their own clock, so each release keeps one phase in both modes.
+  task automatic measure_release(output int core_edges, output real apb_wait);
+    logic [31:0] data;
+    logic error;
+    longint released;
+
+    @(posedge clk_core);
+    #1.0;
+    core_reset_pulse(reset_minimum);
+    released = core_cycle;
+    while (!s_axis_tready && core_cycle < released + 20)
+      @(negedge clk_core);
+    core_edges = int'(core_cycle - released);
+    if (!s_axis_tready)
+      fail($sformatf("s_axis_tready still low 20 clk_core cycles after rst_core_n rose (scan_mode %0d)", scan_mode));
+
+    repeat (6) @(negedge pclk);
+    @(posedge pclk);
+    #1.0;
+    apb_reset_pulse(reset_minimum);
+    apb_read(ID_ADDRESS, data, error);
+    apb_wait = apb_end_time - apb_reset_end[apb_resets - 1];
+    if (error || apb_aborted || data !== ID_VALUE)
+      fail($sformatf("ID read in the first cycle after presetn gave %h%s (scan_mode %0d)", data,
+                     error ? " with PSLVERR" : "", scan_mode));
   endtask
 
   task automatic run_feedthrough();
