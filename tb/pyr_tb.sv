@@ -254,6 +254,7 @@ module pyr_tb;
   // Core reset tracking
 
   longint core_cycle = 0;
+  real    core_edge_time = 0.0;
   int     core_edges_in_reset = 0;
   int     core_edges_since_release = 3;
   bit     core_reset_seen = 1'b0;
@@ -263,6 +264,7 @@ module pyr_tb;
 
   always @(posedge clk_core) begin
     core_cycle++;
+    core_edge_time = $realtime;
     if (!rst_core_n) begin
       if (core_edges_in_reset < 3)
         core_edges_in_reset++;
@@ -316,6 +318,11 @@ module pyr_tb;
   int  sink_count = 0;
   bit  sink_state = 1'b1;
 
+  // A frame's last beat can be held at the output until a given clk_core cycle
+  bit          frame_end_hold = 1'b0;
+  bit          frame_end_waiting = 1'b0;
+  longint      frame_end_release = 0;
+
   bit          hold_pending = 1'b0;
   logic [63:0] hold_data = '0;
   logic [7:0]  hold_keep = '0;
@@ -365,6 +372,13 @@ module pyr_tb;
       level_signature[level] = 32'h811C_9DC5;
     end
     open_level = 0;
+  endfunction
+
+  function automatic bit frame_end_beat();
+    int slot;
+    slot = level_frame[6];
+    return m_axis_tuser == 3'd6 && m_axis_tlast && slot < queue_count
+           && level_row[6] == queue_height[slot][6] - 1;
   endfunction
 
   task automatic take_beat();
@@ -491,6 +505,10 @@ module pyr_tb;
       end
       default: m_axis_tready = 1'b0;
     endcase
+    frame_end_waiting = frame_end_hold && m_axis_tvalid && rst_core_n && frame_end_beat()
+                        && core_cycle < frame_end_release;
+    if (frame_end_waiting)
+      m_axis_tready = 1'b0;
 
     if (m_axis_tvalid && m_axis_tready && rst_core_n)
       take_beat();
@@ -1385,6 +1403,11 @@ module pyr_tb;
 
   task automatic run_markers();
     int index;
+    int earliest;
+    int latest;
+    int middle;
+    bit seen;
+    bit kept;
     longint beats;
     watchdog_ns = 1500000.0;
     index = find_frame(MARKERS, 0);
@@ -1456,6 +1479,86 @@ module pyr_tb;
     wait_frames(300000);
     wait_idle();
     read_expect(FRAME_COUNT_ADDRESS, 32'd5, 32'h0000_FFFF, "FRAME_COUNT");
+
+    // Frame end and write-one clear in one cycle. Reads and writes of the register file take
+    // the same clk_core cycles from the bus, and FRAME_COUNT counts a frame in the cycle that
+    // sets FRAME_DONE. So the first delay at which a FRAME_COUNT read misses the frame puts
+    // the frame end into the cycle in which a STATUS write is carried out.
+    write_expect(CTRL_ADDRESS, 32'd1, 1'b0, "CTRL");
+    earliest = 0;
+    latest = 16;
+    frame_end_trial(index, earliest, 1'b0, seen);
+    if (!seen)
+      fail($sformatf("bench: a FRAME_COUNT read missed a frame that ended %0d cycles after it started", earliest));
+    frame_end_trial(index, latest, 1'b0, seen);
+    if (seen)
+      fail($sformatf("bench: a FRAME_COUNT read saw a frame that ended %0d cycles after it started", latest));
+    while (latest - earliest > 1) begin
+      middle = (earliest + latest) / 2;
+      frame_end_trial(index, middle, 1'b0, seen);
+      if (seen)
+        earliest = middle;
+      else
+        latest = middle;
+    end
+    $display("Frame end: a FRAME_COUNT read misses a frame that ends %0d clk_core cycles after it starts", latest);
+    frame_end_trial(index, latest - 1, 1'b1, kept);
+    if (kept)
+      fail($sformatf("bench: FRAME_DONE outlived a clear that a FRAME_COUNT read places after it (delay %0d)", latest - 1));
+    frame_end_trial(index, latest, 1'b1, kept);
+    if (!kept)
+      fail($sformatf("FRAME_DONE set in the cycle of its write-one clear reads 0 (delay %0d)", latest));
+  endtask
+
+  // Whether the next falling pclk edge lies at least 1.5 ns from every rising clk_core edge
+  function automatic bit clear_of_core_edges();
+    real phase;
+    phase = $realtime + PCLK_PERIOD - core_edge_time;
+    while (phase >= core_period)
+      phase -= core_period;
+    return phase > 1.5 && phase < core_period - 1.5;
+  endfunction
+
+  // One frame whose end meets an access to the core. Its last beat is held at the output and
+  // let go the given number of clk_core cycles after the access starts. The result is whether
+  // a FRAME_COUNT read saw the frame, or whether FRAME_DONE outlived a write-one clear.
+  task automatic frame_end_trial(input int index, input int delay, input bit clear, output bit result);
+    logic [31:0] frames;
+    logic [31:0] data;
+    logic error;
+    read_value(FRAME_COUNT_ADDRESS, frames);
+    write_expect(STATUS_ADDRESS, 32'h1 << FRAME_DONE, 1'b0, "STATUS");
+    frame_end_release = 64'h7FFF_FFFF_FFFF_FFFF;
+    frame_end_hold = 1'b1;
+    fork_frame(index, 0, MARK_NONE);
+    wait (frame_end_waiting);
+
+    do
+      @(negedge pclk);
+    while (!clear_of_core_edges());
+    fork
+      if (clear)
+        apb_write(STATUS_ADDRESS, 32'h1 << FRAME_DONE, error);
+      else
+        apb_read(FRAME_COUNT_ADDRESS, data, error);
+      begin
+        @(negedge pclk);
+        frame_end_release = core_cycle + delay;
+      end
+    join
+    if (error)
+      fail($sformatf("%s at a frame end completed with PSLVERR", clear ? "STATUS clear" : "FRAME_COUNT read"));
+    wait_source();
+    wait_frames(100000);
+    frame_end_hold = 1'b0;
+
+    if (clear) begin
+      read_value(STATUS_ADDRESS, data);
+      result = data[FRAME_DONE];
+    end else begin
+      result = data[15:0] != frames[15:0];
+    end
+    read_expect(FRAME_COUNT_ADDRESS, frames + 32'd1, 32'h0000_FFFF, "FRAME_COUNT after a frame-end trial");
   endtask
 
   task automatic run_core_reset();
