@@ -11,14 +11,14 @@ LEVELS = 6
 FAR = 1 << 30
 
 # Pipeline timing of the RTL, in clk_core cycles
-GRANT_TO_READ = 3       # grant decided in cycle t, first read of the row issued in t + 3
-DECIDE_LEAD = 3         # the next row is chosen once the current row has this many reads left
+GRANT_TO_READ = 4       # grant decided in cycle t, first read of the row issued in t + 4
+DECIDE_LEAD = 4         # the next row is chosen once the current row has this many reads left
 BUFFER_WORDS = 8        # column buffer between the vertical filter and the lanes
 LANE_LATENCY = 6        # pixel group issued in cycle s, lane output register valid in s + 6
 STORE_LATENCY = 2       # lane output valid in u, SRAM write in u + 2, readable from u + 2
 OUTPUT_LATENCY = 3      # lane output valid in u, beat on m_axis in u + 3
 SKID_BEATS = 8          # input skid buffer
-SLACK = 16              # cycles that a level-1 row may start after the writer needs it
+SLACK = 10              # cycles that a level-1 row may start after the writer needs it
 PLAN_OVERHEAD = 10      # cycles that each row of the plan's serial filter adds
 
 
@@ -44,7 +44,7 @@ def slot_enables(row, source_height):
 
 class Row:
     __slots__ = ("level", "row", "words", "issued", "first_word", "enables",
-                 "source_width", "width", "bottom")
+                 "source_width", "width", "bottom", "arrival")
 
     def __init__(self, level, row, widths, heights):
         self.level = level
@@ -54,6 +54,7 @@ class Row:
         self.words = (self.source_width + 3) // 4
         self.issued = 0
         self.first_word = 0
+        self.arrival = 0
         self.enables = slot_enables(row, heights[level - 1])
         self.bottom = tap_rows(row, heights[level - 1])[1]
 
@@ -257,6 +258,7 @@ def simulate(width, height, lanes, policy="deadline", skid=SKID_BEATS, slack=SLA
             current = pending
             pending = None
             current.first_word = issued
+            current.arrival = cycle + 1
             waiting_rows.append(current)
         if (current is not None and issued - freed < BUFFER_WORDS and cycle >= last_read + read_gap
                 and readable(current, current.issued)):
@@ -268,7 +270,7 @@ def simulate(width, height, lanes, policy="deadline", skid=SKID_BEATS, slack=SLA
                 current = None
 
         # Horizontal lanes: one group of pixels a cycle, no bubble between rows
-        if lane_row is None and waiting_rows:
+        if lane_row is None and waiting_rows and waiting_rows[0].arrival <= cycle:
             lane_row = waiting_rows.popleft()
             pixel = 0
         if lane_row is not None:
