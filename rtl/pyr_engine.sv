@@ -1,4 +1,4 @@
-// Pyramid engine: input writer, line buffer, row arbiter, shared filter and output
+// Pyramid engine, from the pixel input through the shared filter to the output packer
 module pyr_engine #(
   parameter int LANES = 2
 ) (

@@ -1,6 +1,6 @@
-// Horizontal lane: one output pixel a cycle from four taps of the tap window. Stages are
-// tap and coefficient select, partial products reduced to two rows, the sum with nine
-// fraction bits, and rounding with clamping to 8 bits.
+// Horizontal lane. It makes one output pixel a cycle from four taps of the tap window. The
+// stages are tap and coefficient select, partial products reduced to two rows, the whole sum
+// with nine fraction bits, and rounding with clamping to 8 bits.
 module pyr_horizontal_lane #(
   parameter int LANE = 0
 ) (
@@ -25,7 +25,7 @@ module pyr_horizontal_lane #(
   // Highest window column that tap 0 of this lane can use
   localparam int REACH = (LANE == 0) ? 3 : (LANE == 1) ? 5 : 6;
 
-  // Valid through the stages; each stage's registers are clocked only for a valid pixel
+  // Stage valids and clock gates
   logic [2:0] stage_valid;
   logic [3:0] stage_clock;
 
@@ -52,7 +52,7 @@ module pyr_horizontal_lane #(
     );
   end
 
-  // Tap and coefficient select; three times each coefficient for the radix-4 products
+  // Tap and coefficient select
   logic [9:0]         tap_value [4];
   logic signed [8:0]  tap_coefficient [4];
   logic signed [10:0] tap_triple [4];
@@ -110,7 +110,7 @@ module pyr_horizontal_lane #(
     return {rows[1], rows[0]};
   endfunction
 
-  // Partial products: each 2-bit digit of a tap picks 0, c, 2c or 3c
+  // Each 2-bit digit of a tap picks 0, c, 2c or 3c
   logic [WIDTH-1:0]   products [PRODUCTS];
   logic [2*WIDTH-1:0] reduced;
   logic [WIDTH-1:0]   partial_sum;
@@ -139,7 +139,7 @@ module pyr_horizontal_lane #(
     partial_carry <= reduced[2*WIDTH-1:WIDTH];
   end
 
-  // The whole sum, nine fraction bits
+  // Whole sum, nine fraction bits
   logic [WIDTH-1:0] total;
 
   always_ff @(posedge stage_clock[2])

@@ -1,4 +1,4 @@
-// Line buffer: eight two-port SRAMs in groups A (levels 0 and 1) and B (levels 2 to 5)
+// Line buffer of eight two-port SRAMs, group A for levels 0 and 1 and group B for levels 2 to 5
 module pyr_line_buffer (
   input  logic         clk,
   input  logic         rst_n,
@@ -10,7 +10,7 @@ module pyr_line_buffer (
   input  logic [7:0]   writer_address,
   input  logic [31:0]  writer_data,
 
-  // Write-back of levels 1 to 5; it takes a group-A port before the input writer
+  // Write-back of levels 1 to 5, ahead of the input writer on group A
   input  logic         store_valid,
   input  logic         store_group,
   input  logic [1:0]   store_slot,
@@ -95,7 +95,7 @@ module pyr_line_buffer (
     end
   end
 
-  // SRAMs; A0 to A3 are instances 0 to 3, B0 to B3 instances 4 to 7
+  // SRAMs A0 to A3, then B0 to B3
   logic [31:0] read_data [8];
 
   for (genvar index = 0; index < 8; index++) begin : g_sram
@@ -122,8 +122,8 @@ module pyr_line_buffer (
     end
   end
 
-  // Read data goes straight into the capture registers: it arrives 6.6 ns after the
-  // clock at the slow corner, so no gate may stand in front of them.
+  // Read data goes straight into the capture registers, because it arrives 6.6 ns after
+  // the clock at the slow corner.
   logic [31:0] capture [8];
   logic [7:0]  enable_delayed;
   logic [7:0]  captured;

@@ -1,4 +1,4 @@
-// Output packer: eight pixels a beat, a queue of four beats, and a registered skid buffer
+// Output packer with a four-beat queue and a registered skid buffer
 module pyr_output_packer #(
   parameter int LANES = 2
 ) (
@@ -30,7 +30,7 @@ module pyr_output_packer #(
   localparam int DEPTH = 4;
   localparam int BEAT_BITS = 77;
 
-  // Beat assembly; bytes past the beat's end start the next beat
+  // Beat assembly
   logic [2:0]  position;
   logic [63:0] current;
   logic        spill_valid;
@@ -111,7 +111,7 @@ module pyr_output_packer #(
     end
   end
 
-  // Beat queue; the lane sequencer holds a credit for every free place
+  // Beat queue, with a lane-sequencer credit for each free place
   logic [BEAT_BITS-1:0] queue [DEPTH];
   logic [1:0]           queue_write;
   logic [1:0]           queue_read;
@@ -149,7 +149,7 @@ module pyr_output_packer #(
 
   assign beat_credit = pop;
 
-  // Registered skid buffer: the queue side sees only the skid register's state
+  // Registered skid buffer
   logic                 skid_valid;
   logic [BEAT_BITS-1:0] skid;
   logic                 out_frame_end;

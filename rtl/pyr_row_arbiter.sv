@@ -1,7 +1,7 @@
-// Row-demand arbiter. It keeps the row and slot bookkeeping of every level, picks the next
-// output row that the shared filter makes, prepares that row's vertical coefficient set and
-// reads its source words. Level 1 goes first, then the rows that level 1's next row waits
-// for, then rows that end before the input writer needs level 1 again.
+// Row-demand arbiter. We keep the row and slot bookkeeping of every level, pick the next
+// output row for the shared filter, prepare its vertical coefficient set and read its source
+// words. Level 1 goes first, then the rows that level 1's next row waits for, then rows that
+// end before the input writer needs level 1 again.
 module pyr_row_arbiter #(
   parameter int LANES = 2
 ) (
@@ -52,9 +52,9 @@ module pyr_row_arbiter #(
   localparam logic [26:0] STEP = 27'd82575;
   localparam int BUFFER_WORDS = 8;
 
-  // Cycles that a level-1 row may start after the writer first needs it; the skid
-  // buffer holds the input meanwhile
-  localparam logic signed [14:0] SLACK = 15'sd16;
+  // A level-1 row may start this many cycles after the writer first needs it, while the
+  // skid buffer holds the input
+  localparam logic signed [14:0] SLACK = 15'sd10;
   localparam logic signed [14:0] FAR = 15'sd8191;
 
   // Level sizes, one level a cycle after the start, and each level's lane cycles a cycle
@@ -153,11 +153,11 @@ module pyr_row_arbiter #(
   assign heights[7] = 11'd0;
   assign cost[7] = 11'd0;
 
-  // Grant, and the granted level's next row computed once for all levels
+  // Grant and the granted level's state
   logic        grant_valid;
   logic [2:0]  grant_level;
-  logic        prep_valid;
-  logic [2:0]  prep_level;
+  logic        staged_valid;
+  logic [2:0]  staged_level;
   logic [10:0] next_row [8];
   logic [26:0] position [8];
   logic [10:0] done [8];
@@ -178,7 +178,7 @@ module pyr_row_arbiter #(
   assign granted_last = granted_row == heights[grant_level] - 11'd1;
 
   // The granted level's next row is worked out over the two cycles after the grant, and
-  // the level takes it before the next grant can be decided
+  // the level takes it before the next grant can be decided.
   logic        advance_clock;
   logic [10:0] advanced_row;
   logic [26:0] advanced_position;
@@ -209,8 +209,8 @@ module pyr_row_arbiter #(
   assign advanced_bottom = (advanced_middle + 11'd2 >= advanced_height) ? advanced_height - 11'd1
                                                                         : advanced_middle + 11'd2;
 
-  // Each level's row state is clocked only when its row advances, its count of finished
-  // rows only when one of its rows is stored
+  // Each level's row state is clocked only when its row advances, and its count of
+  // finished rows only when one of its rows is stored.
   for (genvar level = 1; level <= LEVELS; level++) begin : g_level
     logic        row_advance;
     logic        row_complete;
@@ -223,7 +223,7 @@ module pyr_row_arbiter #(
     logic        rows_granted;
     logic [10:0] rows_done;
 
-    assign row_advance = prep_valid && prep_level == 3'(level);
+    assign row_advance = staged_valid && staged_level == 3'(level);
     assign row_complete = store_done && store_level == 3'(level);
 
     pyr_clock_gate u_row_gate (
@@ -327,74 +327,84 @@ module pyr_row_arbiter #(
       deadline = $signed({2'b00, rows_cycles}) - $signed({5'b00000, write_word, 2'b00});
   end
 
-  // Flags are registered, a cycle old when the grant is decided
-  logic [LEVELS:1]    ready_q;
-  logic [LEVELS:1]    source_ready_q;
-  logic [LEVELS:1]    slot_free_q;
-  logic signed [14:0] budget_q;
+  // Policy terms. Rows that level 1's next row waits for form a chain up the levels, and
+  // the chain's head goes first. Other rows must fit before the writer's deadline, and one
+  // that frees a slot for the level below goes ahead of the others.
   logic [11:0]        backlog;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ready_q <= '0;
-      source_ready_q <= '0;
-      slot_free_q <= '0;
-      budget_q <= 15'sd0;
-    end else begin
-      ready_q <= source_ready & slot_free;
-      source_ready_q <= source_ready;
-      slot_free_q <= slot_free;
-      budget_q <= deadline + SLACK - $signed({3'b000, backlog});
-    end
-  end
-
-  // Grant decision
-  logic               pending_valid;
-  logic               read_active;
-  logic [7:0]         read_left;
-  logic               frame_active;
-  logic               may_decide;
   logic [2:0]         chain_head;
-  logic [2:0]         choice;
   logic signed [14:0] room;
   logic [LEVELS:2]    fitting;
   logic [LEVELS:2]    blocking;
 
-  assign may_decide = frame_active && !grant_valid && !prep_valid && !pending_valid
-                      && (!read_active || read_left < 8'd4);
-
   always_comb begin
     chain_head = 3'd6;
     for (int level = LEVELS - 1; level >= 1; level--)
-      if (slot_free_q[level])
+      if (slot_free[level])
         chain_head = 3'(level);
 
-    room = budget_q;
+    room = deadline + SLACK - $signed({3'b000, backlog});
     if (chain_head != 3'd1)
-      room = budget_q - $signed({4'b0000, cost[chain_head]});
+      room = room - $signed({4'b0000, cost[chain_head]});
 
     for (int level = 2; level <= LEVELS; level++) begin
-      fitting[level] = ready_q[level] && $signed({4'b0000, cost[level]}) <= room;
-      blocking[level] = fitting[level] && source_ready_q[level-1] && !slot_free_q[level-1];
+      fitting[level] = source_ready[level] && slot_free[level] && $signed({4'b0000, cost[level]}) <= room;
+      blocking[level] = fitting[level] && source_ready[level-1] && !slot_free[level-1];
     end
+  end
 
+  // The terms are registered a cycle before the grant, from state that no grant in flight
+  // can change by then
+  logic            first_ready;
+  logic            chain_ready;
+  logic [2:0]      chain_level;
+  logic [LEVELS:2] fitting_q;
+  logic [LEVELS:2] blocking_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_ready <= 1'b0;
+      chain_ready <= 1'b0;
+      chain_level <= 3'd1;
+      fitting_q <= '0;
+      blocking_q <= '0;
+    end else begin
+      first_ready <= source_ready[1] && slot_free[1];
+      chain_ready <= chain_head != 3'd1 && source_ready[chain_head];
+      chain_level <= chain_head;
+      fitting_q <= fitting;
+      blocking_q <= blocking;
+    end
+  end
+
+  // Grant decision
+  logic       pending_valid;
+  logic       read_active;
+  logic [7:0] read_left;
+  logic       frame_active;
+  logic       may_decide;
+  logic [2:0] choice;
+
+  assign may_decide = frame_active && !grant_valid && !staged_valid && !pending_valid
+                      && (!read_active || read_left < 8'd4);
+
+  always_comb begin
     choice = 3'd0;
-    if (ready_q[1])
+    if (first_ready)
       choice = 3'd1;
-    else if (chain_head != 3'd1 && source_ready_q[chain_head])
-      choice = chain_head;
-    else if (blocking != '0) begin
+    else if (chain_ready)
+      choice = chain_level;
+    else if (blocking_q != '0) begin
       for (int level = LEVELS; level >= 2; level--)
-        if (blocking[level])
+        if (blocking_q[level])
           choice = 3'(level);
     end else begin
       for (int level = LEVELS; level >= 2; level--)
-        if (fitting[level])
+        if (fitting_q[level])
           choice = 3'(level);
     end
   end
 
-  // The granted level's phase is picked with the grant, since a 16-way table select follows
+  // The granted level's phase is picked with the grant, since a 16-way table select follows.
   logic [3:0] choice_phase;
   logic [3:0] granted_phase;
 
@@ -438,7 +448,7 @@ module pyr_row_arbiter #(
       frame_active <= 1'b0;
   end
 
-  // Row set, first stage: tap rows, slot enables and the phase's coefficients
+  // Row set, first stage
   logic        clamp_top;
   logic        clamp_one;
   logic        clamp_two;
@@ -464,67 +474,67 @@ module pyr_row_arbiter #(
       granted_enables[slot] = presence[2'(slot) - rotation];
   end
 
-  logic        prep_clock;
-  logic [1:0]  prep_slot;
-  logic [35:0] prep_coefficients;
-  logic [2:0]  prep_clamps;
-  logic [1:0]  prep_rotation;
-  logic [3:0]  prep_enables;
-  logic [10:0] prep_bottom;
-  logic        prep_last;
+  logic        staged_clock;
+  logic [1:0]  staged_slot;
+  logic [35:0] staged_coefficients;
+  logic [2:0]  staged_clamps;
+  logic [1:0]  staged_rotation;
+  logic [3:0]  staged_enables;
+  logic [10:0] staged_bottom;
+  logic        staged_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-      prep_valid <= 1'b0;
+      staged_valid <= 1'b0;
     else
-      prep_valid <= grant_valid;
+      staged_valid <= grant_valid;
   end
 
   pyr_clock_gate u_prep_gate (
     .clk         (clk),
     .enable      (grant_valid),
     .test_enable (scan_en),
-    .gated_clk   (prep_clock)
+    .gated_clk   (staged_clock)
   );
 
-  always_ff @(posedge prep_clock or negedge rst_n) begin
+  always_ff @(posedge staged_clock or negedge rst_n) begin
     if (!rst_n) begin
-      prep_level <= 3'd1;
-      prep_enables <= 4'd0;
+      staged_level <= 3'd1;
+      staged_enables <= 4'd0;
     end else begin
-      prep_level <= grant_level;
-      prep_enables <= granted_enables;
+      staged_level <= grant_level;
+      staged_enables <= granted_enables;
     end
   end
 
-  always_ff @(posedge prep_clock) begin
-    prep_slot <= granted_row[1:0];
-    prep_coefficients <= vertical_table[granted_phase];
-    prep_clamps <= {clamp_two, clamp_one, clamp_top};
-    prep_rotation <= rotation;
-    prep_bottom <= bottom[grant_level];
-    prep_last <= granted_last;
+  always_ff @(posedge staged_clock) begin
+    staged_slot <= granted_row[1:0];
+    staged_coefficients <= vertical_table[granted_phase];
+    staged_clamps <= {clamp_two, clamp_one, clamp_top};
+    staged_rotation <= rotation;
+    staged_bottom <= bottom[grant_level];
+    staged_last <= granted_last;
   end
 
-  // Row set, second stage: taps that clamp onto one row add their coefficients
+  // Taps that clamp onto one row add their coefficients
   logic signed [10:0] tap_coefficient [4];
   logic signed [10:0] window_coefficient [4];
   logic [43:0]        slot_coefficients;
 
   always_comb begin
     for (int tap = 0; tap < 4; tap++)
-      tap_coefficient[tap] = 11'(signed'(prep_coefficients[tap*9 +: 9]));
-    window_coefficient[0] = prep_clamps[0] ? 11'sd0 : tap_coefficient[0];
+      tap_coefficient[tap] = 11'(signed'(staged_coefficients[tap*9 +: 9]));
+    window_coefficient[0] = staged_clamps[0] ? 11'sd0 : tap_coefficient[0];
     window_coefficient[1] = tap_coefficient[1];
-    if (prep_clamps[0])
+    if (staged_clamps[0])
       window_coefficient[1] = tap_coefficient[0] + tap_coefficient[1];
-    else if (prep_clamps[1])
+    else if (staged_clamps[1])
       window_coefficient[1] = tap_coefficient[1] + tap_coefficient[2] + tap_coefficient[3];
-    window_coefficient[2] = prep_clamps[1] ? 11'sd0
-                          : prep_clamps[2] ? tap_coefficient[2] + tap_coefficient[3] : tap_coefficient[2];
-    window_coefficient[3] = prep_clamps[2] ? 11'sd0 : tap_coefficient[3];
+    window_coefficient[2] = staged_clamps[1] ? 11'sd0
+                          : staged_clamps[2] ? tap_coefficient[2] + tap_coefficient[3] : tap_coefficient[2];
+    window_coefficient[3] = staged_clamps[2] ? 11'sd0 : tap_coefficient[3];
     for (int slot = 0; slot < 4; slot++)
-      slot_coefficients[slot*11 +: 11] = window_coefficient[2'(slot) - prep_rotation];
+      slot_coefficients[slot*11 +: 11] = window_coefficient[2'(slot) - staged_rotation];
   end
 
   // Pending row, waiting for the reads of the current one to end
@@ -540,7 +550,7 @@ module pyr_row_arbiter #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       pending_valid <= 1'b0;
-    else if (prep_valid)
+    else if (staged_valid)
       pending_valid <= 1'b1;
     else if (read_start)
       pending_valid <= 1'b0;
@@ -548,7 +558,7 @@ module pyr_row_arbiter #(
 
   pyr_clock_gate u_pending_gate (
     .clk         (clk),
-    .enable      (prep_valid),
+    .enable      (staged_valid),
     .test_enable (scan_en),
     .gated_clk   (pending_clock)
   );
@@ -558,16 +568,16 @@ module pyr_row_arbiter #(
       pending_level <= 3'd1;
       pending_enables <= 4'd0;
     end else begin
-      pending_level <= prep_level;
-      pending_enables <= prep_enables;
+      pending_level <= staged_level;
+      pending_enables <= staged_enables;
     end
   end
 
   always_ff @(posedge pending_clock) begin
-    pending_slot <= prep_slot;
+    pending_slot <= staged_slot;
     pending_coefficients <= slot_coefficients;
-    pending_bottom <= prep_bottom;
-    pending_last <= prep_last;
+    pending_bottom <= staged_bottom;
+    pending_last <= staged_last;
   end
 
   // Base address of each level's store
@@ -708,7 +718,8 @@ module pyr_row_arbiter #(
       backlog <= backlog + (grant_valid ? 12'(cost[grant_level]) : 12'd0) - 12'(group_issued);
   end
 
-  // Writer guard: level 0's row r overwrites row r - 4 in slot r mod 4
+  // Level-0 row r overwrites row r - 4 in slot r mod 4, so the writer waits for the
+  // level-1 rows that still read it.
   logic [1:0] write_slot;
   logic       guard_next;
   logic       guard_prep;
@@ -717,7 +728,7 @@ module pyr_row_arbiter #(
 
   assign write_slot = write_row[1:0];
   assign guard_next = !finished[1] && top_limit[1] <= write_row;
-  assign guard_prep = prep_valid && prep_level == 3'd1 && prep_enables[write_slot];
+  assign guard_prep = staged_valid && staged_level == 3'd1 && staged_enables[write_slot];
   assign guard_pending = pending_valid && pending_level == 3'd1 && pending_enables[write_slot];
   assign guard_read = read_active && read_level == 3'd1 && read_slots[write_slot] && write_word >= read_word;
   assign write_blocked = guard_next || guard_prep || guard_pending || guard_read;

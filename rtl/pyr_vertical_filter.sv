@@ -1,8 +1,8 @@
-// Vertical filter and lane sequencer. Each read word of the four slots becomes four
-// intermediate columns (two at one lane) with the row's folded coefficient set, and the
-// columns wait in an 8-word column buffer. The sequencer then issues one group of output
-// pixels a cycle to the lanes, loads the 12-column tap window they need, and frees the
-// buffer words that no later pixel of the row uses.
+// Vertical filter and lane sequencer. Each word read from the four slots becomes four
+// intermediate columns (two at one lane) through the row's folded coefficient set, and the
+// columns wait in an 8-word column buffer. The sequencer issues one group of output pixels
+// a cycle to the lanes, loads the 12-column tap window that they need, and frees the buffer
+// words that no later pixel of the row uses.
 module pyr_vertical_filter #(
   parameter int LANES = 2
 ) (
@@ -58,7 +58,7 @@ module pyr_vertical_filter #(
   localparam logic [26:0] STEP = 27'd82575;
   localparam int BEATS = 4;
 
-  // Read pipeline: SRAM access, then capture
+  // Read pipeline
   logic read_access;
   logic first_access;
   logic read_capture;
@@ -99,7 +99,7 @@ module pyr_vertical_filter #(
     end
   end
 
-  // Column stage valid; at one lane each word takes two cycles, low half first
+  // At one lane a word takes two cycles, low half first
   logic column_valid;
   logic column_half;
 
@@ -149,7 +149,7 @@ module pyr_vertical_filter #(
     return {rows[1], rows[0]};
   endfunction
 
-  // Column sums: 16 partial products of the four slots and the rounding constant
+  // Column sums
   logic [WIDTH-1:0] column_sum [COLUMNS];
   logic [WIDTH-1:0] column_carry [COLUMNS];
 
@@ -196,7 +196,7 @@ module pyr_vertical_filter #(
     end
   end
 
-  // Column buffer: eight words of four 10-bit intermediate columns
+  // Column buffer
   logic [39:0] buffer [8];
   logic [9:0]  written_words;
   logic [9:0]  intermediate [COLUMNS];
@@ -242,7 +242,7 @@ module pyr_vertical_filter #(
       written_words <= written_words + 10'd1;
   end
 
-  // Lane sequencer: the row in the lanes and the one whose reads have started
+  // Lane sequencer rows
   logic        active;
   logic [2:0]  active_level;
   logic [1:0]  active_slot;
@@ -302,7 +302,7 @@ module pyr_vertical_filter #(
     return plan;
   endfunction
 
-  // The plan of the group in turn is registered, made a cycle ahead from the next positions
+  // The current group's plan is registered, made a cycle ahead from the next positions
   group_plan_t plan;
   logic [10:0] whole [LANES];
   logic [9:0]  available;
@@ -317,7 +317,7 @@ module pyr_vertical_filter #(
     for (int lane = 0; lane < LANES; lane++)
       whole[lane] = lane_position[lane][26:16];
 
-    // The counts wrap, and a row's first word may not be written yet, which reads as negative
+    // The counts wrap. A row's first word may not be written yet, which reads as negative.
     available = written_words - active_first;
     advance = active && !available[9] && {1'b0, plan.end_word} < available && credits >= 3'(plan.beats);
   end
@@ -327,8 +327,8 @@ module pyr_vertical_filter #(
   assign pixel_valid = plan.lanes;
   assign base_word = plan.base_word;
 
-  // A row enters the lanes from the waiting register, a cycle after its reads start at
-  // the earliest, which is long before its first word is written
+  // A row enters the lanes from the waiting register, at the earliest a cycle after its
+  // reads start, which is long before its first word is written.
   logic load_active;
   logic active_clock;
   logic waiting_clock;
@@ -351,7 +351,7 @@ module pyr_vertical_filter #(
     end
   end
 
-  // Row parameters: the waiting row's on its arrival, the active row's when it starts
+  // Row parameters
   pyr_clock_gate u_waiting_gate (
     .clk         (clk),
     .enable      (row_valid),
@@ -453,7 +453,7 @@ module pyr_vertical_filter #(
     end
   end
 
-  // Words below the group's base are no longer needed; at a row end all of the row's are
+  // Words below the group's base are free, and at a row end all of the row's words are
   always_comb begin
     column_free = 3'd0;
     if (advance)
@@ -469,7 +469,7 @@ module pyr_vertical_filter #(
       credits <= credits - (advance ? 3'(beats) : 3'd0) + 3'(beat_credit);
   end
 
-  // Tap columns relative to the window base; edge taps repeat the edge column
+  // Tap columns relative to the window base
   logic [LANES*16-1:0] taps;
   logic [10:0]         window_base;
 

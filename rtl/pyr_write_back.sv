@@ -1,4 +1,4 @@
-// Write-back: packs the lanes' pixels of levels 1 to 5 into words for the level's own store
+// Write-back of levels 1 to 5, packing the lanes' pixels into words for the level's own store
 module pyr_write_back #(
   parameter int LANES = 2
 ) (
@@ -137,8 +137,8 @@ module pyr_write_back #(
     end
   end
 
-  // Words of the row in production already in the SRAM write registers; a row of the
-  // level below may read each of them from the next cycle on
+  // Words of the row in production that are in the SRAM write registers. The next level
+  // may read each of them from the following cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       store_words <= 8'd0;
