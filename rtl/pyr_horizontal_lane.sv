@@ -70,14 +70,15 @@ module pyr_horizontal_lane #(
 
   assign phase_coefficients = horizontal_table[phase];
 
+  // Each tap selects among the window columns that it can reach
   always_ff @(posedge stage_clock[0]) begin
     for (int tap = 0; tap < 4; tap++) begin
-      logic [3:0] index;
+      logic [9:0] value;
       logic signed [8:0] weight;
-      index = taps[tap*4 +: 4];
-      if (index > 4'(REACH + tap))
-        index = 4'(REACH + tap);
-      tap_value[tap] <= column_value[index];
+      value = 10'd0;
+      for (int column = 0; column <= REACH + tap; column++)
+        value = value | (taps[tap*4 +: 4] == 4'(column) ? column_value[column] : 10'd0);
+      tap_value[tap] <= value;
       weight = phase_coefficients[tap*9 +: 9];
       tap_coefficient[tap] <= weight;
       tap_triple[tap] <= 11'(weight) + (11'(weight) <<< 1);

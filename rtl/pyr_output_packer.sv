@@ -64,6 +64,18 @@ module pyr_output_packer #(
     spill = complete && tag_row_end && filled > 4'd8;
   end
 
+  // Only three lanes can end a row with two beats, the second a cycle later
+  if (LANES > 2) begin : g_spill
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        spill_valid <= 1'b0;
+      else
+        spill_valid <= spill;
+    end
+  end else begin : g_no_spill
+    assign spill_valid = 1'b0;
+  end
+
   logic data_clock;
 
   pyr_clock_gate u_data_gate (
@@ -97,11 +109,9 @@ module pyr_output_packer #(
     if (!rst_n) begin
       position <= 3'd0;
       spill_count <= 3'd0;
-      spill_valid <= 1'b0;
       spill_level <= 3'd0;
       spill_frame_end <= 1'b0;
     end else begin
-      spill_valid <= spill;
       if (tag_valid) begin
         position <= tag_row_end ? 3'd0 : filled[2:0];
         spill_count <= filled[2:0];

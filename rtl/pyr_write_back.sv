@@ -75,6 +75,18 @@ module pyr_write_back #(
     spill = complete && tag_row_end && filled > 3'd4;
   end
 
+  // Only three lanes can end a row with two words to store, the second a cycle later
+  if (LANES > 2) begin : g_spill
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        spill_valid <= 1'b0;
+      else
+        spill_valid <= spill;
+    end
+  end else begin : g_no_spill
+    assign spill_valid = 1'b0;
+  end
+
   // Word data, clocked only while pixels arrive or a spilled word leaves
   logic data_clock;
 
@@ -100,7 +112,6 @@ module pyr_write_back #(
     if (!rst_n) begin
       position <= 2'd0;
       word_index <= 8'd0;
-      spill_valid <= 1'b0;
       spill_level <= 3'd0;
       spill_slot <= 2'd0;
       store_valid <= 1'b0;
@@ -110,7 +121,6 @@ module pyr_write_back #(
       store_address <= 9'd0;
       store_level <= 3'd0;
     end else begin
-      spill_valid <= spill;
       store_valid <= complete || spill_valid;
       if (spill_valid) begin
         store_last <= 1'b1;
