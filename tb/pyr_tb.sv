@@ -1629,6 +1629,7 @@ module pyr_tb;
     int carried;
     int dropped;
     bit aborted;
+    int writes;
     real spacing;
     logic [11:0] base;
     logic [31:0] target;
@@ -1643,23 +1644,26 @@ module pyr_tb;
     // out a request some pclk cycles after presetn, while the idle bus already shows other data.
     for (int pass = 0; pass < 2; pass++) begin
       base = (pass == 0) ? HCOEF_ADDRESS : VCOEF_ADDRESS;
-      spacing = (pass == 0) ? 8.7 : 12.1;
+      spacing = (pass == 0) ? 8.7 : 13.7;
+      writes = (pass == 0) ? 24 : 32;
       carried = 0;
       dropped = 0;
       if (pass == 1)
         set_core_period(SLOW_CORE_PERIOD);
-      for (int offset = 0; offset < 24; offset++) begin
+      for (int offset = 0; offset < writes; offset++) begin
         target = sign_extend((offset % 2 == 0) ? 9'h155 : 9'h0AA);
         old = sign_extend(coefficient_memory[(pass == 0 ? 64 : 0) + offset]);
         fork
-          apb_write(base + 12'(4 * offset), target, error);
+          begin
+            apb_write(base + 12'(4 * offset), target, error);
+            aborted = apb_aborted;
+          end
           begin
             @(negedge pclk);
             #(spacing * offset + 3.1);
             apb_reset_pulse(reset_minimum + 3.3 * (offset % 3));
           end
         join
-        aborted = apb_aborted;
         if (!aborted && error)
           fail($sformatf("coefficient write ended before presetn (offset %0d) with PSLVERR", offset));
         read_value(base + 12'(4 * offset), data);
@@ -1679,6 +1683,8 @@ module pyr_tb;
         read_expect(base + 12'(4 * offset), later, 32'hFFFF_FFFF,
                     $sformatf("coefficient at %h some cycles after a write that followed presetn", base + 12'(4 * offset)));
       end
+      $display("presetn sweep at clk_core %0.1f ns: %0d writes carried out, %0d dropped, %0d completed before the reset",
+               core_period, carried, dropped, writes - carried - dropped);
       if (carried == 0 || dropped == 0)
         fail($sformatf("bench: of the writes that presetn ended with clk_core at %0.1f ns, %0d were carried out and %0d not",
                        core_period, carried, dropped));
@@ -1691,7 +1697,7 @@ module pyr_tb;
                   entry < 24 ? sign_extend(9'(entry * 37 + 5)) : sign_extend(coefficient_memory[64 + entry]),
                   32'hFFFF_FFFF, $sformatf("HCOEF[%0d] after the presetn passes", entry));
       read_expect(VCOEF_ADDRESS + 12'(4 * entry),
-                  entry < 24 ? sign_extend(9'(entry * 53 + 5)) : sign_extend(coefficient_memory[entry]),
+                  entry < 32 ? sign_extend(9'(entry * 53 + 5)) : sign_extend(coefficient_memory[entry]),
                   32'hFFFF_FFFF, $sformatf("VCOEF[%0d] after the presetn passes", entry));
     end
     load_coefficients(0);
