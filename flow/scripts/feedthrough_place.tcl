@@ -1,8 +1,9 @@
 # Feedthrough registers in the edge columns
-# After global placement, every cell between a feedthrough port and its register (the port buffer and the flop
-# itself) is moved to the column beside its pin, at the pin's height: the first stage and the returning credit's
-# second stage to the west column, the second stage and the credit's first stage to the east column. Detailed
-# placement then legalizes them there. The wires between the columns are then straight and run in the corridor.
+# After global placement, every cell between a feedthrough port and its register (the port buffer, any buffer
+# that timing-driven placement added, and the flop itself) is moved to the column beside its pin, at the pin's
+# height: the first stage and the returning credit's second stage to the west column, the second stage and the
+# credit's first stage to the east column. Detailed placement then legalizes them there. The wires between the
+# columns are then straight and run in the corridor.
 
 source $::env(FLOW_DIR)/scripts/floorplan_util.tcl
 
@@ -20,18 +21,21 @@ proc other_end {net inst} {
 }
 
 set moved 0
+set ports 0
+set registers 0
 foreach side {west east} prefix {ftw_ fte_} {
   foreach bterm [$block getBTerms] {
     if {![string match "${prefix}*" [$bterm getName]]} { continue }
+    incr ports
     set pin [$bterm getBBox]
     set pin_y [to_um [expr {([$pin yMin] + [$pin yMax]) / 2}]]
     set row_y [expr {$core_y0 + floor(($pin_y - $core_y0) / $row_height) * $row_height}]
     set x [expr {$side eq "west" ? $core_x0 : $core_x1}]
 
-    # Port buffer, then the register behind it
+    # Buffers, then the register behind them
     set inst ""
     set net [$bterm getNet]
-    for {set step 0} {$step < 2} {incr step} {
+    for {set step 0} {$step < 6} {incr step} {
       set inst [other_end $net $inst]
       if {$inst eq "" || [$inst isFixed]} { break }
       set width [to_um [[$inst getMaster] getWidth]]
@@ -39,6 +43,10 @@ foreach side {west east} prefix {ftw_ fte_} {
       $inst setLocation [to_dbu $cell_x] [to_dbu $row_y]
       set x [expr {$side eq "west" ? $x + $width : $x - $width}]
       incr moved
+      if {[$inst findITerm CLK] ne "NULL"} {
+        incr registers
+        break
+      }
 
       # Continue on the cell's other signal pin
       set next "NULL"
@@ -50,4 +58,7 @@ foreach side {west east} prefix {ftw_ fte_} {
     }
   }
 }
-puts "Feedthrough cells moved to the edge columns: $moved"
+puts "Feedthrough cells moved to the edge columns: $moved, $registers of them registers"
+if {$registers != $ports} {
+  utl::error FLW 906 "Only $registers of $ports feedthrough ports reach a register within six cells"
+}
