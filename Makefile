@@ -33,8 +33,9 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-.PHONY: all synth floorplan global-place detail-place place ci ci-place early timing image clean FORCE
-all: place
+.PHONY: all synth floorplan global-place detail-place place cts global-route detail-route final ci ci-place early \
+  timing image clean FORCE
+all: final
 
 # Synthesis
 SYNTH_INPUTS := $(if $(VERILOG_FILES),$(VERILOG_FILES),$(RTL)) flow/scripts/synth_keep.tcl flow/constraints/pyr_top_func.sdc
@@ -83,6 +84,42 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 detail-place: $(RESULTS)/3_place.odb
 
 place: detail-place timing early
+
+# Clock trees, the SRAM clocks and repair at both corners
+CTS_INPUTS := flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/tree_repair.tcl flow/scripts/sram_clock.tcl \
+  flow/scripts/report_tree.tcl
+
+$(STAMPS)/cts: $(STAMPS)/place FORCE
+	$(call stamp,$(CTS_INPUTS),Clock,$<)
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts $(RESULTS)/3_place.odb
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	$(ORFS) do-cts
+
+cts: $(RESULTS)/4_cts.odb
+
+# Global routing with repair and antenna diodes, filler cells, detailed routing
+ROUTE_INPUTS := flow/scripts/fastroute.tcl flow/scripts/fill.tcl
+
+$(STAMPS)/route: $(STAMPS)/cts FORCE
+	$(call stamp,$(ROUTE_INPUTS),Routing,$<)
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/route $(RESULTS)/4_cts.odb
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	$(ORFS) do-5_1_grt
+
+global-route: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+detail-route: $(RESULTS)/5_route.odb
+
+# Final database, netlist and GDS
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	$(ORFS) do-finish do-gds
+
+final: $(RESULTS)/6_final.gds
 
 # Slow-corner timing of the placed design, by path class
 timing: $(RESULTS)/3_place.odb

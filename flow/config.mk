@@ -82,6 +82,12 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/supplies.tcl
 # Clock
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
+# The builder keeps its buffers off the SRAMs by default and then strings 600 to 1,000 um wires from the central
+# region into the channels and edge columns. Placed over the SRAMs, they are legalized into the nearest channel
+# instead. CTS_ARGS replaces the two settings above, so they are repeated here.
+export CTS_ARGS               = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -distance_between_buffers $(CTS_BUF_DISTANCE) -repair_clock_nets -no_obstruction_aware
+export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.03
@@ -89,5 +95,9 @@ export SETUP_SLACK_MARGIN     = 0.0
 export TNS_END_PERCENT        = 100
 
 # Routing
-export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = Metal5
+export MIN_ROUTING_LAYER    = Metal2
+export MAX_ROUTING_LAYER    = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/fill.tcl
+# Decap cells break the kit's M1.b rule, so rows are filled with plain filler cells only.
+export FILL_CELLS           = sg13g2_fill_2 sg13g2_fill_1

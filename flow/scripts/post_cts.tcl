@@ -1,6 +1,19 @@
-# Port budgets follow the built tree: the SDC is read again with the tree in place, so that at_mean_arrival gives
-# each port its reference pin, and timing is repaired only then
+# After the tree: fanout, SRAM clocks, constraints again, repair
+
+source $::env(FLOW_DIR)/scripts/tree_repair.tcl
+source $::env(FLOW_DIR)/scripts/sram_clock.tcl
+
+# Port budgets follow the built tree. The SDC is read again so that at_mean_arrival gives each port its
+# reference pin, and timing is repaired only then.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Setup and hold at the slow and fast corners
 repair_timing_helper
 detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+source $::env(FLOW_DIR)/scripts/report_tree.tcl
