@@ -177,6 +177,7 @@ module pyr_engine #(
   logic [119:0]        window;
   logic [LANES-1:0]    lane_valid;
   logic [LANES*16-1:0] lane_taps;
+  logic [LANES-1:0]    phase_valid;
   logic [LANES*4-1:0]  lane_phase;
   logic                tag_valid;
   logic [LANES-1:0]    tag_lanes;
@@ -210,6 +211,7 @@ module pyr_engine #(
     .window           (window),
     .lane_valid       (lane_valid),
     .lane_taps        (lane_taps),
+    .phase_valid      (phase_valid),
     .lane_phase       (lane_phase),
     .tag_valid        (tag_valid),
     .tag_lanes        (tag_lanes),
@@ -233,6 +235,7 @@ module pyr_engine #(
       .window    (window),
       .valid     (lane_valid[lane]),
       .taps      (lane_taps[lane*16 +: 16]),
+      .phase_valid (phase_valid[lane]),
       .phase     (lane_phase[lane*4 +: 4]),
       .pixel     (pixels[lane*8 +: 8])
     );

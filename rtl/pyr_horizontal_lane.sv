@@ -1,6 +1,7 @@
 // Horizontal lane. It makes one output pixel a cycle from four taps of the tap window. The
-// stages are tap and coefficient select, partial products reduced to two rows, the whole sum
-// with nine fraction bits, and rounding with clamping to 8 bits.
+// phase's coefficients are selected a cycle ahead, then the stages are tap select, partial
+// products reduced to two rows, the whole sum with nine fraction bits, and rounding with
+// clamping to 8 bits.
 module pyr_horizontal_lane #(
   parameter int LANE = 0
 ) (
@@ -11,6 +12,7 @@ module pyr_horizontal_lane #(
   input  logic [119:0] window,
   input  logic         valid,
   input  logic [15:0]  taps,
+  input  logic         phase_valid,
   input  logic [3:0]   phase,
   output logic [7:0]   pixel
 );
@@ -52,23 +54,36 @@ module pyr_horizontal_lane #(
     );
   end
 
-  // Tap and coefficient select
-  logic [9:0]         tap_value [4];
-  logic signed [8:0]  tap_coefficient [4];
-  logic signed [10:0] tap_triple [4];
-
-  logic [9:0]  column_value [12];
+  // Coefficient select, a cycle ahead of the taps
   logic [35:0] horizontal_table [16];
   logic [35:0] phase_coefficients;
+  logic        coefficient_clock;
 
   always_comb begin
-    for (int column = 0; column < 12; column++)
-      column_value[column] = window[column*10 +: 10];
     for (int entry = 0; entry < 16; entry++)
       horizontal_table[entry] = cfg_hcoef[entry*36 +: 36];
   end
 
-  assign phase_coefficients = horizontal_table[phase];
+  pyr_clock_gate u_coefficient_gate (
+    .clk         (clk),
+    .enable      (phase_valid),
+    .test_enable (scan_en),
+    .gated_clk   (coefficient_clock)
+  );
+
+  always_ff @(posedge coefficient_clock)
+    phase_coefficients <= horizontal_table[phase];
+
+  // Tap select, and three times each coefficient for the radix-4 products
+  logic [9:0]         column_value [12];
+  logic [9:0]         tap_value [4];
+  logic signed [8:0]  tap_coefficient [4];
+  logic signed [10:0] tap_triple [4];
+
+  always_comb begin
+    for (int column = 0; column < 12; column++)
+      column_value[column] = window[column*10 +: 10];
+  end
 
   // Each tap selects among the window columns that it can reach
   always_ff @(posedge stage_clock[0]) begin

@@ -327,6 +327,16 @@ module pyr_row_arbiter #(
       deadline = $signed({2'b00, rows_cycles}) - $signed({5'b00000, write_word, 2'b00});
   end
 
+  // The deadline is registered, so the grant sees it two cycles late
+  logic signed [14:0] deadline_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      deadline_q <= FAR;
+    else
+      deadline_q <= deadline;
+  end
+
   // Policy terms. Rows that level 1's next row waits for form a chain up the levels, and
   // the chain's head goes first. Other rows must fit before the writer's deadline, and one
   // that frees a slot for the level below goes ahead of the others.
@@ -342,7 +352,7 @@ module pyr_row_arbiter #(
       if (slot_free[level])
         chain_head = 3'(level);
 
-    room = deadline + SLACK - $signed({3'b000, backlog});
+    room = deadline_q + SLACK - $signed({3'b000, backlog});
     if (chain_head != 3'd1)
       room = room - $signed({4'b0000, cost[chain_head]});
 

@@ -36,6 +36,7 @@ module pyr_vertical_filter #(
   output logic [119:0]         window,
   output logic [LANES-1:0]     lane_valid,
   output logic [LANES*16-1:0]  lane_taps,
+  output logic [LANES-1:0]     phase_valid,
   output logic [LANES*4-1:0]   lane_phase,
 
   // Row tag, aligned with the lane outputs
@@ -235,10 +236,14 @@ module pyr_vertical_filter #(
     end
   end
 
+  logic word_written;
+
+  assign word_written = sum_valid && sum_half == 1'(HALVES - 1);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       written_words <= 10'd0;
-    else if (sum_valid && sum_half == 1'(HALVES - 1))
+    else if (word_written)
       written_words <= written_words + 10'd1;
   end
 
@@ -303,6 +308,7 @@ module pyr_vertical_filter #(
   endfunction
 
   // The current group's plan is registered, made a cycle ahead from the next positions
+  logic        load_active;
   group_plan_t plan;
   logic [10:0] whole [LANES];
   logic [9:0]  available;
@@ -316,10 +322,18 @@ module pyr_vertical_filter #(
   always_comb begin
     for (int lane = 0; lane < LANES; lane++)
       whole[lane] = lane_position[lane][26:16];
-
-    // The counts wrap. A row's first word may not be written yet, which reads as negative.
-    available = written_words - active_first;
     advance = active && !available[9] && {1'b0, plan.end_word} < available && credits >= 3'(plan.beats);
+  end
+
+  // Words of the active row in the column buffer. The counts wrap, and a row's first word
+  // may not be written yet, which reads as negative.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      available <= 10'd0;
+    else if (load_active)
+      available <= written_words + 10'(word_written) - waiting_first;
+    else
+      available <= available + 10'(word_written);
   end
 
   assign beats = plan.beats;
@@ -329,7 +343,6 @@ module pyr_vertical_filter #(
 
   // A row enters the lanes from the waiting register, at the earliest a cycle after its
   // reads start, which is long before its first word is written.
-  logic load_active;
   logic active_clock;
   logic waiting_clock;
 
@@ -548,8 +561,11 @@ module pyr_vertical_filter #(
     for (int word = 0; word < 3; word++)
       window[word*40 +: 40] <= buffer[issue_pointer + 3'(word)];
     lane_taps <= issue_taps;
-    lane_phase <= issue_phase;
   end
+
+  // The lanes select their coefficients a cycle ahead of their taps
+  assign phase_valid = issue_lanes;
+  assign lane_phase = issue_phase;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
