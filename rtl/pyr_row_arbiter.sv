@@ -164,16 +164,15 @@ module pyr_row_arbiter #(
   logic [10:0] top_limit [8];
   logic [10:0] bottom [8];
   logic        finished [8];
+  logic [2:0]  clamps [8];
 
   logic [10:0] granted_row;
   logic [26:0] granted_position;
-  logic [10:0] granted_middle;
   logic [10:0] source_height;
   logic        granted_last;
 
   assign granted_row = next_row[grant_level];
   assign granted_position = position[grant_level];
-  assign granted_middle = granted_position[26:16];
   assign source_height = heights[grant_level - 3'd1];
   assign granted_last = granted_row == heights[grant_level] - 11'd1;
 
@@ -209,6 +208,13 @@ module pyr_row_arbiter #(
   assign advanced_bottom = (advanced_middle + 11'd2 >= advanced_height) ? advanced_height - 11'd1
                                                                         : advanced_middle + 11'd2;
 
+  // Which taps of the next row clamp, at the top or at the bottom of the source
+  logic [2:0] advanced_clamps;
+
+  assign advanced_clamps = {advanced_middle + 11'd2 >= advanced_height,
+                            advanced_middle + 11'd1 >= advanced_height,
+                            advanced_middle == 11'd0};
+
   // Each level's row state is clocked only when its row advances, and its count of
   // finished rows only when one of its rows is stored.
   for (genvar level = 1; level <= LEVELS; level++) begin : g_level
@@ -221,6 +227,7 @@ module pyr_row_arbiter #(
     logic [10:0] row_top_limit;
     logic [10:0] row_bottom;
     logic        rows_granted;
+    logic [2:0]  row_clamps;
     logic [10:0] rows_done;
 
     assign row_advance = staged_valid && staged_level == 3'(level);
@@ -247,18 +254,21 @@ module pyr_row_arbiter #(
         row_top_limit <= 11'd4;
         row_bottom <= 11'd2;
         rows_granted <= 1'b0;
+        row_clamps <= 3'b001;
       end else if (frame_start) begin
         row_count <= 11'd0;
         row_position <= 27'd0;
         row_top_limit <= 11'd4;
         row_bottom <= 11'd2;
         rows_granted <= 1'b0;
+        row_clamps <= 3'b001;
       end else begin
         row_count <= advanced_row;
         row_position <= advanced_position;
         row_top_limit <= advanced_top_limit;
         row_bottom <= advanced_bottom;
         rows_granted <= advanced_last;
+        row_clamps <= advanced_clamps;
       end
     end
 
@@ -276,6 +286,7 @@ module pyr_row_arbiter #(
     assign top_limit[level] = row_top_limit;
     assign bottom[level] = row_bottom;
     assign finished[level] = rows_granted;
+    assign clamps[level] = row_clamps;
     assign done[level] = rows_done;
   end
 
@@ -291,6 +302,8 @@ module pyr_row_arbiter #(
   assign bottom[7] = 11'd0;
   assign finished[0] = 1'b1;
   assign finished[7] = 1'b1;
+  assign clamps[0] = 3'd0;
+  assign clamps[7] = 3'd0;
 
   // Readiness. A row of levels 2 to 6 may start once its bottom source row is granted,
   // since its reads of that row wait behind the write-back word by word.
@@ -467,11 +480,9 @@ module pyr_row_arbiter #(
   logic [3:0]  granted_enables;
   logic [35:0] vertical_table [16];
 
-  assign clamp_top = granted_middle == 11'd0;
-  assign clamp_one = granted_middle + 11'd1 >= source_height;
-  assign clamp_two = granted_middle + 11'd2 >= source_height;
+  assign {clamp_two, clamp_one, clamp_top} = clamps[grant_level];
   assign presence = {!clamp_two, !clamp_one, 1'b1, !clamp_top};
-  assign rotation = granted_middle[1:0] - 2'd1;
+  assign rotation = granted_position[17:16] - 2'd1;
 
   always_comb begin
     for (int phase = 0; phase < 16; phase++)
@@ -625,8 +636,16 @@ module pyr_row_arbiter #(
 
   assign source_level = read_level - 3'd1;
 
+  // Finished rows of the stores that the write-back fills; level 1 never waits on them
+  logic [10:0] stored_rows [8];
+
+  always_comb begin
+    for (int level = 0; level < 8; level++)
+      stored_rows[level] = (level == 0) ? 11'd0 : done[level];
+  end
+
   // A row that reads its bottom source row behind the write-back stays a word behind it
-  assign readable = read_level == 3'd1 || done[source_level] > read_bottom
+  assign readable = read_level == 3'd1 || stored_rows[source_level] > read_bottom
                     || (store_level == source_level && store_words > read_word);
 
   // The next row's reads follow the current row's last read without a gap
