@@ -33,8 +33,8 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-.PHONY: all synth floorplan global-place detail-place place cts global-route detail-route final ci ci-place early \
-  timing image clean FORCE
+.PHONY: all synth floorplan global-place detail-place place cts global-route detail-route final signoff own-checks \
+  ci ci-place early timing image clean FORCE
 all: final
 
 # Synthesis
@@ -98,8 +98,8 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts $(RESULTS)/3_place.odb
 
 cts: $(RESULTS)/4_cts.odb
 
-# Global routing with repair and antenna diodes, filler cells, detailed routing
-ROUTE_INPUTS := flow/scripts/fastroute.tcl flow/scripts/fill.tcl
+# Global routing with repair and antenna diodes, detailed routing with antenna repair, filler cells
+ROUTE_INPUTS := flow/scripts/fastroute.tcl
 
 $(STAMPS)/route: $(STAMPS)/cts FORCE
 	$(call stamp,$(ROUTE_INPUTS),Routing,$<)
@@ -149,9 +149,27 @@ ci-place: $(RESULTS)/3_3_place_gp.odb
 
 # Everything CI runs on a landing
 ci:
-	timeout 1h signoff run signoff/pyr_top.toml --only lock,design,bench -j $(NUM_CORES)
+	timeout 1h signoff run signoff/pyr_top.toml --only lock,design,bench,mutants -j $(NUM_CORES)
+	timeout 20m tests/xcheck/run.sh
 	$(MAKE) ci-place
 	$(MAKE) early EARLY_ODB=$(RESULTS)/3_3_place_gp.odb
+
+# The project's own checks, each on its default inputs: the final layout and the sign-off run's parasitics
+OWN_CHECKS = $(shell find scripts/checks -maxdepth 1 -type f -perm -u+x 2> /dev/null | sort)
+
+own-checks:
+	@test -n "$(OWN_CHECKS)" || { echo "own-checks: no check scripts under scripts/checks"; exit 1; }
+	status=0; \
+	for check in $(OWN_CHECKS); do echo "== $$check"; timeout 2h $$check || status=1; done; \
+	exit $$status
+
+# Sign-off: the level from its sources to GDS, every check of the sign-off command in both modes and at every
+# corner, then the project's own checks. Both parts run before the verdict, so that one report holds every miss.
+signoff: final
+	status=0; \
+	timeout 12h signoff run signoff/pyr_top.toml --out build/signoff/pyr_top -j $(NUM_CORES) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(WORK_DIR)

@@ -1,7 +1,13 @@
 # Global routing resources
+
+# The global router counts no Metal5 capacity over an SRAM while Metal5 is its top layer, because no via could
+# leave Metal5 there. It is given TopMetal1 too, at no capacity, so that the feedthrough and the line-buffer
+# buses can cross the SRAMs on Metal5 as planned. Detailed routing stops at MAX_ROUTING_LAYER (Metal5).
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-TopMetal1
+set_global_routing_layer_adjustment TopMetal1 1.0
+
 # Metal2 carries most cell pins and the SRAM pins, so it gets the largest reserve; the upper layers are mostly free
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
