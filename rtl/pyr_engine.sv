@@ -1,4 +1,4 @@
-// Pyramid engine, from the pixel input through the shared filter to the output packer
+// Pyramid engine, from the pixel input through the filter to the output packer
 module pyr_engine #(
   parameter int LANES = 2
 ) (

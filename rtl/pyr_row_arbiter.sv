@@ -1,5 +1,5 @@
 // Row-demand arbiter. We keep the row and slot bookkeeping of every level, pick the next
-// output row for the shared filter, prepare its vertical coefficient set and read its source
+// output row for the filter, prepare its vertical coefficient set and read its source
 // words. Level 1 goes first, then the rows that level 1's next row waits for, then rows that
 // end before the input writer needs level 1 again.
 module pyr_row_arbiter #(
