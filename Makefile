@@ -33,8 +33,8 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-.PHONY: all synth floorplan global-place detail-place place cts global-route detail-route final signoff own-checks \
-  ci ci-place early timing image clean FORCE
+.PHONY: all synth floorplan global-place detail-place place cts global-route detail-route final feed-points signoff own-checks \
+  ci ci-place early timing image routed-image clean FORCE
 all: final
 
 # Synthesis
@@ -132,6 +132,10 @@ image: $(RESULTS)/3_place.odb
 	cd $(WORK_DIR) && ODB=$< BOXES=$(WORK_DIR)/reports/placed_boxes.txt $(OPENROAD) $(CURDIR)/flow/scripts/layout_dump.tcl
 	timeout 10m $(PYTHON_EXE) flow/scripts/layout_image.py $(WORK_DIR)/reports/placed_boxes.txt runs/pyr_top_placed.png
 
+# Picture of the routed layout for runs/
+routed-image: $(RESULTS)/6_final.gds
+	timeout 20m $(PYTHON_EXE) flow/scripts/routed_image.py $< runs/pyr_top_routed.png
+
 # Constraints and taps at every mode and corner, on the placed layout
 EARLY_ODB ?= $(RESULTS)/3_place.odb
 early: $(EARLY_ODB)
@@ -154,6 +158,10 @@ ci:
 	$(MAKE) ci-place
 	$(MAKE) early EARLY_ODB=$(RESULTS)/3_3_place_gp.odb
 
+# IR feed points where the chip's TopMetal2 straps cross the TopMetal1 pins, from the floorplan's supply pins
+feed-points: $(RESULTS)/2_floorplan.odb
+	python3 flow/scripts/feed_points.py $(RESULTS)/supply_pins.csv signoff/pyr_top.feed.toml
+
 # The project's own checks, each on its default inputs: the final layout and the sign-off run's parasitics
 OWN_CHECKS = $(shell find scripts/checks -maxdepth 1 -type f -perm -u+x 2> /dev/null | sort)
 
@@ -165,7 +173,7 @@ own-checks:
 
 # Sign-off: the level from its sources to GDS, every check of the sign-off command in both modes and at every
 # corner, then the project's own checks. Both parts run before the verdict, so that one report holds every miss.
-signoff: final
+signoff: final feed-points
 	status=0; \
 	timeout 12h signoff run signoff/pyr_top.toml --out build/signoff/pyr_top -j $(NUM_CORES) || status=1; \
 	$(MAKE) own-checks || status=1; \

@@ -6,3 +6,8 @@ synthesis,e06976f,2,synthesis,,,,,,578024,synthesis_lanes.rst
 synthesis,e06976f,3,synthesis,,,,,,632194,synthesis_lanes.rst
 spare grid,e06976f,2,floorplan (FLW-0911),,,,,,,spare_grid.rst
 place,e06976f,2,detailed placement,0.350,0.000,not run,0.0986 (placement),not run,745407,place_two_lanes.rst
+clock tree stock,1f16a51,2,clock tree,0.093,0.000,0.030,not run,not run,832616,clock_tree.rst
+place feedthrough columns,1f16a51,2,detailed placement,0.463,0.000,not run,not run,not run,748721,clock_tree.rst
+clock tree final,1f16a51,2,clock tree,0.042,0.000,0.030,not run,not run,835018,clock_tree.rst
+route Metal5 on top,1f16a51,2,global routing (stopped),,,,6031 gcell edges (iteration 20),not run,,global_route_srams.rst
+global route TopMetal1 at no capacity,1f16a51,2,global routing (scratch session),,,,0,not run,,global_route_srams.rst

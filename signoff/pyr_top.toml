@@ -1,4 +1,4 @@
-include = "signoff/pyr_top.limits.toml"
+include = ["signoff/pyr_top.limits.toml", "signoff/pyr_top.feed.toml"]
 design = "design.json"
 
 [files]
