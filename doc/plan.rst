@@ -159,8 +159,35 @@ Reset           Minimum length                        Reason
 ``rst_fab_n``   2 ``clk_fab`` cycles                  both stages clear valid and credit
 ==============  ====================================  ==========================================
 
+The design itself needs less than these minimums. ``rst_core_n`` must be low for at least
+3 ``pclk`` cycles, about 45 ns at the nominal clocks, and the bench fails with a 42 ns core
+reset. ``presetn`` needs 4 ``clk_core`` cycles and ``rst_fab_n`` one ``clk_fab`` edge. The
+stated minimums of 160 ns and 2 ``clk_fab`` cycles therefore hold with margin, and the run
+``reset_minimum`` tests the resets at exactly the stated lengths.
+
 What a reset of one domain alone does is stated in *Pyramid engine interface*, section
 "Clocks and resets".
+
+Register handshake
+~~~~~~~~~~~~~~~~~~
+
+The APB front end (``pyr_apb_regs``) captures every bus input in a flop, and an access phase
+raises a level request, with the address, write flag and write data held in flops. The core
+(``pyr_core_regs``) synchronizes the request, carries out the access in one cycle at its
+rising edge, loads a held response and raises a level acknowledge, which falls again with
+the request. In ``clk_core`` the acknowledge rises 3 edges after the request, or 4 when a
+synchronizer resolves late, and falls 3 to 4 edges after the request falls. Seen from the bus,
+the interface's wait states follow from that round trip.
+
+A few flops have no reset, on purpose. The held request and the core's held response must
+stay stable through a reset of the other side. The two synchronizers on the APB side (the
+acknowledge and the core reset) have none, so that the first ``pclk`` cycle after
+``presetn`` already sees the state of the core. After its own reset the core ignores
+requests for 2 ``clk_core`` cycles.
+
+The feedthrough's data, strobe and last flops are functionally without reset. The kit has no
+flop without a reset pin, so they are reset flops with the reset tied high. Its valid and
+credit flops take ``rst_fab_n`` as an asynchronous assertion.
 
 Units
 -----
@@ -201,15 +228,37 @@ Units
      - 700
    * - Spare clusters (``pyr_spare_cluster``)
      - cells for metal-only changes
-     - 1,600 to 2,200
+     - 2,420 (220 clusters of 11)
 
-The cell counts are estimates, and add up to 32,000 to 32,600 at two lanes. The number of
-horizontal lanes (``LANES``, 1 to 3) is set after the first synthesis to the value whose
-count comes nearest 31,000, as the requirements' sizing rule says. A lane is about 4,500
-cells, so two lanes are chosen for any first count between about 28,800 and 33,200. If the
-rule picks one lane, the throughput goal is judged again before the flow goes on. SRAMs,
-clock gates and synchronizers sit behind the wrappers ``pyr_sram_2p512x32``,
-``pyr_clock_gate`` (on sg13g2_slgcp_1), ``pyr_sync`` and ``pyr_reset_sync``.
+The planned counts are estimates and add up to 32,000 to 32,600 at two lanes. SRAMs, clock
+gates and synchronizers sit behind the wrappers ``pyr_sram_2p512x32``, ``pyr_clock_gate`` (on
+sg13g2_slgcp_1), ``pyr_sync`` and ``pyr_reset_sync``.
+
+Number of lanes
+~~~~~~~~~~~~~~~
+
+The requirements' sizing rule sets ``LANES`` (1 to 3) after the first synthesis to the value
+whose cell count comes nearest 31,000. We synthesized RTL e06976f at each lane count (run
+``synthesis``, runs/synthesis_lanes.rst) and took the frame figures from the scheduling model
+(see "Scheduling model results" below). Logic cells leave out synthesis buffers, tie cells
+and the SRAMs.
+
+=====  ===========  ===============  ====================  ===================
+LANES  Logic cells  Cell area (um2)  Frame cycles (model)  Input wait (model)
+=====  ===========  ===============  ====================  ===================
+1      29,976       485,954          1,683,180             1,399,251
+2      38,478       578,024          1,054,663             0
+3      43,454       632,194          1,052,203             0
+=====  ===========  ===============  ====================  ===================
+
+The second lane costs 8,500 cells and the third 5,000, against the 4,500 planned, so two lanes
+fall well outside the band of 28,800 to 33,200 in which the plan kept them. On its own the
+nearest-31,000 rule picks one lane. One lane, however, breaks two other requirements. The
+input can no longer be taken at one pixel a cycle, since it waits 1,399,251 cycles of the
+frame, and the frame takes 1,683,180 cycles against the specification's goal of 1,200,000.
+``LANES`` therefore stays at 2, at about 38,500 logic cells. That is 24% over the planned
+31,000 and well within sign-off's size limit of 1.5 times the 62,000 planned cells of the
+specification's limits.
 
 Line buffer
 -----------
@@ -286,45 +335,83 @@ to 0. The increment is guard AND (last OR sticky OR ``halfup``), where ``halfup`
 a tie-high cell in stepping A. Stepping B moves that one input to a tie-low cell, which is
 half-to-even with no other change to the datapath.
 
-The arbiter serves one output row at a time. A level is ready when the four source rows of
-its next output row are complete in the store above it, and, for levels 1 to 5, a slot is
-free in its own store. The writer of level-0 row r+1 reuses the slot of the top tap of the
-level-1 row that row r completes, so that level-1 row must start as row r ends. The first
-rule we had started a row of levels 2 to 6 only if it would finish before the level-0 row
-in progress ends, and granted level 1 first at each level-0 row end. That rule stalls the
-input at some widths below 1024 (*Pyramid engine design review*, R11), so the arbiter's
-policy is settled in the scheduling model ``model/schedule.py`` before its RTL is written,
-with zero input wait at two lanes for every frame width as its target. The RTL builds the
-same policy.
+The arbiter serves one output row at a time. A level is ready when the source rows of its
+next output row are complete in the store above it, and, for levels 1 to 5, a slot is free in
+its own store. A row of levels 2 to 6 may start as soon as its bottom source row is granted,
+because its reads of that row wait word by word behind the write-back. The writer of level-0
+row r overwrites row r - 4 in slot r mod 4, so it waits while a level-1 row still reads that
+row. Each level-0 row end therefore needs the next level-1 row to start soon after.
+
+The first rule we had started a row of levels 2 to 6 only if it would finish before the
+level-0 row in progress ends, and granted level 1 first. That rule stalls the input at widths
+below 1024 (*Pyramid engine design review*, R11). In the scheduling model at two lanes it
+costs 133,837 cycles of input wait at 640 x 1024 and 77,242 at 1024 x 1024. The policy below
+was settled in the scheduling model ``model/schedule.py`` with zero input wait at two lanes
+for every width as its target, and ``pyr_row_arbiter`` builds the same policy.
+
+Row arbiter policy
+~~~~~~~~~~~~~~~~~~
+
+The cost of a row is its lane cycles, ``ceil(w/LANES)`` for a row of width w. The deadline is
+the number of cycles until the input writer needs level 1's next row at one pixel a cycle,
+counted from the writer's row and word. It is zero once the writer already waits, and no
+deadline applies while that row lies more than three input rows ahead. The arbiter picks the
+next row in this order:
+
+1. Level 1, whenever its next row is ready.
+2. If level 1 has no free slot, the rows it waits for form a chain up the levels (a level-2
+   row must free level 1's slot, and it may in turn wait for a level-3 row). The lowest level
+   of the chain that has a free slot is the chain's head, and it goes next as soon as its
+   source rows are ready, whatever it costs.
+3. Otherwise a ready row of levels 2 to 6 may go if its cost fits the room left before the
+   deadline. The room is the deadline plus a slack of 10 cycles, less the lane cycles already
+   granted but not yet issued, and less the chain head's cost when there is a chain. Among
+   the rows that fit, one whose level below is waiting for the slot it will free goes first.
+   Otherwise the lowest level that fits goes.
+
+If no row qualifies, the filter idles until one does. The slack lets a level-1 row start up
+to 10 cycles after the writer first needs its slot, while the writer's 8-beat skid buffer
+holds the input. Note that the policy needs the backlog of granted lane cycles, because the
+next row is decided while the current row is still being read and filtered.
 
 The grant, the granted level's phase update and the next bank addresses form a loop that
-closes in two cycles, with a register after the grant. The bubble between rows is then at
-most two cycles. The input writer's skid buffer of at least four beats absorbs the cycles
-of a grant.
+closes in two cycles, with a register after the grant. To keep that loop to two cycles, the
+deadline and the policy terms (level 1 ready, chain head ready, rows that fit, rows that
+free a slot below) are registered one cycle before the grant, from state that no grant in
+flight can change by then. At most one grant is made every two cycles, and the next row is
+decided while the current row's last reads are issued, so the reads of one row follow those
+of the row before without a gap.
 
 Throughput
 ----------
 
-At two lanes a row of width w takes ``ceil(w/2)`` filter cycles. Over a 1024 x 1024 frame
-that is 840,392 cycles, and with about 10 cycles a row for the loop and pipeline refill
-(2,962 rows) it comes to about 870,000, against 1,048,576 input cycles. The filter can
-therefore keep up with the input on average, which leaves about 151,000 of the 1.2 million
-cycles that the requirements allow for the tail after the last input row. During the input,
-812 of the 1,024 input rows each complete a level-1 row of about 417 cycles, and levels 2
-to 6 need about 520 cycles for every input row on average, so the arbiter has little idle
-time to spare. At one lane the same frame needs about
-1,709,000 filter cycles, so the input is held off, and the requirements give the resulting
-rate as one pixel every 1.9 cycles. At three lanes the filter needs about 590,000 cycles.
+At two lanes a row of width w takes ``ceil(w/2)`` lane cycles. Over a 1024 x 1024 frame that
+is 840,392 cycles against 1,048,576 input cycles, so the filter keeps up with the input on
+average. During the input, 812 of the 1,024 input rows each complete a level-1 row of 407
+cycles, and levels 2 to 6 need about 500 cycles for every input row on average, so the
+arbiter has little idle time to spare. We first allowed about 10 cycles a row for the loop
+and pipeline refill, about 870,000 cycles in all. The arbiter now decides the next row while
+the current one is still read, so the rows follow each other with no bubble and the model's
+lane cycles are exactly the 840,392. At one lane the frame needs 1,679,458 lane cycles, more
+than the input's 1,048,576, so the input is held off and runs at about one pixel every 1.6
+cycles in the model. At three lanes the filter needs 560,250 lane cycles.
 
-A new frame starts only after every level of the previous frame has finished. The first
-beat of the next frame waits, and ``s_axis_tready`` goes low once the input skid buffer is
-full. This keeps the bottom rows of one frame and the top rows of the next out of the same
-slots.
+A new frame starts only after every level of the previous frame has finished, that is after
+the last level-6 beat of the frame is sent. The first beat of the next frame waits in the
+input skid buffer, and ``s_axis_tready`` goes low once the buffer is full. This keeps the
+bottom rows of one frame and the top rows of the next out of the same slots. The gap between
+frames is therefore the tail after the last input row.
 
-The scheduling model reports the figures below for the policy that the RTL builds. Frame
-cycles run from the first accepted pixel to the last level-6 beat.
+Scheduling model results
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Scheduling model results (to be entered from ``python3 model/schedule.py``)
+The figures below come from ``python3 model/schedule.py`` at commit f9777fd, which models
+the policy above with the RTL's pipeline timing (8-beat input skid buffer, 10 cycles of
+slack, 8-word column buffer). The source offers a beat every four cycles. Frame cycles run
+from the first accepted pixel to the last level-6 beat, and the tail from the end of the last
+input row to that beat.
+
+.. list-table:: Scheduling model, input at one pixel a cycle
    :header-rows: 1
 
    * - Case
@@ -332,41 +419,62 @@ cycles run from the first accepted pixel to the last level-6 beat.
      - Input wait cycles
      - Tail cycles
    * - 1024 x 1024, LANES 1
-     - pending
-     - pending
-     - pending
+     - 1,683,180
+     - 1,399,251
+     - 14,575
    * - 1024 x 1024, LANES 2
-     - pending
-     - pending
-     - pending
+     - 1,054,663
+     - 0
+     - 6,088
    * - 1024 x 1024, LANES 3
-     - pending
-     - pending
-     - pending
-   * - Widths 32 to 1024, LANES 2 (worst width)
-     - pending
-     - pending
-     - pending
+     - 1,052,203
+     - 0
+     - 3,628
+   * - Widths 32 to 1024 in steps of 4, height 1024, LANES 2 (worst width, 1024)
+     - 1,054,663
+     - 0 at every one of the 249 widths
+     - 6,088
+
+The tail grows with the width, from 299 cycles at 32 wide to 6,088 at 1024 wide. The
+testbench measures the same frame in its run ``workload``, which prints ``FIGURE frame_cycles
+1054664``, one cycle more than the model, with zero refused input cycles and ``STALL_COUNT``
+at 0. That is 12% inside the specification's 1,200,000 cycles.
 
 Floorplan
 ---------
 
-The figures in this section rest on the estimate of 0.55 mm2 of synthesized cells, and are
-recomputed from the synthesized area at RTL freeze.
+The outline below is the one of the first placement at two lanes (run ``place``,
+runs/place_two_lanes.rst, RTL e06976f). It is still to be fixed at RTL freeze, when it is
+recomputed from the synthesized area of the frozen RTL.
 
-The eight SRAMs measure 685.49 x 219.77 um each, which is 1.205 mm2 together. At the
-starting utilization of 52%, counting cells and SRAMs, the core needs
-(0.55 + 1.205) / 0.52 = 3.375 mm2. At 1.6:1, wide east-west, that is about 2,320 um wide
-and 1,450 um high.
+The eight SRAMs measure 685.49 x 219.77 um each, which is 1.205 mm2 together. The flow sizes
+the core from the synthesized cells without synthesis buffers, since repair adds its own
+later, and the SRAMs. Together they come to 1,782,893 um2, and at the starting utilization
+of 52% and about 1.6:1 that gives these figures:
+
+=================================  =====================================
+Figure                             First placement
+=================================  =====================================
+Die                                2351.04 x 1481.76 um (1.59:1)
+Core                               2342.40 x 1466.64 um
+Utilization at the start           51.9% (cells and SRAMs over the core)
+Utilization after placement        57% (745,407 um2 of cells)
+=================================  =====================================
+
+Utilization rises to 53% once tie cells are split, to 55% with the scan flops and to 57%
+with the port buffers and repair.
 
 Group A stands as a stack on the west side and group B on the east side. Each stack is two
 pairs of SRAMs. In a pair the upper SRAM is in R0 and the lower in MX, so their pin edges
-face a common channel of 80 um, and a pair is 2 x 219.77 + 80 = 520 um high. The two pairs
-stand back to back with a 20 um gap, so a stack is about 1,060 um high. It is centred in
-the core height, which leaves a band of about 195 um above and below it. A column of rows
-40 um wide between each stack and the core edge holds the port buffers and the feedthrough
-registers. Between the stacks that leaves 2,320 - 2 x 40 - 2 x 685.49 = 869 um, which is
-about 830 um of rows once a 20 um halo is kept on the inner side of each stack (estimate).
+face a common channel of 80 um, and a pair is 2 x 219.77 + 80 = 519.54 um high. The two
+pairs stand back to back with a 20 um gap, which is blocked to cells, so a stack is
+1,059.08 um high. It is centred in the core height, which leaves a band of about 204 um
+above and below it. A column of rows 40 um wide between each stack and the core edge holds
+the port buffers and the feedthrough registers. Every SRAM keeps a halo of 5 um at its sides
+and 8 um above and below. Between the stacks that leaves
+2,342.40 - 2 x (40 + 5) - 2 x 685.49 = 881 um, or 871 um of rows inside the inner halos.
+Soft blockages over the last 40 um of each channel mouth keep the placer from packing the
+cells where the read buses leave the channels.
 
 The engine's logic fills the central region and the bands above and below the stacks. The
 input writer sits at the north-west of the centre, near group A and the pixel pins. The
@@ -378,16 +486,17 @@ face the centre.
 The feedthrough's 147 eastbound wires and its credit run on Metal5 over the SRAM bodies of
 both stacks, between the macro-grid straps, in a corridor at the height of the gap between
 the pairs. The 148 wires need 62 um of Metal5 tracks at the 0.42 um pitch. The first
-stage sits in the west column and the second in the east column, with the credit stages
-the other way round. The feedthrough crosses only the central region on Metal5, and leaves
+stage sits in the west column and the second in the east column. The credit runs the other
+way, with its first stage (``east_stage_credit``) in the east column and its second
+(``west_stage_credit``) in the west column. The feedthrough crosses only the central region on Metal5, and leaves
 the channels to the line-buffer buses.
 
 Pins
 ~~~~
 
-Pins are placed by a script by port prefix. North and south pins are on Metal4, west and
-east pins on Metal3. The pin order is written out by that script, and the integration notes
-give it.
+Pins are placed by ``flow/scripts/pins.tcl`` by port prefix. North and south pins are on
+Metal4 at a 2.4 um pitch, west and east pins on Metal3 at 2.52 um. The script writes the
+order to ``flow/pin_order.csv``, and the integration notes summarize it.
 
 =====  ===========================================================  ====
 Edge   Ports                                                        Pins
@@ -425,44 +534,88 @@ Power grid
 ----------
 
 The grid has Metal1 rails under the standard-cell rows, Metal5 horizontal straps, and
-TopMetal1 vertical straps, which are the block's supply pins. Over the SRAMs a Metal5 macro
-grid crosses the SRAMs' Metal4 supply pins. TopMetal2 is left to the chip, so the block
-draws no TopMetal2 shape at all.
+TopMetal1 vertical straps, which are the block's supply pins. TopMetal2 is left to the chip,
+so the block draws no TopMetal2 shape at all, and the kit's spacing rule for wide TopMetal2
+lines does not arise in the block.
+
+==========================  ==============================================================
+Layer                       Straps
+==========================  ==============================================================
+Metal5, core                VDD and VSS pairs, 1 um wide, every 98.28 um (26 rows), each
+                            strap midway between two rails
+Metal5, over each SRAM      three pairs crossing the SRAM's Metal4 supply pins, at least
+                            49 um from both long edges of the SRAM
+TopMetal1                   VDD and VSS straps, 2.2 um wide, the full core height, VDD at
+                            x = 24.22 + k x 76.75 um and VSS 4.2 um west of each VDD
+==========================  ==============================================================
+
+A Metal5 strap sitting over a rail or right beside it leaves that rail with no via stack up
+to TopMetal1, so the core straps stand midway between two rails (runs/power_grid_channels.rst).
+The 80 um band round the gap between the SRAM pairs carries no Metal5 strap, because the
+feedthrough corridor runs there. The TopMetal1 pitch is derived from the core width so that a
+pair lands in the middle of both edge columns, whose rows the SRAM stacks cut off from the
+rest. The floorplan step writes the TopMetal1 straps to ``flow/supply_pins.csv``.
 
 Static IR drop is at most 3% of the supply on each rail. The analysis feeds the grid where
 the chip's TopMetal2 straps will cross the block's TopMetal1 pins, at the pitch that the
 integration notes state, so the 3% is the drop inside the block and the chip's own grid
-adds to it from its share.
+adds to it from its share. It has not been run yet, because it needs the routed layout.
 
 Scan
 ----
 
 Every flop is a scan flop. Chains stay within one clock domain, so no lockup latch is
-needed, and are stitched by location. Of the twelve chains, ten are planned for
-``clk_core``, one for ``pclk`` and one for ``clk_fab`` (about 300 flops of the
-feedthrough). The split is set after synthesis so that the core chains are of nearly equal
-length. The spare flops sit in core chains. The clock gates pass the clock when ``scan_en``
-is 1, and ``scan_mode`` hands every reset pin straight through its synchronizer.
+needed, and are stitched by location with both ends near the north edge, where the scan
+pins are. No chain ends on the first stage of a synchronizer. In run ``place`` the flow
+replaced 5,837 flops with scan flops and split them as follows:
+
+======  ============  ======================
+Chains  Clock         Flops a chain
+======  ============  ======================
+0 to 9  ``clk_core``  about 540
+10      ``clk_fab``   294
+11      ``pclk``      127
+======  ============  ======================
+
+The spare flops sit in core chains. The clock gates pass the clock when ``scan_en`` is 1, and
+``scan_mode`` hands every reset pin straight through its synchronizer.
 
 Spare cells
 -----------
 
-Spare clusters stand on a grid of at most 120 um over every standard-cell region, channels
-and edge columns included. A cluster holds inverters, NAND2, NOR2, AOI21, OAI21 and MUX2
-cells with their inputs on a tie cell, and one flop with a tied-off input on a ``clk_core``
-leaf, which scan insertion turns into a scan flop in a core chain. With one cell of each
-kind and two inverters, a cluster is 8 cells, about 125 um2 and 33 um of row at drive 1.
-With two each of the inverter, NAND2 and NOR2 it is 11 cells and about 150 um2.
-
 Every logic cell must have a spare of each kind within 100 um, measured as the straight-line
-distance between cell centres on the final placement. All clusters share one layout, so the
-cells of one kind form their own 120 um grid, and the farthest point of a grid square is
-60 x sqrt(2) = 85 um from the nearest of them. The remaining 15 um absorbs legalization,
-whatever the cluster's width. The grid takes about 200 clusters over the standard-cell
-regions of the outline above. That is 1,600 to 2,200 cells and 25,000 to 30,000 um2, or
-about 4.5 to 5.5% of the estimated cell area, against the 2% that the requirements ask for
-(estimate). A project script measures the distance for every logic cell and the spare area
-share.
+distance between cell centres on the final placement. A logic cell is any cell with a signal
+output outside the spare clusters, tie cells and clock buffers included.
+
+Each cluster (``pyr_spare_cluster``) holds the same 11 cells, 136 um2 in all:
+
+=====================  =====  =================================================
+Cell                   Count  Use
+=====================  =====  =================================================
+sg13g2_inv_2           2      inverter
+sg13g2_nand2_1         2      NAND2
+sg13g2_nor2_1          2      NOR2
+sg13g2_a21oi_1         1      AOI21
+sg13g2_o21ai_1         1      OAI21
+sg13g2_mux2_1          1      MUX2
+sg13g2_dfrbpq_1        1      flop, D tied low, on ``clk_core``; the flow turns
+                              it into a scan flop in a core chain
+sg13g2_tielo           1      ties every spare input low
+=====================  =====  =================================================
+
+The spare script of the floorplan step lays a 120 um grid of clusters over every row,
+channels and edge columns included, and then adds a cluster at the worst point until every
+point of every row, sampled every 8 um, is within 94 um of each kind. The 8 um lattice can
+miss a point by up to 5.7 um, which the 6 um between 94 and 100 um covers. Spare cells are
+fixed before global placement and never move, so legalization needs no room. On the first
+placement's outline the grid needs 199 clusters (runs/spare_grid.rst). The RTL has 220, so
+the outline can still grow at RTL freeze.
+
+In run ``place``, with 200 clusters, the worst distance from a logic cell to a spare of any
+kind was 91.6 um and the spares were 4.0% of the cell area, against the 2% that the
+requirements ask for. With 220 clusters the share comes to about 4.4% (estimate). The area
+share counts only the spare kinds, against every standard cell but fill and decap. The
+project's ``spares`` script measures both figures on the final layout (*Own checks*).
 
 Stepping B
 ----------
@@ -510,64 +663,159 @@ Every functional input goes straight into a flip-flop and every functional outpu
 straight from one. Every stage keeps about 1 ns of its period after synthesis for scan
 multiplexers, wire and OCV.
 
+Constraints
+~~~~~~~~~~~
+
+The SDC has one file for each mode, arranged by clock and interface. These exceptions and
+special budgets are the ones that a reader would not expect:
+
+- ``rst_core_n`` and ``presetn`` have an input delay of 0 on their own clock and a
+  ``set_max_delay`` of 8.0 ns with ``-ignore_clock_latency``, with hold on them set false.
+  They are asserted asynchronously and released through a synchronizer, so only the delay of
+  the raw net to every flop it reaches needs a bound.
+- ``rst_fab_n`` is an ordinary ``clk_fab`` input with a 5.0 ns budget, because the fabric
+  releases it synchronously to ``clk_fab``.
+- Paths between ``pclk`` and ``clk_core`` are bounded at 8.0 ns in both directions, with hold
+  set false. They are the held address, data and response of the register handshake, which
+  are stable for several cycles of both clocks before they are read.
+- In shift mode every port has a 10 ns budget, a quarter of the 40 ns period.
+- Every reader of the functional SDC holds ``scan_en`` and ``scan_mode`` at 0, except the
+  flow, which sets ``PYR_TEST_FREE`` and leaves them free so that the shift paths stay timed
+  and get hold repair.
+
+Placed timing
+~~~~~~~~~~~~~
+
+Run ``place`` (runs/place_two_lanes.rst) timed the placed design at the slow corner in
+functional mode with the SDC's 5% OCV and ideal clocks. Setup closes with a worst slack of
++0.350 ns and no failing endpoint. The figures rest on placement parasitics and ideal clocks,
+so they are estimates until the routed layout is timed. Hold has not been run yet.
+
+==================  ==========  ===============================================
+Class               Slack (ns)  Worst path
+==================  ==========  ===============================================
+SRAM read           0.542       SRAM ``B_DOUT`` to the line buffer's capture register
+SRAM write          5.771       read enable register to an SRAM ``B_MEN``
+Arbiter loop        0.465       ``size_step`` to ``level_cost``
+Lanes               1.155       the vertical filter's ``lane_phase`` to a lane's taps
+Vertical filter     0.987       ``column_carry`` to the filter buffer
+Input ports         2.209       ``m_axis_tready`` to the packer's TKEEP register
+Output ports        3.700       the packer's TKEEP register to ``m_axis_tkeep``
+==================  ==========  ===============================================
+
+The worst path overall runs from a capture register in an SRAM channel to the vertical
+filter's column sum, which is the channel-to-filter wire that the budget above gives a full
+stage. The SRAM read keeps 0.54 ns before the clock tree builds the early SRAM clock.
+
 Verification
 ------------
 
-The self-checking top-level testbench is written from this specification and the
-interface, by someone other than the RTL's author, and compares every pixel of every level
-with the reference model. It has these runs:
+The self-checking top-level testbench (``tb/pyr_tb.sv``) is written from this specification
+and the interface, by someone other than the RTL's author, and compares every pixel of every
+level with the reference model. Its test images are a hash of x, y and a seed, which gives
+noise for even seeds and a wrapping ramp for odd ones. ``tests/make_cases.py`` defines both
+and writes the expected data into ``tests/cases``. Rows of a 1024 x 1024 frame are checked by
+FNV-1a signatures instead of whole, to keep the expected data small.
 
-===================  ===========================================================================
-Run                  What it checks
-===================  ===========================================================================
-workload             a sustained 1024 x 1024 frame at one pixel a cycle with the default table,
-                     every pixel of every level, zero input wait, frame cycles
-                     (``FIGURE frame_cycles``), and the activity for power
-sizes                narrow and odd frames, 640 wide among them, and widths that leave 1 to 7
-                     pixels in a row's last beat, with TKEEP and the pixel count at every row end
-backpressure         random and long ``m_axis_tready`` stalls that stop the filter and then the
-                     input, with no data lost
-back_to_back         frames offered with no gap, the next TUSER beat waiting until every level has
-                     finished, ``FRAME_DONE`` and ``FRAME_COUNT``
-coefficients         programmed tables at the 9-bit extremes, read back sign-extended, a write
-                     while busy refused with PSLVERR
-markers              TUSER in mid-frame, early and missing TLAST, beats outside a frame, a short
-                     frame taking beats of the next, the status bits and write-one clear
-core_reset           ``rst_core_n`` alone in mid-traffic with APB accesses during it, and an access
-                     in the first cycle after release
-apb_reset            ``presetn`` alone in mid-traffic and while a coefficient write is captured by
-                     the core, and an access in the first cycle after release
-reset_minimum        each reset at its minimum length, alone and together, from a random start
-                     state, in each cycle of a handshake
-feedthrough          latency of exactly two ``clk_fab`` cycles for beats and credits, a credit
-                     count across ``rst_fab_n`` alone in mid-traffic, and a beat in the first cycle
-                     after release
-registers            reset values, access types, unmapped addresses, the ``FRAME_SIZE`` range
-                     check, ``STALL_COUNT`` saturation and write priority
-===================  ===========================================================================
+Sign-off runs the twelve runs below in this order, short and broad ones first.
 
-The same bench runs on stepping B's patched RTL with the model in half-to-even mode. The
-SRAM wrapper asserts that no word is read and written in one cycle and that no unknown word
-is captured while enabled, and the gate-level runs start from random memory contents.
+===============  ===========================================================================
+Run              What it checks
+===============  ===========================================================================
+smoke            reset values, one frame with the source offering a beat every cycle, so
+                 that the input is held off, ``FRAME_DONE``, ``FRAME_COUNT`` and the clear
+registers        reset values, access types, unmapped addresses, the ``FRAME_SIZE`` range
+                 check, coefficient sign extension, the ``STALL_COUNT`` clear
+markers          TUSER in mid-frame, early and missing TLAST, beats outside a frame, a TUSER
+                 beat waiting while ``ENABLE`` is 0, a short frame taking beats of the next,
+                 ``ENABLE`` cleared in a frame, and a status bit set in the same cycle as its
+                 write-one clear (the set wins)
+coefficients     programmed tables at the 9-bit extremes, read back sign-extended, a write
+                 while busy refused with PSLVERR
+back_to_back     frames offered with no gap, the next TUSER beat waiting until every level has
+                 finished, a size change during a frame, ``FRAME_DONE`` and ``FRAME_COUNT``
+core_reset       ``rst_core_n`` alone in mid-frame at several phases, with APB accesses during
+                 it, beats dropped up to the next TUSER, and an access in the first cycle after
+                 release
+apb_reset        ``presetn`` alone at every offset of a coefficient write, then again with
+                 ``clk_core`` at 40 ns and a random idle APB bus, and while a frame runs, with an
+                 access in the first cycle after release
+reset_minimum    each reset at its minimum length, alone and together, from a random start
+                 state, in each cycle of a handshake, and the release in test mode
+feedthrough      latency of exactly two ``clk_fab`` cycles for beats and credits, a credit
+                 count across ``rst_fab_n`` alone in mid-traffic, and a beat in the first cycle
+                 after release
+sizes            narrow and odd frames, widths that leave 1 to 7 pixels in a row's last beat,
+                 TKEEP and the pixel count at every row end, and no input wait at one pixel a
+                 cycle at any width
+backpressure     the output stopped from a frame's start (the input must take four whole
+                 level-0 rows before it waits), random and long ``m_axis_tready`` stalls, no
+                 data lost
+workload         a sustained 1024 x 1024 frame at one pixel a cycle with the default table,
+                 every pixel of every level, zero input wait, ``FIGURE frame_cycles``, and the
+                 activity for power
+===============  ===========================================================================
+
+The same bench is built for stepping B with the define ``PYR_STEPPING_B``, which selects the
+half-to-even expected data and expects ``STATUS.INPUT_OVERRUN`` where the input is held off.
+The SRAM wrapper asserts that no word is read and written in one cycle and that no unknown
+word is captured while enabled.
+
+These are the bench's results under ``signoff run signoff/pyr_top.toml`` with ``--only
+bench``, ``mutants`` and ``coverage``, on the current RTL:
+
+=============================  =========================================  ============
+Figure                         Result                                     Sign-off bar
+=============================  =========================================  ============
+Twelve runs on the RTL         pass, 12.6 s of simulation
+Mutants over all modules       29 of 30 caught                            26
+Mutants in control logic       20 of 20 caught                            14
+Line coverage                  99.57% (924 of 928)                        90%
+Branch coverage                99.38% (320 of 322)                        90%
+Frame cycles, run workload     1,054,664                                  1,200,000
+Input wait, run workload       0 refused cycles, ``STALL_COUNT`` 0        0
+=============================  =========================================  ============
+
+The one surviving mutant holds ``advanced_middle == 0`` in the top-limit logic of
+``pyr_row_arbiter``. It only matters for an output row whose middle source row m is 4. With
+m = floor(j x 82575 / 65536), rows j = 3 and 4 give 3 and 5, so m = 4 never occurs and no
+test can catch the mutant. It stays listed as a survivor for that reason. The coverage gaps
+are in the spill paths of ``pyr_output_packer`` and ``pyr_write_back``.
+
+Not verified yet:
+
+- ``FRAME_COUNT`` wrapping, which takes 65,536 frames, and ``STALL_COUNT`` saturating, which
+  takes 16.7 million stalled cycles. Both are too long for the bench.
+- A ``STALL_COUNT`` write meeting a count in the same cycle. No run aims at it.
+- Gate-level runs of the synthesized and final netlists, from random memory contents among
+  others. They wait for the final netlist.
+- The bench on stepping B, which waits for B's patched RTL.
 
 Sign-off judges the bench on RTL and netlists, coverage, mutants, equivalence, crossings,
-timing, layout and IR drop. The project's own scripts cover the rest:
+timing, layout and IR drop. The project's own scripts cover the rest. None of the layout
+checks has run on a final layout of the real RTL yet (*Own checks*, "Results on the trial
+layout").
 
-=========================================  ===================================================
-Script                                     Checks
-=========================================  ===================================================
-``python3 model/pyramid.py --selftest``    the model against hand-worked cases
-``python3 model/coefficients.py --check``  the default package against the model
-``python3 model/schedule.py``              frame cycles, input wait and tail per lane count
-                                           and width
-clock slew                                 clock-path slew at every clock-tree pin, at each
-                                           corner and mode, against 250 ps
-spare distance                             distance from every logic cell to a spare of each
-                                           kind, and the spare area share
-stepping B rounding                        timing of A with the ``halfup`` input cut
-scan shift                                 a shift simulation through every chain
-reset states                               a four-state Icarus simulation in which no control
-                                           output is unknown after reset
-floorplan check                            utilization, halos, pin sides, macro orientation,
-                                           chains and routing layers of the placed design
-=========================================  ===================================================
+==========================================  ==================================================
+Script                                      Checks
+==========================================  ==================================================
+``python3 model/pyramid.py --selftest``     the model against hand-worked cases
+``python3 model/coefficients.py --check``   the default package against the model
+``python3 model/schedule.py``               frame cycles, input wait and tail per lane count
+                                            and width
+``scripts/checks/clock_slew``               clock-path slew at every clock-tree pin, at each
+                                            corner and mode, against 250 ps
+``scripts/checks/clock_report``             insertion delay, skew and the SRAM clock lead of
+                                            0.3 to 0.6 ns at the slow corner
+``scripts/checks/spares``                   distance from every logic cell to a spare of each
+                                            kind, and the spare area share
+``scripts/checks/rounding_hook``            timing of A with the ``halfup`` input cut
+``scripts/checks/gds_layers``               nothing on TopMetal2, and TopMetal1 only on supply
+                                            nets
+``scripts/checks/scan_shift``               a shift simulation through every chain
+``tests/xcheck``                            a four-state Icarus simulation in which no control
+                                            output is unknown after reset
+``scripts/check_floorplan.tcl``             utilization, halos, pin sides and order, macro
+                                            orientation, chains and routing layers of the
+                                            placed design
+==========================================  ==================================================
