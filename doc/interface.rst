@@ -37,7 +37,8 @@ Clocks and resets
 
 ``rst_core_n`` and ``presetn`` are each released inside the block through a two-stage
 synchronizer in their own domain, so the logic behind them leaves reset two clock edges
-after the pin rises. ``rst_fab_n`` is shared with both fabric neighbours and is used
+after the pin rises. ``s_axis_tready`` rises at the third ``clk_core`` edge after
+``rst_core_n`` rises. ``rst_fab_n`` is shared with both fabric neighbours and is used
 directly.
 
 Each reset must be held low for at least its minimum length:
@@ -70,8 +71,10 @@ What a reset of one domain alone does:
   the engine has left it. After the reset, input beats are discarded until the next beat
   with TUSER. An APB access that is pending when the APB side sees the core reset, and every
   access that starts while it sees it, completes at once with PSLVERR. Such a write changes
-  nothing, and no access is carried out later. The APB side sees the release at most four
-  ``pclk`` cycles after ``rst_core_n`` rises. An access that starts in that window either
+  nothing, and no access is carried out later. The APB side sees the core reset at most four
+  ``pclk`` cycles after ``rst_core_n`` falls. When the core's acknowledge and the core reset
+  are seen in the same ``pclk`` cycle, the access completes with PSLVERR. The APB side sees
+  the release at most four ``pclk`` cycles after ``rst_core_n`` rises. An access that starts in that window either
   completes with PSLVERR and changes nothing, or is carried out normally. Every access that
   starts later is carried out normally.
 
@@ -90,8 +93,8 @@ What a reset of one domain alone does:
   it carried out again after the reset, because the front end cannot tell it from a new one.
 
 ``rst_fab_n`` alone
-  ``fte_valid`` and ``ftw_credit`` are low from the first ``clk_fab`` edge with the reset
-  low, and both stages' valid and credit flops are cleared. Data, strobe and last are not
+  ``fte_valid`` and ``ftw_credit`` go low as soon as ``rst_fab_n`` falls, without waiting for
+  a ``clk_fab`` edge, and both stages' valid and credit flops are cleared. Data, strobe and last are not
   reset. A beat or a credit that enters in the first cycle after release leaves exactly two
   cycles later.
 
@@ -129,9 +132,10 @@ beat is accepted, and hold for the whole frame in every level. A row is W/4 beat
 input writer takes exactly W x H pixels by count, whatever TUSER and TLAST say, and checks
 the markers against the count:
 
-- A beat with TUSER outside a frame starts a frame, when ``CTRL.ENABLE`` is 1 and no level
-  of the previous frame is still being filtered. Until then it waits, with
-  ``s_axis_tready`` low once the input skid buffer is full.
+- A beat with TUSER outside a frame starts a frame, when ``CTRL.ENABLE`` is 1 and the
+  previous frame has finished in every level (its last level-6 beat has been sent). Until
+  then it waits, with ``s_axis_tready`` low once the 8-beat input skid buffer is full.
+  ``STATUS.BUSY`` stays 0 while such a beat waits for ``ENABLE``.
 - A beat without TUSER outside a frame is accepted and dropped, and sets
   ``STATUS.DISCARDED``.
 - TUSER on any beat of a frame but its first sets ``STATUS.TUSER_MID``; the beat is taken
@@ -145,6 +149,11 @@ then dropped up to its next TUSER. The engine accepts a sustained input rate of 
 per ``clk_core`` cycle (one beat every four cycles) without holding it off, at two
 horizontal lanes. ``s_axis_tready`` may go low for a few cycles, which the source must allow
 for; ``STALL_COUNT`` counts those cycles.
+
+When the output is stalled, the input goes on until the store is full. With
+``m_axis_tready`` low from a frame's start, the input takes four whole level-0 rows and then
+fills the skid buffer before ``s_axis_tready`` goes low. A frame 200 pixels wide, for
+example, takes 4 x 50 + 8 = 208 beats.
 
 Pyramid output
 --------------
@@ -226,8 +235,11 @@ Registers
 ---------
 
 The registers live on ``clk_core`` and are reached from APB through a handshake, so every
-access takes several ``pclk`` cycles of wait states. Addresses are byte addresses of 32-bit
-words; ``apb_paddr[1:0]`` is ignored.
+access has wait states. At the nominal clocks a transfer takes 7 to 8 ``pclk`` cycles
+including the setup phase, which is 5 to 6 wait states, for reads and writes alike, and a
+transfer right behind another adds nothing. An access that is refused while the core is
+seen in reset has 2 wait states. Addresses are byte addresses of 32-bit words;
+``apb_paddr[1:0]`` is ignored.
 
 .. list-table::
    :header-rows: 1
@@ -247,27 +259,30 @@ words; ``apb_paddr[1:0]`` is ignored.
      - RW
      - 0
      - Bit 0 ``ENABLE``: frames may start. Clearing it lets a frame in progress finish.
+       Bits 31:1 are ignored on write.
    * - 0x008
      - ``FRAME_SIZE``
      - RW
      - 0x0400_0400
-     - Bits 10:0 width W, bits 26:16 height H, other bits 0. W is a multiple of 4 from 32
-       to 1024, H from 32 to 1024. A write of any other value completes with PSLVERR and
-       changes nothing. A change takes effect at the next frame start.
+     - Bits 10:0 width W, bits 26:16 height H. W is a multiple of 4 from 32 to 1024, H from
+       32 to 1024, and bits 31:27 and 15:11 must be 0. A write of any other value completes
+       with PSLVERR and changes nothing. A change takes effect at the next frame start.
    * - 0x00C
      - ``STATUS``
      - RO and W1C
      - 0
-     - Bit 0 ``BUSY`` (RO): a frame is in progress in some level. Bit 1 ``FRAME_DONE``:
-       the last beat of level 6 of a frame was sent. Bit 2 ``TLAST_EARLY``. Bit 3
+     - Bit 0 ``BUSY`` (RO): set when a frame starts and cleared when its last level-6 beat
+       is sent. Bit 1 ``FRAME_DONE``: the last beat of level 6 of a frame was sent. Bit 2 ``TLAST_EARLY``. Bit 3
        ``TLAST_MISSING``. Bit 4 ``TUSER_MID``. Bit 5 ``INPUT_OVERRUN``: reads 0 in
        stepping A. Bit 6 ``DISCARDED``. Writing 1 to a bit clears it; when the engine sets
-       a bit in the same cycle as the write clears it, the bit stays set.
+       a bit in the same cycle as the write clears it, the bit stays set. Writes to bits 0
+       and 5 are ignored in stepping A.
    * - 0x010
      - ``FRAME_COUNT``
      - RO
      - 0
-     - Bits 15:0: frames finished since reset, wrapping
+     - Bits 15:0: frames finished since reset, wrapping. A frame is counted in the same
+       cycle that sets ``FRAME_DONE``.
    * - 0x014
      - ``STALL_COUNT``
      - RW
@@ -285,7 +300,8 @@ words; ``apb_paddr[1:0]`` is ignored.
      - ``HCOEF[64]``
      - RW
      - default table
-     - Horizontal coefficient ``ch[phase][tap]`` at ``0x200 + 4 x (4 x phase + tap)``
+     - Horizontal coefficient ``ch[phase][tap]`` at ``0x200 + 4 x (4 x phase + tap)``,
+       bits 8:0, read back sign-extended to 32 bits
 
 Other rules of the register file:
 
@@ -295,7 +311,13 @@ Other rules of the register file:
 - A coefficient write while ``STATUS.BUSY`` is 1 completes with PSLVERR and changes
   nothing, so a frame is always made with one table. Coefficient reads are allowed at any
   time.
-- Accesses are carried out one at a time, in the order of the APB bus.
+- Accesses are carried out one at a time, in the order of the APB bus. Each one is carried
+  out at a single ``clk_core`` edge, the same number of cycles after the bus for reads and
+  writes.
+- Register bits that the table does not name read 0, and bits 31:9 of a coefficient write
+  are ignored.
+- ``apb_prdata`` is 0 except in the completing cycle of a read, and ``apb_pslverr`` is high
+  only together with ``apb_pready``.
 
 Feedthrough
 -----------
@@ -343,6 +365,8 @@ Test
      - Test mode: the reset synchronizers pass their pins straight through
    * - ``scan_in[11:0]``, ``scan_out[11:0]``
      - in, out
-     - Twelve scan chains, each within one clock domain
+     - Twelve scan chains: 0 to 9 on ``clk_core``, 10 on ``clk_fab``, 11 on ``pclk``
 
-Both are 0 in functional operation.
+Both are 0 in functional operation. With ``scan_mode`` at 1 and ``scan_en`` at 0 the block
+works normally, except that the reset synchronizers are bypassed. ``s_axis_tready`` then
+rises at the first ``clk_core`` edge after ``rst_core_n`` rises, instead of the third.
