@@ -1,8 +1,8 @@
 Pyramid engine integration notes
 ================================
 
-``pyr_top`` is one flat hard block with eight SRAMs, about 2,320 x 1,450 um (estimate,
-fixed at RTL freeze). It takes frames from the sensor interface on its north edge, sends
+``pyr_top`` is one flat hard block with eight SRAMs. Its first placement has a die of
+2351.04 x 1481.76 um, which is still to be fixed at RTL freeze. It takes frames from the sensor interface on its north edge, sends
 the six levels to the DMA on its south edge, and is programmed over APB from the north. The
 fabric's raw-frame write path crosses it from the west edge to the east edge. These notes
 give what the chip must provide and may expect. The port and register rules themselves are
@@ -70,21 +70,26 @@ Pixel input and frame gap
 
 At two lanes the block takes a sustained pixel a cycle (a beat every four cycles) within a
 frame. ``s_axis_tready`` can still drop for a few cycles, so the source must be able to hold
-a beat. A new frame starts only after every level of the previous frame has finished, so the
-first beat of the next frame waits at ``s_axis_tready`` until then. A 1024 x 1024 frame is
-specified to finish within 1.2 million ``clk_core`` cycles of its first pixel, so a source
-that starts a frame at most every 10 ms at 120 MHz is not held off at a frame start. The gap from the
-last input beat of a frame to its last level-6 beat comes from the scheduling model:
+a beat. A new frame starts only after every level of the previous frame has finished, that
+is after its last level-6 beat has been sent. The first beat of the next frame waits at
+``s_axis_tready`` until then, so the gap between frames is the tail after the last input
+row. The scheduling model (``python3 model/schedule.py`` at commit f9777fd) gives these
+tails:
 
-.. list-table:: Frame gap (to be entered from the scheduling model)
+.. list-table:: Frame gap at two lanes
    :header-rows: 1
 
    * - Case
      - Tail after the last input row, ``clk_core`` cycles
-   * - 1024 x 1024, LANES 2
-     - pending
-   * - Worst width from 32 to 1024, LANES 2
-     - pending
+   * - 1024 x 1024
+     - 6,088 (about 51 us at 120 MHz)
+   * - Widths from 32 to 1024, height 1024
+     - from 299 at 32 wide to 6,088 at 1024 wide
+
+A source that sends 1024 x 1024 frames back to back at one pixel a cycle is therefore held
+off for about 6,100 cycles at each frame start. The bench's run ``workload`` measures a whole
+frame at 1,054,664 cycles from the first pixel to the last level-6 beat, within the
+specification's 1,200,000 cycles.
 
 Pyramid output
 --------------
@@ -101,12 +106,10 @@ APB
 ---
 
 Every register lives on ``clk_core`` and is reached through a handshake, so every access
-takes wait states. The request crosses a two-stage synchronizer into ``clk_core``, the core
-answers on its next edge, and the acknowledge crosses back through two ``pclk`` stages. At
-the nominal clocks an access therefore holds ``apb_pready`` low for about 5 to 7 ``pclk``
-cycles, and an access right after another can take a few more while the previous handshake
-returns to idle (estimate from the synchronizer depths). While the core is in reset an
-access completes at once with PSLVERR. Only ``presetn`` itself holds ``apb_pready`` low for
+has wait states. The request crosses a two-stage synchronizer into ``clk_core``, the core
+answers on its next edge, and the acknowledge crosses back through two ``pclk`` stages. The
+wait states at the nominal clocks are given in *Pyramid engine interface*, section
+"Registers". While the core is in reset an access completes early with PSLVERR. Only ``presetn`` itself holds ``apb_pready`` low for
 longer, until the front end leaves reset. The master must not time out an access early.
 
 Feedthrough
@@ -126,42 +129,63 @@ straight through their synchronizers. Both must be 0 in functional operation.
 Pin order
 ---------
 
-North and south pins are on Metal4, west and east pins on Metal3. Pins are grouped by port
-prefix on the edges of the port budget table. The core and APB clocks and resets and the
-test pins are on the north edge, and ``clk_fab`` and ``rst_fab_n`` on the west edge.
+The pin placement script (``flow/scripts/pins.tcl``) places the pins by port prefix and
+writes every pin with its edge, layer and position to ``flow/pin_order.csv``, which is the
+reference. North and south pins are on Metal4 at a 2.4 um pitch, listed from west to east.
+West and east pins are on Metal3 at a 2.52 um pitch, listed from south to north. Buses run
+from bit 0 upwards.
 
-.. list-table:: Pin order (to be entered from the pin placement script)
+.. list-table:: Pin order at the first placement
    :header-rows: 1
 
    * - Edge
      - Order
+     - Span
    * - North
-     - pending
+     - ``s_axis_tdata``, ``s_axis_tlast``, ``s_axis_tready``, ``s_axis_tuser``,
+       ``s_axis_tvalid``, ``rst_core_n``, ``clk_core``, ``scan_en``, ``scan_in``,
+       ``scan_mode``, ``scan_out``, ``pclk``, ``presetn``, ``apb_paddr``, ``apb_penable``,
+       ``apb_prdata``, ``apb_pready``, ``apb_psel``, ``apb_pslverr``, ``apb_pwdata``,
+       ``apb_pwrite``
+     - x = 1000.32 to 1350.72 um, 147 pins
    * - South
-     - pending
+     - ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tlast``, ``m_axis_tready``,
+       ``m_axis_tuser``, ``m_axis_tvalid``
+     - x = 1083.36 to 1268.16 um, 78 pins
    * - West
-     - pending
+     - ``ftw_data``, ``ftw_strb``, ``ftw_last``, ``ftw_valid``, ``ftw_credit``, ``clk_fab``,
+       ``rst_fab_n``
+     - y = 554.40 to 927.36 um, 149 pins
    * - East
-     - pending
+     - ``fte_data``, ``fte_strb``, ``fte_last``, ``fte_valid``, ``fte_credit``, each bit at
+       the height of its ``ftw_`` bit
+     - y = 554.40 to 922.32 um, 147 pins
+
+The west and east pins are centred on the feedthrough corridor, which crosses the block at
+the height of the gap between the SRAM pairs.
 
 Supply
 ------
 
-The block's supply pins are its TopMetal1 vertical straps. The block draws nothing on
-TopMetal2, which is the chip's layer. Its static IR drop of at most 3% per rail is analyzed
-with feed points where the chip's TopMetal2 straps cross the TopMetal1 pins, so the chip's
-grid must cross the block at the pitch below, and the drop in the chip's own grid comes on
-top of the block's 3%.
+The block's supply pins are its TopMetal1 straps, which run the full core height. The block
+draws nothing on TopMetal2, which is the chip's layer.
 
-.. list-table:: Feed points (to be entered from the power grid script)
-   :header-rows: 1
+=========================  ===================================================================
+Figure                     Value
+=========================  ===================================================================
+TopMetal1 straps           2.2 um wide, from y = 7.34 to 1474.42 um (VDD) and 6.93 to
+                           1474.83 um (VSS)
+VDD straps                 31, left edges at x = 24.22 + k x 76.75 um (k = 0 to 30)
+VSS straps                 31, each 4.2 um west of a VDD strap (x = 20.02 + k x 76.75 um)
+Feed points in x           76.75 um apart for each net, where the chip's TopMetal2 crosses
+TopMetal2 pitch in y       100 um or less, set by the chip
+=========================  ===================================================================
 
-   * - Figure
-     - Value
-   * - TopMetal1 strap pitch
-     - pending
-   * - TopMetal2 feed-point pitch assumed by the IR analysis
-     - pending
+The floorplan step writes every strap to ``flow/supply_pins.csv``. The block's static IR drop
+of at most 3% per rail is analyzed with feed points where the chip's TopMetal2 straps cross
+the TopMetal1 straps, so the chip's grid must cross the block at the pitch above. The drop in
+the chip's own grid comes on top of the block's 3%. The analysis has not run yet, because it
+needs the routed layout.
 
 Stepping B
 ----------
