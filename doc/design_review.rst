@@ -25,8 +25,10 @@ to R13 from a later reading of the architecture.
      - A forms guard, last and sticky in kept cells and increments by guard AND (last OR
        sticky OR ``halfup``), with ``halfup`` on a tie-high cell. B moves that input to
        tie-low. Rounding and clamping form their own stage with 1 ns of setup slack in A.
-     - Stepping B rounding script (A timed with ``halfup`` cut), the bench on B's patched
-       RTL with the model in half-to-even mode, and B's sign-off.
+     - ``scripts/checks/rounding_hook``, which times A with ``halfup`` cut. It exists and was
+       seen to fail on a bad input, but has only run as a test of structure on the floorplan
+       database, not on the routed layout. The bench with ``PYR_STEPPING_B`` and B's sign-off
+       have not run, because B's patched RTL is not written yet.
    * - R2
      - ``rst_core_n`` asserted alone while software writes coefficients. The ``pclk`` side
        cannot see it, so PREADY hangs or the write is lost, and a reset that falls between
@@ -35,7 +37,7 @@ to R13 from a later reading of the architecture.
      - ``rst_core_n`` and ``presetn`` are each synchronized into the other domain and clear
        both ends of the handshake. An access while the core is seen in reset ends at once
        with PSLVERR. The minimum reset length covers both synchronizers and a round trip.
-     - Bench runs core_reset, apb_reset and reset_minimum.
+     - Bench runs core_reset, apb_reset and reset_minimum, which pass.
    * - R3
      - ``rst_fab_n`` released through a local two-stage synchronizer. A neighbour that
        leaves reset one edge earlier sends a beat or a credit that the first stage drops,
@@ -44,7 +46,8 @@ to R13 from a later reading of the architecture.
      - ``rst_fab_n`` is taken directly by the valid and credit flops, as the fabric
        releases it synchronously to ``clk_fab``, and its release is timed as a ``clk_fab``
        input. Data, strobe and last have no reset.
-     - Bench run feedthrough, and sign-off recovery and removal checks on ``rst_fab_n``.
+     - Bench run feedthrough, which passes. Sign-off's recovery and removal checks on
+       ``rst_fab_n`` have not run, because they need the routed layout.
    * - R4
      - At 1024 input a level-1 row is 813 pixels, so its last 64-bit beat holds 5 pixels.
        With every byte taken as data, the DMA stores 816 pixels a row. Levels 2, 3, 5 and 6
@@ -52,8 +55,8 @@ to R13 from a later reading of the architecture.
        even.
      - high
      - ``m_axis_tkeep[7:0]`` is added and is low for the pad bytes of a row's last beat.
-     - Bench run sizes, which checks TKEEP and the pixel count at every row end, at
-       1024 x 1024 and at widths that leave 1 to 7 pixels in the last beat.
+     - Bench run sizes, which checks TKEEP and the pixel count at every row end at widths that
+       leave 1 to 7 pixels in the last beat, and run workload at 1024 x 1024. Both pass.
    * - R5
      - The widths chain as 1024, 813, 646, 513, 408, 324 and 258, so level 3 needs 129
        words a slot. With level 4 at base 290, the last word of level 3 from base 162
@@ -62,18 +65,19 @@ to R13 from a later reading of the architecture.
      - The width rule is stated once, and group B's bases are 0, 162, 291 and 393, which
        uses 474 of 512 words.
      - Bench run workload, which compares every pixel of every level with the model and so
-       covers level 3's last word and level 4's first.
+       covers level 3's last word and level 4's first. It passes.
    * - R6
      - At 812 of the 1,024 input row ends, the next level-0 row reuses the slot that the new
        level-1 row reads first. If the filter has just started a level-2 row, the input
        waits about 330 cycles. The architecture had accepted 120,000 cycles of wait a frame
        (0.9 pixel a cycle) against the required one pixel a cycle.
      - high
-     - Zero input wait at two lanes is the target. Level 1 is granted first at each level-0
-       row end, a row of another level starts only if it cannot hold up that level-1 row,
-       and the input skid buffer holds at least four beats.
-     - Scheduling model (zero input wait, frame cycles), and bench run workload, which
-       measures wait cycles and prints ``FIGURE frame_cycles``.
+     - Zero input wait at two lanes is the target. Level 1 goes first whenever it is ready,
+       and other rows must fit before the writer needs level 1 again. The policy was later
+       changed for R11. The input skid buffer holds 8 beats.
+     - ``python3 model/schedule.py``, with zero input wait and 1,054,663 frame cycles at
+       1024 x 1024. Bench run workload, with zero refused input cycles and ``FIGURE
+       frame_cycles 1054664``.
    * - R7
      - Level-1 row 0 takes rows 0, 0, 1 and 2, so slot 3 has a zero coefficient but is still
        read while row 3 is being written into it from word 0. A read and a write of the same
@@ -83,8 +87,9 @@ to R13 from a later reading of the architecture.
      - The per-row coefficient set gives each slot a read enable. A slot that carries no tap
        keeps ``B_MEN`` low and its capture register at zero.
      - Assertions in the SRAM wrapper (no same-address read and write in a cycle, no
-       unknown word captured while enabled), a first frame straight after reset, and
-       gate-level runs from random memory contents.
+       unknown word captured while enabled), which are part of the RTL that every bench run
+       simulates, and a first frame straight after reset in every run that sends frames. Gate-level runs from random memory contents have
+       not run, because there is no final netlist yet.
    * - R8
      - A clock tree built for 150 ps at the typical corner reads about 230 ps at the slow
        corner (buf_8 slows by 1.55), while the requirements hold an SDC clock-slew limit at
@@ -92,28 +97,33 @@ to R13 from a later reading of the architecture.
      - medium
      - The SDC limits clock-path transition to 250 ps, met at the slow corner. The tree is
        built for 150 ps at typical, the sign-off limit there.
-     - Clock slew script, which reads every clock-tree pin at every corner and mode on the
-       final layout and fails where one is over.
+     - ``scripts/checks/clock_slew``, which reads every clock-tree pin at every corner and
+       mode and fails where one is over. It exists and failed on the trial layout as it
+       should, but has not run on the final layout, which does not exist yet. The SRAM clock
+       lead, ``scripts/checks/clock_report``, is in the same state.
    * - R9
      - On a 140 um grid, a cell in the middle of a square is 99 um from four clusters, so any
        legalization shift or the cluster's 33 um width breaks the 100 um rule. The budget of
        1,000 spare cells covered only about 160 clusters.
      - medium
      - The rule is measured as straight-line distance between cell centres on the final
-       placement. The grid is at most 120 um, with about 200 clusters and about 4.5 to 5.5%
-       of cell area.
-     - Spare distance script, which measures every logic cell's distance to a spare of each
-       kind and the spare area share, and must fail once on a bad input before it is
-       trusted.
+       placement. The grid is at most 120 um, and clusters are added until every point is
+       within 94 um. The RTL has 220 clusters of 11 cells.
+     - ``scripts/checks/spares``, seen to fail on a bad input and passed on the trial
+       layout, not yet run on the final layout. On the first placement the floorplan check
+       measured 91.6 um at worst and 4.0% of cell area (run place).
    * - R10
      - At 4,500 cells a lane, a first synthesis 6% over the estimate makes the sizing rule
        pick one lane, whose frame takes about 1.71 million cycles, above the 1.2 million
        stated for two lanes.
      - medium
-     - None to the sizing rule, which the requirements fix. Two lanes stand for first
-       counts from about 28,800 to 33,200, and the throughput goal is judged again if the
-       rule picks one lane.
-     - The first synthesis's cell count at each lane count, in the runs table.
+     - None to the sizing rule, which the requirements fix. The first synthesis counted
+       38,478 logic cells at two lanes and the rule picked one lane, so the goal was judged
+       again. One lane takes 1,683,180 cycles a frame with 1,399,251 cycles of input wait in
+       the model, which breaks the one-pixel-a-cycle requirement and the 1,200,000-cycle goal,
+       so ``LANES`` stays 2.
+     - Run synthesis (runs/synthesis_lanes.rst) at one to three lanes, and
+       ``python3 model/schedule.py`` at each lane count.
    * - R11
      - Frames narrower than 1024 stall the input under the first arbiter start rule. At
        640 wide, rows of levels 1, 2 and 3 cost 264, 212 and 171 cycles with 10 cycles of
@@ -121,22 +131,28 @@ to R13 from a later reading of the architecture.
        refuses is still pending when a later level-1 row needs its slot, and the input then
        waits.
      - high
-     - The arbiter's policy is chosen in the scheduling model, with zero input wait at two
-       lanes for every width from 32 to 1024 as its target, and the RTL builds that policy.
-     - Scheduling model across widths, and bench run sizes at narrow widths.
+     - A new arbiter policy, settled in the scheduling model and built in
+       ``pyr_row_arbiter``. The rows that level 1 waits for go first whatever they cost, and
+       other rows must fit before the writer's deadline with 10 cycles of slack.
+     - ``python3 model/schedule.py``, with zero input wait at all 249 widths from 32 to 1024
+       (the first rule waits 133,837 cycles at 640 wide). Bench run sizes, which fails on any
+       input wait at one pixel a cycle, and passes.
    * - R12
      - Nothing defined how a new frame enters while the previous one is still being
        filtered. Its first rows would overwrite slots that the previous frame's bottom rows
        still need.
      - high
-     - The first beat of a new frame waits until every level of the previous frame has
-       finished.
-     - Bench run back_to_back.
+     - The first beat of a new frame waits in the input skid buffer until the previous
+       frame's last level-6 beat has been sent.
+     - Bench run back_to_back, which offers two frames with no gap, and passes. The model's
+       tail gives the gap, 6,088 cycles at 1024 x 1024.
    * - R13
      - ``presetn`` asserted alone while the core is capturing a coefficient write could
        change the address or data under the core and corrupt the word.
      - high
      - The held address and data have no reset and stay stable through the minimum reset.
-       ``presetn`` is synchronized into ``clk_core`` on both edges and clears the core end
-       of the handshake synchronously.
-     - Bench run apb_reset.
+       The core sees ``presetn`` through its own two-stage synchronizer, counts the request
+       only while it sees ``presetn`` high, and drops its acknowledge synchronously.
+     - Bench run apb_reset, which applies ``presetn`` at every offset of a coefficient
+       write, also with ``clk_core`` slower than ``pclk``, and passes. Run reset_minimum
+       repeats it at the minimum length.
