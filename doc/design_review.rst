@@ -100,7 +100,9 @@ to R13 from a later reading of the architecture.
      - ``scripts/checks/clock_slew``, which reads every clock-tree pin at every corner and
        mode and fails where one is over. It exists and failed on the trial layout as it
        should, but has not run on the final layout, which does not exist yet. The SRAM clock
-       lead, ``scripts/checks/clock_report``, is in the same state.
+       lead, ``scripts/checks/clock_report``, is in the same state. The flow's own report on
+       the tree of run clock tree final reads 231 ps at worst at the slow corner, with
+       placement parasitics.
    * - R9
      - On a 140 um grid, a cell in the middle of a square is 99 um from four clusters, so any
        legalization shift or the cluster's 33 um width breaks the 100 um rule. The budget of

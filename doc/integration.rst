@@ -178,12 +178,14 @@ TopMetal1 straps           2.2 um wide, from y = 7.34 to 1474.42 um (VDD) and 6.
 VDD straps                 31, left edges at x = 24.22 + k x 76.75 um (k = 0 to 30)
 VSS straps                 31, each 4.2 um west of a VDD strap (x = 20.02 + k x 76.75 um)
 Feed points in x           76.75 um apart for each net, where the chip's TopMetal2 crosses
-TopMetal2 pitch in y       100 um or less, set by the chip
+Chip's TopMetal2 pitch     100 um or less in y
 =========================  ===================================================================
 
-The floorplan step writes every strap to ``flow/supply_pins.csv``. The block's static IR drop
-of at most 3% per rail is analyzed with feed points where the chip's TopMetal2 straps cross
-the TopMetal1 straps, so the chip's grid must cross the block at the pitch above. The drop in
+The floorplan step writes every strap to ``flow/supply_pins.csv``, and the strap pitch follows
+the core width, so it is fixed with the outline at RTL freeze. The block's static IR drop of
+at most 3% per rail is analyzed with feed points where the chip's TopMetal2 straps cross the
+TopMetal1 straps. The analysis places one on every strap every 150 um in y
+(``flow/scripts/feed_points.py``), which the 100 um pitch asked of the chip covers. The drop in
 the chip's own grid comes on top of the block's 3%. The analysis has not run yet, because it
 needs the routed layout.
 

@@ -515,8 +515,30 @@ The ``clk_core`` tree is rooted at the ``clk_core`` pin on the north edge, with 
 at most 8, which is the default limit of the kit's Liberty. The SDC limits clock-path
 transition to 250 ps. The tree meets that at the slow corner in both modes, and a project
 script measures it at every clock-tree pin, corner and mode on the final layout. A buffer
-tree built for 150 ps at the typical corner reads about 230 ps at the slow corner, so the
-tree is built for 150 ps at typical, which is also the sign-off limit there.
+tree built for 150 ps at the typical corner reads about 230 ps at the slow corner (estimate
+from the buffers' Liberty), so the tree is built for 150 ps at typical, which is also the
+sign-off limit there. The tree builder places its buffers over the SRAMs as well (they are legalized into the
+nearest channel), which keeps branch wires short. Entry buffers every 300 um lead from each
+clock port towards the centre of its sinks, and every clock gate is moved to the centre of
+its registers before the tree, because ``sg13g2_slgcp_1`` drives a long wire poorly.
+
+The tree on the placement of RTL 1f16a51 (run ``clock tree final``, runs/clock_tree.rst) gave
+these figures at the slow corner. They rest on placement parasitics, so they are estimates
+until the routed layout is measured.
+
+==========================================  ===================
+Figure                                      Final tree
+==========================================  ===================
+Worst clock-pin slew                        231 ps
+Clock nets over 250 ps or over fanout 8     0
+``clk_core`` free register leaves           2.382 to 2.909 ns
+``clk_fab`` leaf spread                     86 ps
+SRAM clock lead on the register mean        0.39 to 0.56 ns
+Setup and hold slack, slow corner           +0.042 and +0.034 ns
+Hold slack, fast corner                     +0.030 ns
+==========================================  ===================
+
+Two SRAMs of group B lead by 0.56 ns, near the top of the window.
 
 The SRAM clock pins are clocked 0.3 to 0.6 ns ahead of the register leaves. An early SRAM
 clock adds its advance to the read path, which is the tightest path of the block because the
@@ -705,7 +727,9 @@ Output ports        3.700       the packer's TKEEP register to ``m_axis_tkeep``
 
 The worst path overall runs from a capture register in an SRAM channel to the vertical
 filter's column sum, which is the channel-to-filter wire that the budget above gives a full
-stage. The SRAM read keeps 0.54 ns before the clock tree builds the early SRAM clock.
+stage. The SRAM read keeps 0.54 ns before the clock tree builds the early SRAM clock. The
+later placement of RTL 1f16a51 (run ``place feedthrough columns``) has a worst slack of
++0.463 ns, and the clock tree figures are given under "Clock tree".
 
 Verification
 ------------
