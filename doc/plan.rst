@@ -620,8 +620,8 @@ sg13g2_nor2_1          2      NOR2
 sg13g2_a21oi_1         1      AOI21
 sg13g2_o21ai_1         1      OAI21
 sg13g2_mux2_1          1      MUX2
-sg13g2_dfrbpq_1        1      flop, D tied low, on ``clk_core``; the flow turns
-                              it into a scan flop in a core chain
+sg13g2_dfrbpq_1        1      flop with D tied low, on ``clk_core``, which the
+                              flow turns into a scan flop in a core chain
 sg13g2_tielo           1      ties every spare input low
 =====================  =====  =================================================
 
