@@ -158,3 +158,17 @@ to R13 from a later reading of the architecture.
      - Bench run apb_reset, which applies ``presetn`` at every offset of a coefficient
        write, also with ``clk_core`` slower than ``pclk``, and passes. Run reset_minimum
        repeats it at the minimum length.
+   * - R14
+     - The plan starts a row of levels 2 to 6 only once all four source rows are complete.
+       At narrow widths the row that frees level 1's next slot then waits for a whole source
+       row to be written back, and the input waits behind it.
+     - medium
+     - A row of levels 2 to 6 may start once its bottom source row is granted and the rows
+       above it are complete. Its reads of the bottom row wait word by word behind the
+       write-back, and a word is readable from the cycle after it reaches the SRAM's write
+       register. This changes the architecture, so it was worked through the same way as
+       the rows above: in the scheduling model first, then in the RTL.
+     - ``python3 model/schedule.py`` (no input wait at any width) and bench runs sizes and
+       workload, which compare every pixel or every row with the model. The SRAM wrapper's
+       assertion against a read and a write of one word in one cycle is part of the
+       simulated RTL in every run.

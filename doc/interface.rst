@@ -127,8 +127,9 @@ the leftmost in ``s_axis_tdata[7:0]``.
      - in
      - Row end, on the last beat of each row
 
-The frame's width and height are those of ``FRAME_SIZE`` at the moment the frame's first
-beat is accepted, and hold for the whole frame in every level. A row is W/4 beats. The
+The frame's width and height are those of ``FRAME_SIZE`` when the frame starts, which is
+when its TUSER beat leaves the input skid buffer with ``CTRL.ENABLE`` set and the previous
+frame finished. They hold for the whole frame in every level. A row is W/4 beats. The
 input writer takes exactly W x H pixels by count, whatever TUSER and TLAST say, and checks
 the markers against the count:
 

@@ -301,8 +301,10 @@ The store must keep three rules:
   overwritten.
 - The per-row coefficient set gives each SRAM of the group its own read enable. A slot that
   carries no tap of the row, which happens at the top and bottom edges where taps are
-  clamped, keeps its ``B_MEN`` low and its capture register at zero. An unwritten word then
-  never reaches the multipliers.
+  clamped, keeps its ``B_MEN`` low, and its filter input is forced to zero just after the
+  capture register. An unwritten word then never reaches the multipliers. We leave the
+  capture register itself loading the SRAM output every cycle, because a gate in front of
+  it would sit on the 6.6 ns read path.
 - A read and a write of the same address in one cycle never happen, because the SRAM does
   not resolve them. The two rules above are enough for this, and the SRAM wrapper asserts
   it.
