@@ -163,12 +163,11 @@ feed-points: $(RESULTS)/2_floorplan.odb
 	python3 flow/scripts/feed_points.py $(RESULTS)/supply_pins.csv signoff/pyr_top.feed.toml
 
 # The project's own checks, each on its default inputs: the final layout and the sign-off run's parasitics
-OWN_CHECKS = $(shell find scripts/checks -maxdepth 1 -type f -perm -u+x 2> /dev/null | sort)
+OWN_CHECKS := clock_slew clock_report spares rounding_hook gds_layers scan_shift
 
 own-checks:
-	@test -n "$(OWN_CHECKS)" || { echo "own-checks: no check scripts under scripts/checks"; exit 1; }
 	status=0; \
-	for check in $(OWN_CHECKS); do echo "== $$check"; timeout 2h $$check || status=1; done; \
+	for check in $(OWN_CHECKS); do timeout 2h scripts/checks/$$check || status=1; done; \
 	exit $$status
 
 # Sign-off: the level from its sources to GDS, every check of the sign-off command in both modes and at every

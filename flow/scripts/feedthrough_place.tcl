@@ -1,9 +1,9 @@
 # Feedthrough registers in the edge columns
 # After global placement, every cell between a feedthrough port and its register (the port buffer, any buffer
-# that timing-driven placement added, and the flop itself) is moved to the column beside its pin, at the pin's
-# height: the first stage and the returning credit's second stage to the west column, the second stage and the
-# credit's first stage to the east column. Detailed placement then legalizes them there. The wires between the
-# columns are then straight and run in the corridor.
+# that timing-driven placement added, the flop itself and its tie cells) is moved to the column beside its
+# pin, at the pin's height: the first stage and the returning credit's second stage to the west column, the
+# second stage and the credit's first stage to the east column. Detailed placement then legalizes them there.
+# The wires between the columns are then straight and run in the corridor.
 
 source $::env(FLOW_DIR)/scripts/floorplan_util.tcl
 
@@ -45,6 +45,19 @@ foreach side {west east} prefix {ftw_ fte_} {
       incr moved
       if {[$inst findITerm CLK] ne "NULL"} {
         incr registers
+
+        # The register's tie cells follow it, or they stay where global placement left them, up to the die's
+        # width away (the east stage's reset ties stood in the west column)
+        foreach iterm [$inst getITerms] {
+          if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} { continue }
+          set tie [other_end [$iterm getNet] $inst]
+          if {$tie eq "" || [$tie isFixed] || ![string match *tie* [[$tie getMaster] getName]]} { continue }
+          set width [to_um [[$tie getMaster] getWidth]]
+          set cell_x [expr {$side eq "west" ? $x : $x - $width}]
+          $tie setLocation [to_dbu $cell_x] [to_dbu $row_y]
+          set x [expr {$side eq "west" ? $x + $width : $x - $width}]
+          incr moved
+        }
         break
       }
 

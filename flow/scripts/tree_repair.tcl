@@ -1,9 +1,8 @@
-# Clock nets over the fanout limit, which the tree builder leaves
+# What the tree builder leaves: nets over the fanout limit and long branch wires
 
 source $::env(FLOW_DIR)/scripts/floorplan_util.tcl
 
-# The builder's small trees can leave one buffer driving 16 others, against the kit's limit of 8. Such a net
-# is split under new buffers of the driver's size, each taking at most eight loads that lie together.
+# Groups of at most limit loads that lie together, each load a list of iterm, x and y
 proc bisect {loads limit} {
   if {[llength $loads] <= $limit} { return [list $loads] }
   set xs [lmap load $loads {lindex $load 1}]
@@ -15,41 +14,84 @@ proc bisect {loads limit} {
   return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $limit] [bisect [lrange $sorted $half end] $limit]]
 }
 
-set block [ord::get_db_block]
+# Moves one group of loads of a clock net onto a new buffer at their centre
+proc hang_group {net master group} {
+  set block [ord::get_db_block]
+  incr ::clock_repair_buffers
+  set buffer [odb::dbInst_create $block $master clock_repair_buffer_$::clock_repair_buffers]
+  set branch [odb::dbNet_create $block clock_repair_$::clock_repair_buffers]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  set sum_x 0
+  set sum_y 0
+  foreach load $group {
+    lassign $load iterm x y
+    $iterm disconnect
+    $iterm connect $branch
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+  $buffer setPlacementStatus PLACED
+}
 
-# Fanout
-set splits 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} { continue }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} { continue }
+# Loads of a net with their positions, the driver left out
+proc clock_loads {net driver} {
   set loads {}
   foreach iterm [$net getITerms] {
     if {$iterm eq $driver} { continue }
     lassign [[$iterm getInst] getLocation] x y
     lappend loads [list $iterm $x $y]
   }
+  return $loads
+}
+
+set block [ord::get_db_block]
+set ::clock_repair_buffers 0
+
+# Fanout
+# The builder's small trees can leave one buffer driving 16 others, against the kit's limit of 8. Such a net
+# is split under new buffers of the driver's size, each taking at most eight loads that lie together.
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} { continue }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { continue }
+  set loads [clock_loads $net $driver]
   if {[llength $loads] <= 8} { continue }
-  set master [[$driver getInst] getMaster]
   foreach group [bisect $loads 8] {
-    incr splits
-    set buffer [odb::dbInst_create $block $master clock_split_buffer_$splits]
-    set branch [odb::dbNet_create $block clock_split_$splits]
-    $branch setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $branch
-    set sum_x 0
-    set sum_y 0
-    foreach load $group {
-      lassign $load iterm x y
-      $iterm disconnect
-      $iterm connect $branch
-      incr sum_x $x
-      incr sum_y $y
-    }
-    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-    $buffer setPlacementStatus PLACED
+    hang_group $net [[$driver getInst] getMaster] $group
   }
 }
+set split $::clock_repair_buffers
+puts "Clock nets split for fanout: $split new buffers"
+
+# Long branch wires
+# A branch buffer that the builder put over an SRAM is legalized into the nearest channel, which can be several
+# hundred um from its loads (312 ps of slew). Where a net's slew is over 200 ps at the slow corner, the loads
+# over 250 um from its driver get buffers of their own at their centre.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set reach [to_dbu 250]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} { continue }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { continue }
+  set slew 0.0
+  foreach iterm [$net getITerms] {
+    set pin [sta::find_pin [$iterm getName]]
+    set slew [tcl::mathfunc::max $slew [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+  }
+  if {$slew <= 0.2} { continue }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set far {}
+  foreach load [clock_loads $net $driver] {
+    lassign $load iterm x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} { lappend far $load }
+  }
+  foreach group [bisect $far 8] {
+    if {[llength $group]} { hang_group $net [[$driver getInst] getMaster] $group }
+  }
+}
+puts "Long clock wires: [expr {$::clock_repair_buffers - $split}] new buffers"
 connect_supplies
-puts "Clock nets split for fanout: $splits new buffers"
