@@ -6,8 +6,11 @@
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-TopMetal1
 set_global_routing_layer_adjustment TopMetal1 1.0
 
-# Metal2 carries most cell pins and the SRAM pins, so it gets the largest reserve; the upper layers are mostly free
-set_global_routing_layer_adjustment Metal2 0.65
+# Metal2 carries most cell pins and the SRAM pins, so it gets the largest reserve; the upper layers are mostly free.
+# At 0.65 on Metal2 and 0.15 on Metal4, the edge columns, where 147 feedthrough registers, their ties and
+# buffers stand within 370 um of their pins, ran out of vertical tracks and global routing kept 3 to 9
+# overflowed edges over the SRAMs beside them.
+set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.15
