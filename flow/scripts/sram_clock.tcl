@@ -46,13 +46,14 @@ proc ungated_tree {} {
 }
 
 # The tree net nearest to the SRAM whose driver arrives in time for the target, allowing for the SRAM's
-# own buffer and its wire
-proc pick_tree_net {tree location wanted} {
+# own buffer and its wire, among the nets not tried yet
+proc pick_tree_net {tree location wanted tried} {
   lassign $location x y
   set best {}
   set best_cost 1e30
   foreach entry $tree {
     lassign $entry net driver
+    if {[$net getName] in $tried} { continue }
     lassign [centre [[$driver getInst] getBBox]] driver_x driver_y
     set distance [to_um [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
     set miss [expr {abs([pin_arrival $driver] - $wanted)}]
@@ -109,27 +110,38 @@ foreach group {a b} {
 }
 connect_supplies
 
-# First pass: a buffer and its wire taken as 0.15 ns. Second pass: each SRAM off its window again, with the
-# delay that its own buffer showed.
+# Each SRAM tries up to five tree nets and keeps the one that brings it closest to the target. The first try
+# takes 0.15 ns for the SRAM's own buffer and wire, each later one the delay that the last try showed.
 set tree [ungated_tree]
 set mean [mean_leaf_arrival]
 foreach sram $srams {
   lassign $sram label inst buffer location
-  set entry [pick_tree_net $tree $location [expr {$mean - $::sram_lead_target - 0.15}]]
-  [$buffer findITerm A] connect [lindex $entry 0]
-}
-estimate_parasitics -placement
-
-set mean [mean_leaf_arrival]
-foreach sram $srams {
-  lassign $sram label inst buffer location
-  set lead [expr {$mean - [sram_arrival $inst]}]
-  if {abs($lead - $::sram_lead_target) < 0.08} { continue }
   set input [$buffer findITerm A]
-  set own_delay [expr {[sram_arrival $inst] - [pin_arrival [[$input getNet] getFirstOutput]]}]
-  $input disconnect
-  set entry [pick_tree_net $tree $location [expr {$mean - $::sram_lead_target - $own_delay}]]
-  $input connect [lindex $entry 0]
+  set own_delay 0.15
+  set tried {}
+  set best ""
+  set best_miss 1e30
+  for {set try 0} {$try < 5} {incr try} {
+    set entry [pick_tree_net $tree $location [expr {$mean - $::sram_lead_target - $own_delay}] $tried]
+    if {$entry eq ""} { break }
+    lassign $entry net driver
+    lappend tried [$net getName]
+    if {[$input getNet] ne "NULL"} { $input disconnect }
+    $input connect $net
+    estimate_parasitics -placement
+    set arrival [sram_arrival $inst]
+    set miss [expr {abs($mean - $arrival - $::sram_lead_target)}]
+    if {$miss < $best_miss} {
+      set best_miss $miss
+      set best $net
+    }
+    if {$miss < 0.05} { break }
+    set own_delay [expr {$arrival - [pin_arrival $driver]}]
+  }
+  if {[$input getNet] ne $best} {
+    $input disconnect
+    $input connect $best
+  }
 }
 estimate_parasitics -placement
 
