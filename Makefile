@@ -99,7 +99,7 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 
 # Global routing with repair and antenna diodes, detailed routing with antenna repair, filler cells
-ROUTE_INPUTS := flow/scripts/fastroute.tcl
+ROUTE_INPUTS := flow/scripts/fastroute.tcl flow/scripts/route_layers.tcl
 
 $(STAMPS)/route: $(STAMPS)/cts FORCE
 	$(call stamp,$(ROUTE_INPUTS),Routing,$<)

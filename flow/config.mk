@@ -98,10 +98,7 @@ export TNS_END_PERCENT        = 100
 export MIN_ROUTING_LAYER    = Metal2
 export MAX_ROUTING_LAYER    = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl
-# Global routing reaches up to TopMetal1 at no capacity (fastroute.tcl), so detailed routing is held to the
-# signal layers. DETAILED_ROUTE_ARGS replaces the stock arguments, which are repeated.
-export DETAILED_ROUTE_ARGS  = -bottom_routing_layer $(MIN_ROUTING_LAYER) -top_routing_layer $(MAX_ROUTING_LAYER) \
-  -drc_report_iter_step 5 -verbose 1
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_layers.tcl
 # Decap cells break the kit's M1.b rule, so rows are filled with plain filler cells only. They go in after the
 # antenna repair that follows detailed routing, because the diode legalizer allows no filler.
 export FILL_CELLS           = sg13g2_fill_2 sg13g2_fill_1
