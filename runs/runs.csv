@@ -11,3 +11,6 @@ place feedthrough columns,1f16a51,2,detailed placement,0.463,0.000,not run,not r
 clock tree final,1f16a51,2,clock tree,0.042,0.000,0.030,not run,not run,835018,clock_tree.rst
 route Metal5 on top,1f16a51,2,global routing (stopped),,,,6031 gcell edges (iteration 20),not run,,global_route_srams.rst
 global route TopMetal1 at no capacity,1f16a51,2,global routing (scratch session),,,,0,not run,,global_route_srams.rst
+sign-off build 1,f9777fd,2,global routing (GRT-0116),0.255,0.000,0.030,9,not run,835404,global_route_columns.rst
+sign-off build 2,f9777fd,2,global routing (GRT-0116),0.282,0.000,0.030,3,not run,835511,global_route_columns.rst
+sign-off build 3,f9777fd,2,global routing (DRT-0509),0.101,0.000,0.030,0,not run,851502,global_route_columns.rst

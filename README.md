@@ -17,19 +17,29 @@ the spare clusters (red) on their grid.
 
 ## Status
 
-The RTL is complete at full size, and its testbench passes under sign-off. The design is
-placed on its floorplan. It is **not signed off**: the clock tree, routing, GDS and the full
-sign-off run have not been done yet, and RTL freeze has not been declared.
+The RTL is complete at full size, at two lanes, and its testbench passes under sign-off with
+mutants. The design is placed on its floorplan, its clock trees are built, and global routing
+finishes with no overflow. It is **not signed off**: detailed routing, the
+GDS, the full sign-off run and the project's own layout checks on a final layout have not
+been done, and RTL freeze has not been declared.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup, slow corner, 5% OCV, 250 ps uncertainty | >= 0 ns | +0.350 ns after placement, ideal clocks | `place` (runs/place_two_lanes.rst) |
+| clk_core setup, slow corner, 5% OCV, 250 ps uncertainty | >= 0 ns | +0.350 ns after placement (ideal clocks); +0.042 ns after the clock tree (placement parasitics, an estimate) | `place`, `clock tree final` in runs/runs.csv |
+| Hold, fast corner | >= 0 ns | +0.030 ns after the clock tree (placement parasitics, an estimate) | `clock tree final` |
 | Frame of 1024 x 1024, all six levels, two lanes | <= 1,200,000 cycles | 1,054,664 cycles | bench run `workload` |
-| Input wait at one pixel a cycle, two lanes | 0 | 0 cycles (every width 32 to 1024 in the scheduling model; bench `workload` and `sizes`) | bench, `python3 model/schedule.py` |
+| Input wait at one pixel a cycle, two lanes | none | 0 cycles at every width from 32 to 1024 | `python3 model/schedule.py`; bench runs `workload` and `sizes` |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 (one survivor, explained in the specification) | `signoff run --only mutants` at commit 966b9d2 |
+| Line and branch coverage | 90% each | 99.6% and 99.4% | `signoff run --only coverage` |
 | Starting utilization | 52% | 51.9% (57% after placement) | `place` |
-| Outline | about 1.6:1, wide side north-south | 2351.04 x 1481.76 um die (1.59:1) | `place` |
-| Spare cells | >= 2% of cell area, each kind within 100 um | 4.0%, worst 91.6 um (200 clusters; now 220) | `place` |
-| clk_fab, pclk setup and hold, hold at fast, IR drop, DRC, LVS | see signoff/pyr_top.limits.toml | not run yet | |
+| Outline | about 1.6:1, wide side north-south | die 2351.04 x 1481.76 um (1.59:1), to be fixed at RTL freeze | `place` |
+| Spare cells | >= 2% of cell area, each kind within 100 um | 4.0%, worst 91.6 um (200 clusters; the RTL now has 220) | `place` |
+| Global routing overflow | none | 0, setup +0.101 ns on global-route parasitics (an estimate) | `sign-off build 3` in runs/runs.csv |
+| clk_fab and pclk timing, IR drop, DRC, LVS, antennas | signoff/pyr_top.limits.toml | not run yet | |
+
+The cell count at the first synthesis was 38,478 logic cells at two lanes, against the
+planned 31,000. One lane (29,976 cells) would take 1.68 million cycles a frame and could not
+take one pixel a cycle, so the design stays at two lanes (runs/synthesis_lanes.rst).
 
 ## Layout of the repository
 
