@@ -44,7 +44,8 @@ foreach port {clk_core clk_fab pclk} {
   set feed $net
   for {set index 1} {$index <= $count} {incr index} {
     set share [expr {double($index) / ($count + 1)}]
-    set buffer [odb::dbInst_create $block $buffer_master ${port}_entry_$index]
+    # Buffer and net take different names, because SPEF reads a net named like an instance as its pins (STA-1652)
+    set buffer [odb::dbInst_create $block $buffer_master ${port}_entry_buffer_$index]
     set next [odb::dbNet_create $block ${port}_entry_$index]
     $next setSigType CLOCK
     [$buffer findITerm A] connect $feed
