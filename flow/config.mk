@@ -78,6 +78,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place_done.tcl
 export SCAN_CHAIN_FILE       = $(RESULTS_DIR)/scan_chains.csv
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/supplies.tcl
+# Design repair here and after global routing leaves half of every slew and capacitance limit free, because
+# routed wires come out longer and antenna diodes add load: at no margin, sign-off found 84 pins over the
+# slew limit (4.8 ns on the spare flops' scan enable) and 52 over 300 fF.
+export SLEW_MARGIN           = 50
+export CAP_MARGIN            = 50
 
 # Clock
 export CTS_CLUSTER_SIZE       = 8
@@ -90,8 +95,10 @@ export CTS_ARGS               = -sink_clustering_enable -sink_clustering_size $(
 export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 0.03
-export SETUP_SLACK_MARGIN     = 0.0
+# Margins for the extracted parasitics of sign-off, which missed hold at the fast corner by 70 ps on a
+# feedthrough scan path at 0.03 ns
+export HOLD_SLACK_MARGIN      = 0.08
+export SETUP_SLACK_MARGIN     = 0.1
 export TNS_END_PERCENT        = 100
 
 # Routing

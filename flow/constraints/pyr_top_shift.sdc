@@ -76,3 +76,14 @@ set_input_delay 0.0 {*}[at_mean_arrival pclk] [get_ports presetn]
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_core_n presetn}]
 # Hold means nothing for a reset that the tester holds still around every shift edge.
 set_false_path -hold -from [get_ports {rst_core_n presetn}]
+
+# Register handshake between pclk and clk_core
+# The functional crossings stay connected while the chains shift, although every flop then takes its scan
+# input, so each direction keeps the functional mode's bound of one core period.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
+# No flop captures a crossing in shift, so hold is not checked across the handshake.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
+# Same bound for the acknowledge and response, back into pclk.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
+# Hold is not checked on the way back either.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]

@@ -2,16 +2,19 @@
 
 source $::env(FLOW_DIR)/scripts/floorplan_util.tcl
 
-# Groups of at most limit loads that lie together, each load a list of iterm, x and y
-proc bisect {loads limit} {
-  if {[llength $loads] <= $limit} { return [list $loads] }
+# Groups of at most limit loads whose box spans at most span (dbu, width plus height), each load a list of
+# iterm, x and y
+proc bisect {loads limit span} {
+  if {[llength $loads] <= 1} { return [list $loads] }
   set xs [lmap load $loads {lindex $load 1}]
   set ys [lmap load $loads {lindex $load 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] <= $limit && $width + $height <= $span} { return [list $loads] }
   set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $limit] [bisect [lrange $sorted $half end] $limit]]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [bisect [lrange $sorted $half end] $limit $span]]
 }
 
 # Moves one group of loads of a clock net onto a new buffer at their centre
@@ -59,7 +62,7 @@ foreach net [$block getNets] {
   if {$driver eq "NULL"} { continue }
   set loads [clock_loads $net $driver]
   if {[llength $loads] <= 8} { continue }
-  foreach group [bisect $loads 8] {
+  foreach group [bisect $loads 8 [to_dbu 100000]] {
     hang_group $net [[$driver getInst] getMaster] $group
   }
 }
@@ -69,7 +72,8 @@ puts "Clock nets split for fanout: $split new buffers"
 # Long branch wires
 # A branch buffer that the builder put over an SRAM is legalized into the nearest channel, which can be several
 # hundred um from its loads (312 ps of slew). Where a net's slew is over 200 ps at the slow corner, the loads
-# over 250 um from its driver get buffers of their own at their centre.
+# over 250 um from its driver get buffers of their own at their centre, each for a group within 100 um. Wider
+# groups left a 380 fF wire behind the new buffer and made its leaves 0.5 ns late.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set reach [to_dbu 250]
@@ -89,7 +93,7 @@ foreach net [$block getNets] {
     lassign $load iterm x y
     if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} { lappend far $load }
   }
-  foreach group [bisect $far 8] {
+  foreach group [bisect $far 8 [to_dbu 100]] {
     if {[llength $group]} { hang_group $net [[$driver getInst] getMaster] $group }
   }
 }
