@@ -96,8 +96,8 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
 # Margins for the extracted parasitics of sign-off, which missed hold at the fast corner by 70 ps on a
-# feedthrough scan path at 0.03 ns
-export HOLD_SLACK_MARGIN      = 0.08
+# feedthrough scan path at 0.03 ns. Hold buffers crowd the edge columns, so the hold margin stays small.
+export HOLD_SLACK_MARGIN      = 0.05
 export SETUP_SLACK_MARGIN     = 0.1
 export TNS_END_PERCENT        = 100
 

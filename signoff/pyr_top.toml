@@ -1,5 +1,7 @@
 include = ["signoff/pyr_top.limits.toml", "signoff/pyr_top.feed.toml"]
 design = "design.json"
+# The DRC deck with its extra rules runs for over half an hour on the 3.5 mm2 die
+patience = 3
 
 [files]
 synth = "build/pyr_top/results/1_synth.v"
