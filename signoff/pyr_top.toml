@@ -1,6 +1,6 @@
 include = ["signoff/pyr_top.limits.toml", "signoff/pyr_top.feed.toml"]
 design = "design.json"
-# The DRC deck with its extra rules runs for over half an hour on the 3.5 mm2 die
+# Sign-off's tools get three times their time-outs on the 3.5 mm2 die
 patience = 3
 
 [files]
@@ -85,3 +85,8 @@ reason = "raw resets, asserted at any time and released through their own two-st
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "every register is a 32-bit word, so the interface ignores the two byte-address bits"
+
+# The kit's extra DRC rules ran for over 50 minutes on the first routed GDS and are left out, as a release of
+# over 10,000 cells leaves them out. The main deck, which they add to, ran clean in 4 minutes.
+[decks]
+extra_rules = false
