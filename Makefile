@@ -67,7 +67,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 
 # Global placement, scan stitching, repair and detailed placement
 PLACE_INPUTS := flow/scripts/global_place_done.tcl flow/scripts/feedthrough_place.tcl flow/scripts/scan_stitch.tcl \
-  flow/scripts/supplies.tcl
+  flow/scripts/supplies.tcl flow/scripts/resize_start.tcl
 
 $(STAMPS)/place: $(STAMPS)/floorplan FORCE
 	$(call stamp,$(PLACE_INPUTS),Placement,$<)

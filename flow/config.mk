@@ -77,6 +77,7 @@ export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place_done.tcl
 export SCAN_CHAIN_FILE       = $(RESULTS_DIR)/scan_chains.csv
+export PRE_RESIZE_TCL        = $(FLOW_DIR)/scripts/resize_start.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/supplies.tcl
 # Design repair here and after global routing leaves half of every slew and capacitance limit free, because
 # routed wires come out longer and antenna diodes add load: at no margin, sign-off found 84 pins over the

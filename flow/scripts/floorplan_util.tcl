@@ -60,3 +60,14 @@ proc connect_supplies {} {
   global_connect
   foreach inst $kept { $inst setDoNotTouch 1 }
 }
+
+# Spare flops are FIRM inside their clusters, so a repair that upsizes one overlaps its neighbours and stops
+# legalization. They are kept from repair, and released only while the tree builder runs, which stops on a
+# dont_touch sink.
+proc keep_spare_flops {keep} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "g_spare*" [$inst getName]] && [[$inst getMaster] isSequential]} {
+      $inst setDoNotTouch $keep
+    }
+  }
+}
