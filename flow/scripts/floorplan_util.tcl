@@ -61,13 +61,13 @@ proc connect_supplies {} {
   foreach inst $kept { $inst setDoNotTouch 1 }
 }
 
-# Spare flops are FIRM inside their clusters, so a repair that upsizes one overlaps its neighbours and stops
-# legalization. They are kept from repair, and released only while the tree builder runs, which stops on a
-# dont_touch sink.
-proc keep_spare_flops {keep} {
+# Spare flops stay FIRM in their clusters through global placement. Repair may then upsize one, so from there
+# on they are only PLACED and legalization can move a bigger one aside. Keeping them dont_touch instead stops
+# repair on the scan enable nets that they load (RSZ-3006).
+proc free_spare_flops {} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match "g_spare*" [$inst getName]] && [[$inst getMaster] isSequential]} {
-      $inst setDoNotTouch $keep
+      $inst setPlacementStatus PLACED
     }
   }
 }

@@ -2,7 +2,6 @@
 
 source $::env(FLOW_DIR)/scripts/tree_repair.tcl
 source $::env(FLOW_DIR)/scripts/sram_clock.tcl
-keep_spare_flops 1
 
 # Port budgets follow the built tree. The SDC is read again so that at_mean_arrival gives each port its
 # reference pin, and timing is repaired only then.

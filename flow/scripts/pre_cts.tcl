@@ -1,7 +1,6 @@
 # Before the tree
 
 source $::env(FLOW_DIR)/scripts/floorplan_util.tcl
-keep_spare_flops 0
 
 # The SRAM clock pins come off clk_core, so that the tree is built and balanced for the registers alone.
 # sram_clock.tcl hangs them back on the tree at a point that clocks them ahead of the register leaves.

@@ -1,3 +1,3 @@
 # Before repair after global placement
 source $::env(FLOW_DIR)/scripts/floorplan_util.tcl
-keep_spare_flops 1
+free_spare_flops
