@@ -79,11 +79,12 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place_done.tcl
 export SCAN_CHAIN_FILE       = $(RESULTS_DIR)/scan_chains.csv
 export PRE_RESIZE_TCL        = $(FLOW_DIR)/scripts/resize_start.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/supplies.tcl
-# Design repair here and after global routing leaves half of every slew and capacitance limit free, because
+# Design repair here and after global routing leaves 30% of every slew and capacitance limit free, because
 # routed wires come out longer and antenna diodes add load: at no margin, sign-off found 84 pins over the
-# slew limit (4.8 ns on the spare flops' scan enable) and 52 over 300 fF.
-export SLEW_MARGIN           = 50
-export CAP_MARGIN            = 50
+# slew limit (4.8 ns on the spare flops' scan enable) and 52 over 300 fF. At 50% the added buffers left 19
+# overflowed edges in global routing, in the channel mouths of stack A and the west column.
+export SLEW_MARGIN           = 30
+export CAP_MARGIN            = 30
 
 # Clock
 export CTS_CLUSTER_SIZE       = 8
@@ -106,6 +107,8 @@ export TNS_END_PERCENT        = 100
 export MIN_ROUTING_LAYER    = Metal2
 export MAX_ROUTING_LAYER    = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl
+# The last few overflowed edges in the channel mouths took more than the stock 30 rip-up iterations
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_layers.tcl
 # Decap cells break the kit's M1.b rule, so rows are filled with plain filler cells only. They go in after the
 # antenna repair that follows detailed routing, because the diode legalizer allows no filler.
