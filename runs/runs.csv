@@ -15,3 +15,6 @@ sign-off build 1,f9777fd,2,global routing (GRT-0116),0.255,0.000,0.030,9,not run
 sign-off build 2,f9777fd,2,global routing (GRT-0116),0.282,0.000,0.030,3,not run,835511,global_route_columns.rst
 sign-off build 3,f9777fd,2,global routing (DRT-0509),0.101,0.000,0.030,0,not run,851502,global_route_columns.rst
 sign-off build 4,f9777fd,2,routed and signed off (FAIL),-0.521,-7.988,-1.134 (shift) / -0.070 (func fast),0,0 (main deck; extra rules stopped),853478,first_routed_layout.rst
+sign-off build 5,f9777fd,2,detailed placement (DPL-0033),,,,not run,not run,,repair_margins.rst
+sign-off build 6,f9777fd,2,placement repair (RSZ-3006),,,,not run,not run,,repair_margins.rst
+sign-off build 7,f9777fd,2,global routing (GRT-0116),0.183,0.000,0.050,19,not run,844086,repair_margins.rst
