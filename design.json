@@ -29,7 +29,7 @@
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
   "more_resets": [
     {"port": "presetn", "active": "low", "sync": false},
-    {"port": "rst_fab_n", "active": "low", "sync": true}
+    {"port": "rst_fab_n", "active": "low", "sync": false}
   ],
   "bench": {
     "top": "pyr_tb",
