@@ -53,7 +53,7 @@ synth: $(RESULTS)/1_synth.v
 # Floorplan, scan flops, macros, keep-outs, power grid, pins and spares
 FLOORPLAN_INPUTS := flow/constraints/pyr_top_func.sdc flow/constraints/pyr_top_shift.sdc \
   flow/scripts/make_tracks.tcl flow/scripts/fastroute.tcl flow/scripts/scan_replace.tcl flow/scripts/macro_place.tcl \
-  flow/scripts/outline.tcl flow/scripts/floorplan_util.tcl flow/scripts/pins.tcl \
+  flow/scripts/outline.tcl flow/scripts/floorplan_util.tcl flow/scripts/parasitics.tcl flow/scripts/pins.tcl \
   flow/scripts/keepouts.tcl flow/scripts/rows.tcl flow/scripts/pdn.tcl flow/scripts/pdn_done.tcl flow/scripts/spares.tcl
 
 $(STAMPS)/floorplan: $(STAMPS)/synth FORCE
@@ -153,7 +153,7 @@ ci-place: $(RESULTS)/3_3_place_gp.odb
 
 # Everything CI runs on a landing
 ci:
-	timeout 1h signoff run signoff/pyr_top.toml --only lock,design,bench,mutants -j $(NUM_CORES)
+	timeout 1h signoff run signoff/pyr_top.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES)
 	timeout 20m tests/xcheck/run.sh
 	$(MAKE) ci-place
 	$(MAKE) early EARLY_ODB=$(RESULTS)/3_3_place_gp.odb

@@ -13,6 +13,7 @@ export PLATFORM        = ihp-sg13g2
 export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))'))
 export SDC_FILE       = $(FLOW_DIR)/constraints/pyr_top_func.sdc
 export FLOW_SDC_FILE  = $(SDC_FILE)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/parasitics.tcl
 
 # The flow leaves scan_en and scan_mode free, so that shift paths are timed in the functional session
 export PYR_TEST_FREE = 1
