@@ -33,9 +33,9 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-.PHONY: all synth floorplan global-place detail-place place cts global-route detail-route final feed-points signoff own-checks \
+.PHONY: all synth floorplan global-place detail-place place cts global-route detail-route final eco feed-points signoff own-checks \
   ci ci-place early timing image routed-image clean FORCE
-all: final
+all: eco
 
 # Synthesis
 SYNTH_INPUTS := $(if $(VERILOG_FILES),$(VERILOG_FILES),$(RTL)) flow/scripts/synth_keep.tcl flow/constraints/pyr_top_func.sdc
@@ -121,6 +121,30 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 
 final: $(RESULTS)/6_final.gds
 
+# ECO on the routed layout: sign-off's own parasitics of it, repair against them, routing of what changed, and
+# the final views again, in a folder of their own
+ECO_DIR := $(WORK_DIR)/eco
+ORFS_ECO = timeout $(TIMEOUT) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_DIR) \
+  RESULTS_DIR=$(ECO_DIR) LOG_DIR=$(WORK_DIR)/eco_logs REPORTS_DIR=$(WORK_DIR)/eco_reports OBJECTS_DIR=$(WORK_DIR)/objects \
+  NUM_CORES=$(NUM_CORES) VERILOG_TOP_PARAMS="LANES $(LANES)"
+
+$(STAMPS)/eco: $(STAMPS)/route FORCE
+	$(call stamp,flow/scripts/eco.tcl,Routing,$<)
+
+$(ECO_DIR)/6_final.gds: $(STAMPS)/eco $(RESULTS)/6_final.gds
+	rm -rf $(ECO_DIR) $(WORK_DIR)/eco_logs $(WORK_DIR)/eco_reports build/signoff/pre_eco
+	timeout 1h signoff run signoff/pyr_top.toml --only parasitics -D layout=$(WORK)/results --out build/signoff/pre_eco \
+	  -j $(NUM_CORES)
+	mkdir -p $(ECO_DIR)
+	cp $(RESULTS)/6_1_fill.sdc $(ECO_DIR)/
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_START=$(RESULTS)/6_final.odb ECO_PARASITICS=$(CURDIR)/build/signoff/pre_eco/parasitics
+	test -f $(ECO_DIR)/6_1_fill.odb
+	$(ORFS_ECO) do-6_report do-gds
+
+eco: $(ECO_DIR)/6_final.gds
+
 # Slow-corner timing of the placed design, by path class
 timing: $(RESULTS)/3_place.odb
 	cd $(WORK_DIR) && env -u PYR_TEST_FREE ODB=$< SDC=$(CURDIR)/flow/constraints/pyr_top_func.sdc \
@@ -133,7 +157,7 @@ image: $(RESULTS)/3_place.odb
 	timeout 10m $(PYTHON_EXE) flow/scripts/layout_image.py $(WORK_DIR)/reports/placed_boxes.txt runs/pyr_top_placed.png
 
 # Picture of the routed layout for runs/
-routed-image: $(RESULTS)/6_final.gds
+routed-image: $(ECO_DIR)/6_final.gds
 	timeout 20m $(PYTHON_EXE) flow/scripts/routed_image.py $< runs/pyr_top_routed.png
 
 # Constraints and taps at every mode and corner, on the placed layout
@@ -172,9 +196,10 @@ own-checks:
 
 # Sign-off: the level from its sources to GDS, every check of the sign-off command in both modes and at every
 # corner, then the project's own checks. Both parts run before the verdict, so that one report holds every miss.
-signoff: final feed-points
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
+signoff: eco feed-points
 	status=0; \
-	timeout 12h signoff run signoff/pyr_top.toml --out build/signoff/pyr_top -j $(NUM_CORES) || status=1; \
+	timeout 12h signoff run signoff/pyr_top.toml --out build/signoff/pyr_top -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

@@ -3,10 +3,14 @@ design = "design.json"
 # Sign-off's tools get three times their time-outs on the 3.5 mm2 die
 patience = 3
 
+# The final layout comes from the ECO stage. Its start, the routed layout, is read with -D layout=build/pyr_top/results.
+[vars]
+layout = "build/pyr_top/eco"
+
 [files]
 synth = "build/pyr_top/results/1_synth.v"
-odb = "build/pyr_top/results/6_final.odb"
-gds = "build/pyr_top/results/6_final.gds"
+odb = "$layout/6_final.odb"
+gds = "$layout/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

@@ -7,6 +7,7 @@ from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
 RESULTS = Path("build/pyr_top/results")
+FINAL = Path("build/pyr_top/eco")
 PARASITICS = Path("build/signoff/pyr_top/parasitics")
 CONSTRAINTS = Path("flow/constraints")
 MODES = ("func", "shift")

@@ -1,0 +1,183 @@
+# ECO on the routed layout against sign-off's extracted parasitics
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR)/scripts/floorplan_util.tcl
+
+# Libraries at sign-off's three corners, the routed layout, constraints and parasitics
+define_corners slow typ fast
+foreach corner {slow typ fast} {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(ECO_START)
+source $::env(LAYER_PARASITICS_FILE)
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+foreach corner {slow typ fast} {
+  read_spef -corner $corner [glob $::env(ECO_PARASITICS)/${corner}_*.spef]
+}
+
+proc report_state {title} {
+  puts "ECO $title"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  puts "ECO $title: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
+}
+report_state "start"
+
+set block [ord::get_db_block]
+
+# Every cell's master and place, and every signal net's pins, so that what changes can be rerouted
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc snapshot {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} { continue }
+    dict set nets [$net getName] [net_pins $net]
+  }
+  return [list $cells $nets]
+}
+
+lassign [snapshot] start_cells start_nets
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# Scan port buffers
+# Stitching joins each chain's ends to its scan ports after the flow has buffered the ports, so a port that
+# repair did not reach meets a flop directly. The buffer goes after the net's driver: the port of an input,
+# the chain's last flop of an output.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![string match "scan_*" [$bterm getName]]} { continue }
+  set net [$bterm getNet]
+  set others [$net getITerms]
+  if {[llength $others] == 1 && [string match "sg13g2_buf_*" [[[[lindex $others 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  incr port_buffers
+  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 -location [list $x $y] \
+    -buffer_name eco_port_buffer_$port_buffers -net_name eco_port_net_$port_buffers
+}
+puts "ECO: $port_buffers scan port buffers"
+
+# Clock pins far along a long branch
+# A few spare flops in the edge columns hang on an upper tree net whose route detours around the column,
+# and their clock pins see up to 278 ps of slew at the typical corner, against 150 ps. The loads whose slew is
+# over 150 ps at the worst corner move to a new buffer halfway between the net's driver and their centre.
+set clock_buffers 0
+set slow_loads {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= 0.15} { continue }
+  set iterm [sta::sta_to_db_pin $pin]
+  dict lappend slow_loads [[$iterm getNet] getName] $iterm
+}
+dict for {net_name iterms} $slow_loads {
+  set net [$block findNet $net_name]
+  lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $iterms]
+  incr clock_buffers
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] eco_clock_buffer_$clock_buffers]
+  set branch [odb::dbNet_create $block eco_clock_net_$clock_buffers]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  $buffer setLocation [expr {($driver_x + $sum_x / $count) / 2}] [expr {($driver_y + $sum_y / $count) / 2}]
+  $buffer setPlacementStatus PLACED
+  puts "ECO: $count loads of $net_name on eco_clock_buffer_$clock_buffers"
+}
+
+# Slew, capacitance and timing
+# The parasitics are sign-off's own, so small margins do.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin 0.03 -skip_pin_swap -skip_buffer_removal -verbose
+report_state "repaired"
+
+# Legalize only what is new or resized
+set statuses {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  dict set statuses $name [$inst getPlacementStatus]
+  if {[dict exists $start_cells $name] && [lindex [dict get $start_cells $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  $inst setPlacementStatus [dict get $statuses [$inst getName]]
+}
+check_placement -verbose
+
+# Wires of every net whose pins changed or moved are routed again
+lassign [snapshot] end_cells end_nets
+set moved {}
+dict for {name cell} $end_cells {
+  if {![dict exists $start_cells $name] || [dict get $start_cells $name] ne $cell} { dict set moved $name 1 }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} { continue }
+  set name [$net getName]
+  set changed [expr {![dict exists $start_nets $name] || [dict get $start_nets $name] ne [dict get $end_nets $name]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $moved [[$iterm getInst] getName]]} { set changed 1; break }
+    }
+  }
+  if {$changed && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted $changed
+}
+puts "ECO: [dict size $moved] cells new, resized or moved; $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+# Detailed routing, antennas and fill
+source $::env(FLOW_DIR)/scripts/route_layers.tcl
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+if {[repair_antennas]} {
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+if {![design_is_routed]} {
+  utl::error FLW 930 "ECO left nets unrouted"
+}
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
