@@ -121,27 +121,36 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 
 final: $(RESULTS)/6_final.gds
 
-# ECO on the routed layout: sign-off's own parasitics of it, repair against them, routing of what changed, and
-# the final views again, in a folder of their own
-ECO_DIR := $(WORK_DIR)/eco
+# ECO on the routed layout, in rounds: sign-off's own parasitics of the round's start, repair against them, routing
+# of what changed, and the final views again. A second round meets the nets whose routes the first one lengthened.
+# The last round writes to build/pyr_top/eco.
+ECO_DIR    := $(WORK_DIR)/eco
+ECO_ROUNDS ?= 2
 ORFS_ECO = timeout $(TIMEOUT) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_DIR) \
-  RESULTS_DIR=$(ECO_DIR) LOG_DIR=$(WORK_DIR)/eco_logs REPORTS_DIR=$(WORK_DIR)/eco_reports OBJECTS_DIR=$(WORK_DIR)/objects \
+  RESULTS_DIR=$$folder LOG_DIR=$$folder/logs REPORTS_DIR=$$folder/reports OBJECTS_DIR=$(WORK_DIR)/objects \
   NUM_CORES=$(NUM_CORES) VERILOG_TOP_PARAMS="LANES $(LANES)"
 
 $(STAMPS)/eco: $(STAMPS)/route FORCE
-	$(call stamp,flow/scripts/eco.tcl,Routing,$<)
+	$(call stamp,flow/scripts/eco.tcl,Routing,$<,ECO_ROUNDS=$(ECO_ROUNDS))
 
 $(ECO_DIR)/6_final.gds: $(STAMPS)/eco $(RESULTS)/6_final.gds
-	rm -rf $(ECO_DIR) $(WORK_DIR)/eco_logs $(WORK_DIR)/eco_reports build/signoff/pre_eco
-	timeout 1h signoff run signoff/pyr_top.toml --only parasitics -D layout=$(WORK)/results --out build/signoff/pre_eco \
-	  -j $(NUM_CORES)
-	mkdir -p $(ECO_DIR)
-	cp $(RESULTS)/6_1_fill.sdc $(ECO_DIR)/
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_START=$(RESULTS)/6_final.odb ECO_PARASITICS=$(CURDIR)/build/signoff/pre_eco/parasitics
-	test -f $(ECO_DIR)/6_1_fill.odb
-	$(ORFS_ECO) do-6_report do-gds
+	rm -rf $(WORK_DIR)/eco* build/signoff/eco_start*
+	start=$(RESULTS); \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  folder=$(WORK_DIR)/eco_round$$round; \
+	  if [ $$round = $(ECO_ROUNDS) ]; then folder=$(ECO_DIR); fi; \
+	  parasitics=build/signoff/eco_start$$round; \
+	  timeout 1h signoff run signoff/pyr_top.toml --only parasitics -D layout=$$start --out $$parasitics \
+	    -j $(NUM_CORES) || exit 1; \
+	  mkdir -p $$folder && cp $(RESULTS)/6_1_fill.sdc $$folder/ || exit 1; \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	    ECO_START=$$start/6_final.odb ECO_PARASITICS=$(CURDIR)/$$parasitics/parasitics || exit 1; \
+	  test -f $$folder/6_1_fill.odb || exit 1; \
+	  $(ORFS_ECO) do-6_report || exit 1; \
+	  start=$$folder; \
+	done; \
+	$(ORFS_ECO) do-gds
 
 eco: $(ECO_DIR)/6_final.gds
 

@@ -15,9 +15,14 @@ source $::env(LAYER_PARASITICS_FILE)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# Sign-off's parasitics stand for every net that the ECO leaves alone, and the nets that repair makes or
+# changes get placement estimates. Without the second part, new nets counted as having no wire: the first
+# ECO drove 218 fF through a buf_1 that it had put on a reset net and saw nothing wrong.
 foreach corner {slow typ fast} {
   read_spef -corner $corner [glob $::env(ECO_PARASITICS)/${corner}_*.spef]
 }
+est::set_parasitics_src placement
 
 proc report_state {title} {
   puts "ECO $title"
@@ -119,11 +124,36 @@ dict for {net_name iterms} $slow_loads {
   puts "ECO: $count loads of $net_name on eco_clock_buffer_$clock_buffers"
 }
 
+# Antenna diodes
+# Repair counts a diode as fanout, which sign-off doesn't. The first ECO split ten nets that were over the
+# limit of 8 only by their diodes, among them the reset tree, and the buf_1 cells that it added cost the
+# shift mode's reset bound 1.5 ns. Such nets are kept from design repair.
+proc hold_diode_nets {hold} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} { continue }
+    set loads 0
+    set diodes 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} { continue }
+      if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} { incr diodes } else { incr loads }
+    }
+    if {$diodes > 0 && $loads <= 8 && $loads + $diodes > 8} {
+      $net setDoNotTouch $hold
+    }
+  }
+}
+
 # Slew, capacitance and timing
-# The parasitics are sign-off's own, so small margins do.
+# The parasitics are sign-off's own, so small margins do. Design repair runs again after hold repair, whose
+# buffers can take over a long net.
+hold_diode_nets 1
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+hold_diode_nets 0
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 0.03 -skip_pin_swap -skip_buffer_removal -verbose
+hold_diode_nets 1
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+hold_diode_nets 0
 report_state "repaired"
 
 # Legalize only what is new or resized
