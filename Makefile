@@ -144,7 +144,7 @@ $(ECO_DIR)/6_final.gds: $(STAMPS)/eco $(RESULTS)/6_final.gds
 	  timeout 1h signoff run signoff/pyr_top.toml --only parasitics -D layout=$$start --out $$parasitics \
 	    -j $(NUM_CORES) || exit 1; \
 	  mkdir -p $$folder && cp $(RESULTS)/6_1_fill.sdc $$folder/ || exit 1; \
-	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_ROUND=$$round \
 	    ECO_START=$$start/6_final.odb ECO_PARASITICS=$(CURDIR)/$$parasitics/parasitics || exit 1; \
 	  test -f $$folder/6_1_fill.odb || exit 1; \
 	  $(ORFS_ECO) do-6_report || exit 1; \

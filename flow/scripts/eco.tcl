@@ -30,10 +30,13 @@ proc report_state {title} {
   report_worst_slack -min -digits 3
   report_tns -digits 3
   puts "ECO $title: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
+  report_check_types -max_slew -max_capacitance -violators -digits 3
 }
 report_state "start"
 
 set block [ord::get_db_block]
+# New cells and nets are named by round, since a later round meets the names of an earlier one
+set eco eco$::env(ECO_ROUND)
 
 # Every cell's master and place, and every signal net's pins, so that what changes can be rerouted
 proc net_pins {net} {
@@ -83,20 +86,29 @@ foreach bterm [$block getBTerms] {
   set y [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]
   incr port_buffers
   insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 -location [list $x $y] \
-    -buffer_name eco_port_buffer_$port_buffers -net_name eco_port_net_$port_buffers
+    -buffer_name ${eco}_port_buffer_$port_buffers -net_name ${eco}_port_net_$port_buffers
 }
 puts "ECO: $port_buffers scan port buffers"
 
 # Clock pins far along a long branch
-# A few spare flops in the edge columns hang on an upper tree net whose route detours around the column,
-# and their clock pins see up to 278 ps of slew at the typical corner, against 150 ps. The loads whose slew is
-# over 150 ps at the worst corner move to a new buffer halfway between the net's driver and their centre.
+# A few spare flops in the edge columns hang on an upper tree net whose route detours around the column, and
+# their clock pins saw up to 278 ps of slew at the typical corner, against sign-off's 150 ps. Some tree
+# buffers' inputs saw up to 365 ps at the slow corner, against the SDC's 250 ps. Such loads move to a new
+# buffer halfway between the net's driver and their centre: register pins over 150 ps at the worst corner,
+# which is about 125 ps at the typical one, and tree buffers over 220 ps.
 set clock_buffers 0
 set slow_loads {}
-foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin slew_max] <= 0.15} { continue }
-  set iterm [sta::sta_to_db_pin $pin]
-  dict lappend slow_loads [[$iterm getNet] getName] $iterm
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} { continue }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} { continue }
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} { continue }
+    set limit [expr {[[$iterm getInst] isBlock] || [string match "sg13g2_buf_*" [[[$iterm getInst] getMaster] getName]] ? 0.22 : 0.15}]
+    if {[get_property $pin slew_max] > $limit} {
+      dict lappend slow_loads [$net getName] $iterm
+    }
+  }
 }
 dict for {net_name iterms} $slow_loads {
   set net [$block findNet $net_name]
@@ -110,8 +122,8 @@ dict for {net_name iterms} $slow_loads {
   }
   set count [llength $iterms]
   incr clock_buffers
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] eco_clock_buffer_$clock_buffers]
-  set branch [odb::dbNet_create $block eco_clock_net_$clock_buffers]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] ${eco}_clock_buffer_$clock_buffers]
+  set branch [odb::dbNet_create $block ${eco}_clock_net_$clock_buffers]
   $branch setSigType CLOCK
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $branch
@@ -121,7 +133,7 @@ dict for {net_name iterms} $slow_loads {
   }
   $buffer setLocation [expr {($driver_x + $sum_x / $count) / 2}] [expr {($driver_y + $sum_y / $count) / 2}]
   $buffer setPlacementStatus PLACED
-  puts "ECO: $count loads of $net_name on eco_clock_buffer_$clock_buffers"
+  puts "ECO: $count loads of $net_name on ${eco}_clock_buffer_$clock_buffers"
 }
 
 # Antenna diodes
