@@ -90,13 +90,42 @@ foreach bterm [$block getBTerms] {
 }
 puts "ECO: $port_buffers scan port buffers"
 
+# Moves some loads of a net to a new buffer at x y (dbu)
+proc hang_loads {net iterms master x y} {
+  set block [ord::get_db_block]
+  incr ::eco_buffers
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${::eco}_buffer_$::eco_buffers]
+  set branch [odb::dbNet_create $block ${::eco}_net_$::eco_buffers]
+  $branch setSigType [$net getSigType]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "ECO: [llength $iterms] loads of [$net getName] on ${::eco}_buffer_$::eco_buffers ($master)"
+}
+
+# Place of a net's driver in dbu, a cell's or a port's
+proc driver_place {net} {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    return [[$driver getInst] getLocation]
+  }
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set eco_buffers 0
+
 # Clock pins far along a long branch
 # A few spare flops in the edge columns hang on an upper tree net whose route detours around the column, and
 # their clock pins saw up to 278 ps of slew at the typical corner, against sign-off's 150 ps. Some tree
 # buffers' inputs saw up to 365 ps at the slow corner, against the SDC's 250 ps. Such loads move to a new
 # buffer halfway between the net's driver and their centre: register pins over 150 ps at the worst corner,
 # which is about 125 ps at the typical one, and tree buffers over 220 ps.
-set clock_buffers 0
 set slow_loads {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} { continue }
@@ -112,7 +141,7 @@ foreach net [$block getNets] {
 }
 dict for {net_name iterms} $slow_loads {
   set net [$block findNet $net_name]
-  lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+  lassign [driver_place $net] driver_x driver_y
   set sum_x 0
   set sum_y 0
   foreach iterm $iterms {
@@ -121,19 +150,7 @@ dict for {net_name iterms} $slow_loads {
     incr sum_y $y
   }
   set count [llength $iterms]
-  incr clock_buffers
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] ${eco}_clock_buffer_$clock_buffers]
-  set branch [odb::dbNet_create $block ${eco}_clock_net_$clock_buffers]
-  $branch setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $branch
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $branch
-  }
-  $buffer setLocation [expr {($driver_x + $sum_x / $count) / 2}] [expr {($driver_y + $sum_y / $count) / 2}]
-  $buffer setPlacementStatus PLACED
-  puts "ECO: $count loads of $net_name on ${eco}_clock_buffer_$clock_buffers"
+  hang_loads $net $iterms sg13g2_buf_8 [expr {($driver_x + $sum_x / $count) / 2}] [expr {($driver_y + $sum_y / $count) / 2}]
 }
 
 # Antenna diodes
@@ -155,17 +172,62 @@ proc hold_diode_nets {hold} {
   }
 }
 
+# Routes longer than their estimate
+# Design repair judges a net by its own estimate of the wire and leaves alone a route that detours. On the
+# first ECO's start, nets at 304 to 339 fF by sign-off's parasitics stayed as they were. The nets that the
+# parasitics still put over the slew or capacitance limit are split here: the loads farther from the driver
+# go to a new buffer at their centre, and a single load gets a buffer halfway along its branch.
+proc split_long_nets {} {
+  set nets {}
+  foreach check {max_slew max_capacitance} {
+    with_output_to_variable text { report_check_types -$check -violators }
+    foreach line [split $text "\n"] {
+      if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} { continue }
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} { continue }
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      if {[$net getSigType] ne "CLOCK" && ![$net isDoNotTouch]} { dict set nets [$net getName] $net }
+    }
+  }
+  dict for {name net} $nets {
+    lassign [driver_place $net] driver_x driver_y
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} { continue }
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $iterm [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y]
+    }
+    set loads [lsort -real -decreasing -index 1 $loads]
+    if {[llength $loads] == 1} {
+      lassign [lindex $loads 0] iterm distance x y
+      hang_loads $net [list $iterm] sg13g2_buf_4 [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]
+    } elseif {[llength $loads] > 1} {
+      set far [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]]
+      set sum_x 0
+      set sum_y 0
+      foreach load $far {
+        incr sum_x [lindex $load 2]
+        incr sum_y [lindex $load 3]
+      }
+      hang_loads $net [lmap load $far {lindex $load 0}] sg13g2_buf_4 \
+        [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    }
+  }
+}
+
 # Slew, capacitance and timing
 # The parasitics are sign-off's own, so small margins do. Design repair runs again after hold repair, whose
 # buffers can take over a long net.
 hold_diode_nets 1
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 hold_diode_nets 0
+split_long_nets
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 0.03 -skip_pin_swap -skip_buffer_removal -verbose
 hold_diode_nets 1
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 hold_diode_nets 0
+split_long_nets
 report_state "repaired"
 
 # Legalize only what is new or resized
