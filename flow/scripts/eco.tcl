@@ -180,7 +180,12 @@ proc hold_diode_nets {hold} {
 proc split_long_nets {} {
   set nets {}
   foreach check {max_slew max_capacitance} {
-    with_output_to_variable text { report_check_types -$check -violators }
+    # with_output_to_variable captures nothing inside a procedure, so the report goes through a file
+    set file $::env(REPORTS_DIR)/eco_${check}.rpt
+    report_check_types -$check -violators > $file
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
     foreach line [split $text "\n"] {
       if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} { continue }
       set pin [get_pins -quiet $name]
