@@ -196,7 +196,7 @@ feed-points: $(RESULTS)/2_floorplan.odb
 	python3 flow/scripts/feed_points.py $(RESULTS)/supply_pins.csv signoff/pyr_top.feed.toml
 
 # The project's own checks, each on its default inputs: the final layout and the sign-off run's parasitics
-OWN_CHECKS := clock_slew clock_report spares rounding_hook gds_layers scan_shift
+OWN_CHECKS := clock_slew clock_report spares rounding_hook gds_layers scan_shift xcheck_netlist
 
 own-checks:
 	status=0; \

@@ -2,7 +2,7 @@ Own checks
 ==========
 
 Sign-off judges timing, layout, DRC, LVS and the bench, but a few of the block's targets
-are outside what it measures. Six scripts in ``scripts/checks`` cover them on the final
+are outside what it measures. Seven scripts in ``scripts/checks`` cover them on the final
 layout. Each one runs from the project's root, prints one line ``CHECK <name> PASS|FAIL
 <figure>`` at the end, and exits with 0 on a pass, 1 on a miss and 2 when it cannot run. A
 missing file, an unread report line, a tool error or a time-out is never a pass.
@@ -36,6 +36,9 @@ committed SDC of one mode, and propagates the built tree.
    * - ``scan_shift``
      - a shift simulation of the final netlist through all twelve chains
      - a chain's output is not its input delayed by exactly the chain's length
+   * - ``xcheck_netlist``
+     - a four-state simulation of the final netlist through reset and one 32 x 32 frame
+     - a control output is unknown, or the frame does not give its 290 output beats
 
 The command lines, with the defaults that point at ``build/pyr_top/results`` and at
 sign-off's parasitics, are these::
@@ -46,11 +49,13 @@ sign-off's parasitics, are these::
     scripts/checks/rounding_hook
     scripts/checks/gds_layers
     scripts/checks/scan_shift
+    scripts/checks/xcheck_netlist
 
 Each takes ``--odb``, ``--gds``, ``--netlist``, ``--chains``, ``--parasitics`` or
 ``--constraints`` as its inputs need, and ``--out`` for its scratch folder under
 ``build/checks``. ``clock_slew`` runs four sessions at a time, and ``scan_shift`` builds
-with four jobs.
+with four jobs. ``xcheck_netlist`` reads ``build/pyr_top/eco/6_final.v`` and gives up after
+900 s (``--timeout``).
 
 Clock slew
 ----------
@@ -123,6 +128,43 @@ source. A random bit goes into every ``scan_in`` on each falling edge for twice 
 chain plus 16 cycles, and bit n must come out of ``scan_out`` at cycle n plus the chain's
 length. Initial flop states are random. Where a chain fails, the script also searches for
 the delay at which the pattern does arrive, which tells a wrong length from a broken chain.
+
+Four-state netlist simulation
+-----------------------------
+
+``xcheck_netlist`` runs the four-state reset testbench of the RTL (``tests/xcheck``) on the
+final netlist, through ``tests/xcheck/run.sh`` with ``XCHECK_NETLIST`` set. Icarus simulates
+the netlist on the kit's own cell and SRAM models, so every flop and every SRAM word starts
+unknown. Fill, decap and antenna cells have empty models and add nothing. The testbench holds
+``scan_en``, ``scan_mode`` and ``scan_in`` at 0, holds all three resets for their minimum
+length, then programs a 32 x 32 frame over APB and sends it. From 60 ns on, while the resets
+are still low, it samples the control outputs at every falling edge of their clock:
+
+- ``s_axis_tready``, ``m_axis_tvalid``, ``apb_pready``, ``fte_valid`` and ``ftw_credit``
+  at every edge,
+- ``m_axis_tlast``, ``m_axis_tuser``, ``m_axis_tkeep`` and the kept bytes of
+  ``m_axis_tdata`` while ``m_axis_tvalid`` is high,
+- ``apb_pslverr`` and the read data when an access completes,
+- ``fte_data``, ``fte_strb`` and ``fte_last`` while ``fte_valid`` is high.
+
+The run passes when no sample is unknown and the frame gives all 290 of its output beats
+within 100 us. It takes about 20 s on one core.
+
+The kit's flop and latch models change Q in the same time step as their clock, and all their
+specify delays are zero. Behind a clock tree of zero-delay buffers a flop at the end of a
+longer buffer chain could then take the new Q of the flop that feeds it. We therefore compile
+a copy of the models, made in the build folder, in which every flop and latch output has
+50 ps of delay. The RTL run uses the same copy for the few kit cells that the RTL instantiates.
+
+A missing reset is found only where the flop would keep its unknown value. A register that
+loads a known value at every clock edge during reset is known by the first sample, so a cut
+reset there goes unseen. For ``m_axis_tvalid`` this is allowed, because *Pyramid engine
+interface* (Clocks and resets) requires it low only from the first ``clk_core`` edge of the
+reset.
+
+On the final netlist of sign-off build 8 after its ECO stage (52,102 instances with the eight
+SRAMs, 5,918 scan flops and 75 clock gates among them) the check passed with 290 output beats, 21 APB accesses
+and no unknown sample, in 20 s. It also passed with the unmodified cell models.
 
 Results on the trial layout
 ---------------------------
@@ -207,6 +249,12 @@ Every check was run once on a bad input. The generators are in ``scripts/checks/
      - ``break_chain.py`` with one flop's ``SCD`` tied low, then with the clock gate's
        ``SCE`` tied low
      - FAIL on chain 3; FAIL on chains 8 and 9, which hold the gated flops
+   * - ``xcheck_netlist``
+     - ``unknown_output.py`` with the reset of ``u_output_packer.queue_count[0]`` cut, then
+       with the input of the ``s_axis_tready`` port buffer at ``1'bx``; and no
+       ``build/pyr_top/eco``
+     - FAIL, ``m_axis_tvalid`` unknown from 188.8 ns; FAIL, ``s_axis_tready`` unknown from
+       63.8 ns; cannot run
    * - all six
      - no ``build/pyr_top/results``
      - cannot run

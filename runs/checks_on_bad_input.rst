@@ -34,3 +34,61 @@ ci_checks on the good database with the misspelt SDC, exit status 1:
 
 On the undamaged database both pass (``make ci-place``, 1 minute on a placed database). Not provoked: a chain
 that crosses clocks and a chain that ends on a synchronizer, whose checks only ran clean.
+
+The four-state netlist simulation on a damaged netlist
+------------------------------------------------------
+
+``xcheck_netlist`` was run on copies of the final netlist of sign-off build 8 after its ECO stage,
+each with one fault made by ``scripts/checks/faults/unknown_output.py``. With the reset of
+``u_engine.u_output_packer.queue_count[0]`` tied high, exit status 1:
+
+.. code-block:: text
+
+   52102 cells, 5918 scan flops, 75 clock gates
+   FAIL m_axis_tvalid is unknown at 188.8 ns
+   FAIL m_axis_tvalid is unknown at 197.1 ns
+   FAIL m_axis_tvalid is unknown at 205.5 ns
+   FAIL watchdog: the run did not finish within 100 us
+   CHECK xcheck_netlist FAIL 11 findings, first: m_axis_tvalid is unknown at 188.8 ns
+
+The testbench prints only the first ten unknown samples, and the frame never finishes, so the
+watchdog ends the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Exit status
+     - Result
+   * - unchanged
+     - 0
+     - PASS, 290 output beats, 21 APB accesses, 20 s
+   * - input of the ``s_axis_tready`` port buffer at ``1'bx``
+     - 1
+     - FAIL, ``s_axis_tready`` unknown from 63.8 ns
+   * - reset of ``u_output_packer.queue_count[0]`` cut
+     - 1
+     - FAIL, ``m_axis_tvalid`` unknown from 188.8 ns
+   * - reset of ``u_input_writer.in_frame`` cut
+     - 1
+     - FAIL, ``s_axis_tready`` unknown from 797.2 ns
+   * - reset of the output register of ``m_axis_tvalid``, ``s_axis_tready``, ``apb_pready``,
+       ``fte_valid`` or ``ftw_credit`` cut, one at a time
+     - 0
+     - PASS, not caught
+   * - reset of ``u_core_regs.cfg_enable`` cut
+     - 0
+     - PASS, not caught
+   * - unchanged, with ``--timeout 5``
+     - 2
+     - cannot run, time-out
+   * - no ``build/pyr_top/eco/6_final.v``
+     - 2
+     - cannot run, missing netlist
+
+The five output registers take a known value at their first clock edge of the reset, and
+sampling starts at 60 ns, so their cut resets go unseen. For ``m_axis_tvalid``, *Pyramid
+engine interface* (Clocks and resets) allows this. For ``fte_valid`` and ``ftw_credit`` it
+requires them low as soon as ``rst_fab_n`` falls, which this check does not test, since it samples only
+after the first ``clk_fab`` edges. The unknown ``cfg_enable`` reached no control output before
+the testbench wrote the register.
