@@ -157,10 +157,12 @@ a copy of the models, made in the build folder, in which every flop and latch ou
 50 ps of delay. The RTL run uses the same copy for the few kit cells that the RTL instantiates.
 
 A missing reset is found only where the flop would keep its unknown value. A register that
-loads a known value at every clock edge during reset is known by the first sample, so a cut
-reset there goes unseen. For ``m_axis_tvalid`` this is allowed, because *Pyramid engine
-interface* (Clocks and resets) requires it low only from the first ``clk_core`` edge of the
-reset.
+loads a known value at every clock edge during reset is known by the first sample. The resets
+therefore start unknown and fall at 0.1 ns, and the four outputs that an asynchronous reset
+must clear (``s_axis_tready``, ``apb_pready``, ``fte_valid`` and ``ftw_credit``) are sampled
+at 1.0 ns, before any clock edge. ``m_axis_tvalid`` is not sampled there, because *Pyramid
+engine interface* (Clocks and resets) requires it low only from the first ``clk_core`` edge
+of the reset.
 
 On the final netlist of sign-off build 8 after its ECO stage (52,102 instances with the eight
 SRAMs, 5,918 scan flops and 75 clock gates among them) the check passed with 290 output beats, 21 APB accesses

@@ -72,10 +72,14 @@ watchdog ends the run.
    * - reset of ``u_input_writer.in_frame`` cut
      - 1
      - FAIL, ``s_axis_tready`` unknown from 797.2 ns
-   * - reset of the output register of ``m_axis_tvalid``, ``s_axis_tready``, ``apb_pready``,
-       ``fte_valid`` or ``ftw_credit`` cut, one at a time
+   * - reset of the output register of ``s_axis_tready``, ``apb_pready``, ``fte_valid`` or
+       ``ftw_credit`` cut, one at a time
+     - 1
+     - FAIL, the output unknown at 1.0 ns, before the first clock edge
+   * - reset of the output register of ``m_axis_tvalid`` cut
      - 0
-     - PASS, not caught
+     - PASS, not caught: the register loads 0 at the first ``clk_core`` edge, which the
+       interface allows
    * - reset of ``u_core_regs.cfg_enable`` cut
      - 0
      - PASS, not caught
@@ -86,9 +90,9 @@ watchdog ends the run.
      - 2
      - cannot run, missing netlist
 
-The five output registers take a known value at their first clock edge of the reset, and
-sampling starts at 60 ns, so their cut resets go unseen. For ``m_axis_tvalid``, *Pyramid
-engine interface* (Clocks and resets) allows this. For ``fte_valid`` and ``ftw_credit`` it
-requires them low as soon as ``rst_fab_n`` falls, which this check does not test, since it samples only
-after the first ``clk_fab`` edges. The unknown ``cfg_enable`` reached no control output before
-the testbench wrote the register.
+A first version of the testbench sampled only from 60 ns and missed all five output registers'
+cut resets, because each loads a known value at its first clock edge. The resets now start
+unknown and fall at 0.1 ns, and ``s_axis_tready``, ``apb_pready``, ``fte_valid`` and
+``ftw_credit`` are sampled at 1.0 ns, before any clock edge, which catches four of them. For
+``m_axis_tvalid``, *Pyramid engine interface* (Clocks and resets) allows the first edge. The
+unknown ``cfg_enable`` reached no control output before the testbench wrote the register.

@@ -12,11 +12,11 @@ module pyr_xcheck_tb;
   localparam integer BEATS    = 26 * 4 + 21 * 3 + 17 * 3 + 14 * 2 + 12 * 2 + 10 * 2;
 
   reg          clk_core = 1'b0;
-  reg          rst_core_n = 1'b0;
+  reg          rst_core_n;
   reg          pclk = 1'b0;
-  reg          presetn = 1'b0;
+  reg          presetn;
   reg          clk_fab = 1'b0;
-  reg          rst_fab_n = 1'b0;
+  reg          rst_fab_n;
   reg  [31:0]  s_axis_tdata = 32'd0;
   reg          s_axis_tvalid = 1'b0;
   wire         s_axis_tready;
@@ -134,6 +134,26 @@ module pyr_xcheck_tb;
       unknowns = unknowns + 1;
     end
   endtask
+
+  // Before the first clock edge
+  // The resets start unknown and fall at 0.1 ns, as an asserted reset does. The outputs below come from flops
+  // that the resets clear asynchronously, so they must be low before any clock has ticked. Later samples would
+  // miss a cut reset on a flop that loads 0 at its first edge.
+  initial begin
+    #0.1;
+    rst_core_n = 1'b0;
+    presetn = 1'b0;
+    rst_fab_n = 1'b0;
+    #0.9;
+    if (s_axis_tready !== 1'b0)
+      report("s_axis_tready at reset");
+    if (apb_pready !== 1'b0)
+      report("apb_pready at reset");
+    if (fte_valid !== 1'b0)
+      report("fte_valid at reset");
+    if (ftw_credit !== 1'b0)
+      report("ftw_credit at reset");
+  end
 
   always @(negedge clk_core) begin
     if (checking) begin
