@@ -1,8 +1,8 @@
 Pyramid engine integration notes
 ================================
 
-``pyr_top`` is one flat hard block with eight SRAMs. Its first placement has a die of
-2351.04 x 1481.76 um, which is still to be fixed at RTL freeze. It takes frames from the sensor interface on its north edge, sends
+``pyr_top`` is one flat hard block with eight SRAMs. Its die is 2350.56 x
+1481.76 um, fixed at RTL freeze. It takes frames from the sensor interface on its north edge, sends
 the six levels to the DMA on its south edge, and is programmed over APB from the north. The
 fabric's raw-frame write path crosses it from the west edge to the east edge. These notes
 give what the chip must provide and may expect. The port and register rules themselves are
@@ -175,19 +175,19 @@ Figure                     Value
 =========================  ===================================================================
 TopMetal1 straps           2.2 um wide, from y = 7.34 to 1474.42 um (VDD) and 6.93 to
                            1474.83 um (VSS)
-VDD straps                 31, left edges at x = 24.22 + k x 76.75 um (k = 0 to 30)
-VSS straps                 31, each 4.2 um west of a VDD strap (x = 20.02 + k x 76.75 um)
-Feed points in x           76.75 um apart for each net, where the chip's TopMetal2 crosses
+VDD straps                 31, left edges at x = 24.22 + k x 76.73 um (k = 0 to 30)
+VSS straps                 31, each 4.2 um west of a VDD strap (x = 20.02 + k x 76.73 um)
+Feed points in x           76.73 um apart for each net, where the chip's TopMetal2 crosses
 Chip's TopMetal2 pitch     100 um or less in y
 =========================  ===================================================================
 
 The floorplan step writes every strap to ``flow/supply_pins.csv``, and the strap pitch follows
-the core width, so it is fixed with the outline at RTL freeze. The block's static IR drop of
+the core width, so it was fixed with the outline at RTL freeze. The block's static IR drop of
 at most 3% per rail is analyzed with feed points where the chip's TopMetal2 straps cross the
 TopMetal1 straps. The analysis places one on every strap every 150 um in y
 (``flow/scripts/feed_points.py``), which the 100 um pitch asked of the chip covers. The drop in
-the chip's own grid comes on top of the block's 3%. The analysis has not run yet, because it
-needs the routed layout.
+the chip's own grid comes on top of the block's 3%. On the final layout of sign-off build 9 the
+static drop is 1.04% on VDD and 0.19% on VSS, with 310 feed points a net.
 
 Stepping B
 ----------

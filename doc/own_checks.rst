@@ -171,7 +171,7 @@ and no unknown sample, in 20 s. It also passed with the unmodified cell models.
 Results on the trial layout
 ---------------------------
 
-No final layout of the real RTL exists yet. We routed the flow's first placement (made
+These results came before the final layout. We routed the flow's first placement (made
 with the interim engine RTL, before the horizontal lanes landed) through the flow's clock
 tree and routing stages in ``build/checks``, with no timing repair after the tree, and had
 sign-off extract its parasitics. Its routing keeps 81 router violations, which none of
@@ -261,8 +261,9 @@ Every check was run once on a bad input. The generators are in ``scripts/checks/
      - no ``build/pyr_top/results``
      - cannot run
 
-The scripts have not yet run on a routed layout of the real RTL, and no tree with an SRAM
-clock advance has been measured. As a test of structure only, the rounding hook's session ran
+Results on the final layout of sign-off build 9 are in the run record of the first full
+sign-off run and the ECO stage: every script passes except the clock-slew check, which fails
+on one ECO buffer's input at 268.8 ps. As a test of structure only, the rounding hook's session ran
 on the real RTL's floorplan database with no parasitics and ideal clocks. It found the tie of
 both lanes feeding ``u_round_any``, whose output is constant in stepping A. With the cut, the
 path from the sticky bits (``total[0]``) to the lane's ``pixel`` register appeared in both

@@ -445,23 +445,25 @@ at 0. That is 12% inside the specification's 1,200,000 cycles.
 Floorplan
 ---------
 
-The outline below is the one of the first placement at two lanes (run ``place``,
-runs/place_two_lanes.rst, RTL e06976f). It is still to be fixed at RTL freeze, when it is
-recomputed from the synthesized area of the frozen RTL.
+The outline was fixed at RTL freeze (commit 7708444, see the README) from the synthesized
+area of the frozen RTL. It differs from the one of the first placement (run ``place``,
+runs/place_two_lanes.rst, RTL e06976f) by one site in width.
 
-The eight SRAMs measure 685.49 x 219.77 um each, which is 1.205 mm2 together. The flow sizes
-the core from the synthesized cells without synthesis buffers, since repair adds its own
-later, and the SRAMs. Together they come to 1,782,893 um2, and at the starting utilization
-of 52% and about 1.6:1 that gives these figures:
+The eight SRAMs measure 685.49 x 219.77 um each, which is 1,205,201 um2 together. The flow
+sizes the core from the synthesized cells without synthesis buffers, since repair adds its own
+later, and the SRAMs. At RTL freeze the cells come to 576,907 um2, so the total is
+1,782,108 um2, and at the starting utilization of 52% and about 1.6:1 that gives these figures:
 
-=================================  =====================================
-Figure                             First placement
-=================================  =====================================
-Die                                2351.04 x 1481.76 um (1.59:1)
-Core                               2342.40 x 1466.64 um
-Utilization at the start           51.9% (cells and SRAMs over the core)
-Utilization after placement        57% (745,407 um2 of cells)
-=================================  =====================================
+=================================  ==============================  ==============================
+Figure                             First placement                 RTL freeze (sign-off build 9)
+=================================  ==============================  ==============================
+Die                                2351.04 x 1481.76 um (1.59:1)   2350.56 x 1481.76 um (1.59:1)
+Die area                           3,483,677 um2                   3,482,966 um2
+Core                               2342.40 x 1466.64 um            2341.92 x 1466.64 um
+Utilization at the start           51.9%                           51.9%
+Utilization after placement        57% (745,407 um2 of cells)      57% (749,806 um2 of cells)
+Utilization at sign-off                                            60.1% (860,267 um2 of cells)
+=================================  ==============================  ==============================
 
 Utilization rises to 53% once tie cells are split, to 55% with the scan flops and to 57%
 with the port buffers and repair.
@@ -632,8 +634,8 @@ channels and edge columns included, and then adds a cluster at the worst point u
 point of every row, sampled every 8 um, is within 94 um of each kind. The 8 um lattice can
 miss a point by up to 5.7 um, which the 6 um between 94 and 100 um covers. Spare cells are
 fixed before global placement and never move, so legalization needs no room. On the first
-placement's outline the grid needs 199 clusters (runs/spare_grid.rst). The RTL has 220, so
-the outline can still grow at RTL freeze.
+placement's outline the grid needs 199 clusters (runs/spare_grid.rst). The RTL has 220, which left
+room for the outline of RTL freeze, one site narrower.
 
 In run ``place``, with 200 clusters, the worst distance from a logic cell to a spare of any
 kind was 91.6 um and the spares were 4.0% of the cell area, against the 2% that the

@@ -9,37 +9,63 @@ eight two-port 512x32 SRAMs. An APB3 port programs the frame size and both coeff
 tables. The block also carries the fabric's 147-bit raw-frame write path from its west edge
 to its east edge through two register stages on its own clock.
 
-![Placed layout](runs/pyr_top_placed.png)
+![Routed layout](runs/pyr_top_routed.png)
 
-The picture is the placed design of run `place` in runs/runs.csv: the two SRAM stacks at the
-west and east, the engine between them, the feedthrough registers in the edge columns and
-the spare clusters (red) on their grid.
+The picture is the final layout of sign-off build 9 (runs/runs.csv), drawn from its GDS: the two
+SRAM stacks (grey) at the west and east, the engine between them, and the wiring by layer, with
+Metal5 (red) carrying the line-buffer buses and the feedthrough over the SRAMs and TopMetal1
+(violet) the supply straps. The placed layout with the spare grid is in runs/pyr_top_placed.png.
 
 ## Status
 
-The RTL is complete at full size, at two lanes, and its testbench passes under sign-off with
-mutants. The design is placed on its floorplan, its clock trees are built, and global routing
-finishes with no overflow. It is **not signed off**: detailed routing, the
-GDS, the full sign-off run and the project's own layout checks on a final layout have not
-been done, and RTL freeze has not been declared.
+The RTL is frozen (see below). The design is routed and the sign-off command passes it:
+`SIGNOFF PASS` on the final layout of sign-off build 9, a clean checkout built with
+`make signoff`, in both modes and at every corner with extracted parasitics. That run wrote
+runs/signoff.csv (the command's own record of the main figures, `--record`), after a first run
+of the same layout had passed every other check. One of the project's own checks misses: a
+clock buffer's input that the ECO stage added stands at 268.8 ps at the slow corner, over the
+SDC's 250 ps. It stands in signoff/pending and is open.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup, slow corner, 5% OCV, 250 ps uncertainty | >= 0 ns | +0.350 ns after placement (ideal clocks); +0.042 ns after the clock tree (placement parasitics, an estimate) | `place`, `clock tree final` in runs/runs.csv |
-| Hold, fast corner | >= 0 ns | +0.030 ns after the clock tree (placement parasitics, an estimate) | `clock tree final` |
+| Setup, func, slow corner, 5% OCV | >= 0 ns | +0.131 ns (clk_core, capture register to vertical filter) | sign-off build 9 |
+| Setup, shift, slow corner | >= 0 ns | +1.074 ns (reset recovery bound) | sign-off build 9 |
+| Hold, fast corner, both modes | >= 0 ns | +0.028 ns | sign-off build 9 |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | no pin over | sign-off build 9 |
+| Clock slew at register pins, typical corner | <= 150 ps | 101.3 ps | sign-off build 9 |
+| Clock slew at every tree pin, slow corner (own check) | <= 250 ps | 268.8 ps at one ECO buffer's input (miss) | sign-off build 9, `scripts/checks/clock_slew` |
+| SRAM clock lead over register leaves | 0.3 to 0.6 ns | 0.407 to 0.507 ns | sign-off build 9, `scripts/checks/clock_report` |
+| Static IR drop | <= 3% | 1.04% VDD, 0.19% VSS | sign-off build 9 |
+| DRC, LVS, antennas, routing | clean | clean on the kit's main DRC deck; its extra rules and the density rules were not run (sign-off leaves them out above 10,000 cells) | sign-off build 9 |
 | Frame of 1024 x 1024, all six levels, two lanes | <= 1,200,000 cycles | 1,054,664 cycles | bench run `workload` |
 | Input wait at one pixel a cycle, two lanes | none | 0 cycles at every width from 32 to 1024 | `python3 model/schedule.py`; bench runs `workload` and `sizes` |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 (one survivor, explained in the specification) | `signoff run --only mutants` at commit 966b9d2 |
-| Line and branch coverage | 90% each | 99.6% and 99.4% | `signoff run --only coverage` |
-| Starting utilization | 52% | 51.9% (57% after placement) | `place` |
-| Outline | about 1.6:1, wide side north-south | die 2351.04 x 1481.76 um (1.59:1), to be fixed at RTL freeze | `place` |
-| Spare cells | >= 2% of cell area, each kind within 100 um | 4.0%, worst 91.6 um (200 clusters; the RTL now has 220) | `place` |
-| Global routing overflow | none | 0, setup +0.101 ns on global-route parasitics (an estimate) | `sign-off build 3` in runs/runs.csv |
-| clk_fab and pclk timing, IR drop, DRC, LVS, antennas | signoff/pyr_top.limits.toml | not run yet | |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 (one survivor, explained in the specification) | sign-off build 9 |
+| Line and branch coverage | 90% each | 99.6% and 99.4% | sign-off build 9, and CI |
+| Starting utilization | 52% | 51.9% (60.1% at sign-off) | sign-off build 9 |
+| Outline | about 1.6:1, wide side north-south | die 2350.56 x 1481.76 um (1.59:1) | sign-off build 9 |
+| Spare cells | >= 2% of cell area, each kind within 100 um | 3.67%, worst 85.2 um | sign-off build 9, `scripts/checks/spares` |
+| Power, typical corner, workload run | | 64.3 mW | sign-off build 9 |
 
 The cell count at the first synthesis was 38,478 logic cells at two lanes, against the
 planned 31,000. One lane (29,976 cells) would take 1.68 million cycles a frame and could not
 take one pixel a cycle, so the design stays at two lanes (runs/synthesis_lanes.rst).
+
+## RTL freeze
+
+The RTL is frozen at commit 7708444. Its function last changed at f9777fd, and 7708444 only
+rewords two file headers. From here on an RTL change needs a reason from a report, a review or
+a failing test.
+
+Synthesis of the frozen RTL gives 1,865,610 um2: 1,205,201 um2 of eight SRAMs and 660,409 um2
+of standard cells. The floorplan step removes the synthesis buffers, since repair adds its own,
+which leaves 576,907 um2 of standard cells. With the SRAMs that is 1,782,108 um2, and at 52%
+utilization and about 1.6:1 it gives this outline:
+
+| Figure | Value |
+|---|---|
+| Die | 2350.56 x 1481.76 um, 3,482,966 um2 (`die_area_um2` of sign-off) |
+| Core | 2341.92 x 1466.64 um, 3,434,754 um2 |
+| Utilization at the start | 51.9% |
 
 ## Layout of the repository
 
@@ -68,7 +94,11 @@ The test command is
 
     bash .ci/run
 
-which runs `make ci`: the testbench with mutants under `signoff run --only`, the flow through
-global placement with its checks, and `signoff run --early` on the placed database.
-`make place` builds the placed design in build/pyr_top. Every stage reruns when the content
-of its inputs changes.
+which runs `make ci`: the testbench with coverage and mutants under `signoff run --only`, the
+four-state reset check on the RTL, the flow through global placement with its checks, and
+`signoff run --early` on the placed database.
+
+`make signoff` builds the design from its sources to GDS in build/pyr_top, runs the ECO stage
+on the routed layout (build/pyr_top/eco), then the whole sign-off run and the project's own
+checks (`make own-checks`). It took 1 hour 50 minutes on 8 cores for sign-off build 9. `make place` stops at the
+placed design. Every stage reruns when the content of its inputs changes.
