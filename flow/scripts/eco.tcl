@@ -139,14 +139,6 @@ foreach net [$block getNets] {
     }
   }
 }
-# The branch to the new buffer also gets wires of twice the width. A halfway place over an SRAM stack is
-# legalized into the channel beyond it, and on build 9 the branch that then still crossed stack B kept
-# 268.8 ps at the new buffer's input, with 208 fF of wire that detoured around the stack.
-set clock_wide [$block findNonDefaultRule eco_clock_wide]
-if {$clock_wide eq "NULL"} {
-  create_ndr -name eco_clock_wide -width {Metal2:Metal5 *2} -spacing {Metal2:Metal5 *2}
-  set clock_wide [$block findNonDefaultRule eco_clock_wide]
-}
 dict for {net_name iterms} $slow_loads {
   set net [$block findNet $net_name]
   lassign [driver_place $net] driver_x driver_y
@@ -159,7 +151,6 @@ dict for {net_name iterms} $slow_loads {
   }
   set count [llength $iterms]
   hang_loads $net $iterms sg13g2_buf_8 [expr {($driver_x + $sum_x / $count) / 2}] [expr {($driver_y + $sum_y / $count) / 2}]
-  $net setNonDefaultRule $clock_wide
 }
 
 # Antenna diodes
