@@ -221,3 +221,24 @@ Not checked: the kit's extra DRC rules and its density rules (sign-off leaves th
 long nets sees stale parasitics for the nets that it has just split, so its second pass
 buffered the same nine nets again (``eco1_buffer_15`` to ``eco1_buffer_22``), which costs
 area but no timing.
+
+Sign-off build 10: wide clock branches, taken back
+--------------------------------------------------
+
+Build 10 ran the ECO stage again on build 9's routed layout, with one change: every clock net
+that got a halfway buffer also got a rule of twice the width and spacing on Metal2 to Metal5.
+It made things worse, and the change was taken back:
+
+.. code-block:: text
+
+   FAIL  routing      4 of 6 items passed
+           fail opens: 3 of 50702 signal nets open: clknet_7_2_0_clk_core_entry_2_regs
+           (clkbuf_7_2_0_clk_core_entry_2_regs/X on Metal1 at 215.460 444.155 um does not reach eco1_buffer_4/A), ...
+           fail rules/Min_Area/Metal3: 6 in build/signoff/pyr_top/routing/violations.txt
+   FAIL  lvs          9 of 10 items passed
+   FAIL  parasitics   0 of 3 items passed
+   CHECK clock_slew FAIL 251.0 ps worst of 250 ps, typical 213.5 ps
+
+The router did not join the wide wires to the drivers' Metal1 pins on three of the six nets,
+and the worst clock-tree pin still read 251.0 ps at the slow corner (``eco2_buffer_2/A``).
+Timing was as in build 9 (setup +0.138 ns, hold +0.027 ns).

@@ -22,3 +22,4 @@ sign-off build 8,f9777fd,2,routed and signed off (FAIL),-0.497,-5.391,0.020,0,0,
 sign-off build 8 first ECO,f9777fd,2,ECO round and signed off (FAIL),-1.536 (shift recovery) / 0.101 (func),-452.9,0.026,0,0,856789,first_signoff_and_eco.rst
 sign-off build 9 before ECO,7708444,2,routed (sign-off parasitics in the ECO),-0.576,-1.571,0.018,0,0,,first_signoff_and_eco.rst
 sign-off build 9,7708444,2,two ECO rounds and signed off (all checks pass but record),0.131,0.000,0.028,0,0,860267,first_signoff_and_eco.rst
+sign-off build 10,7708444,2,ECO with wide clock branches and signed off (FAIL),0.138,0.000,0.027,0,0,860300,first_signoff_and_eco.rst
