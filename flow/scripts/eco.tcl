@@ -150,7 +150,20 @@ dict for {net_name iterms} $slow_loads {
     incr sum_y $y
   }
   set count [llength $iterms]
-  hang_loads $net $iterms sg13g2_buf_8 [expr {($driver_x + $sum_x / $count) / 2}] [expr {($driver_y + $sum_y / $count) / 2}]
+  set x [expr {($driver_x + $sum_x / $count) / 2}]
+  set y [expr {($driver_y + $sum_y / $count) / 2}]
+
+  # A halfway place over an SRAM moves to the SRAM's nearer side, at the same height. Metal4 is blocked over
+  # the SRAMs, so a branch from one channel of a stack to the next runs round the stack. Left in place, the
+  # buffer was legalized into the far channel, and its input kept the whole detour (268.8 ps on build 9).
+  foreach inst [$block getInsts] {
+    if {![$inst isBlock]} { continue }
+    set box [$inst getBBox]
+    if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} { continue }
+    set x [expr {$x - [$box xMin] < [$box xMax] - $x ? [$box xMin] - [to_dbu 10] : [$box xMax] + [to_dbu 10]}]
+    break
+  }
+  hang_loads $net $iterms sg13g2_buf_8 $x $y
 }
 
 # Antenna diodes
