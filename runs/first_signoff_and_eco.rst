@@ -242,3 +242,62 @@ It made things worse, and the change was taken back:
 The router did not join the wide wires to the drivers' Metal1 pins on three of the six nets,
 and the worst clock-tree pin still read 251.0 ps at the slow corner (``eco2_buffer_2/A``).
 Timing was as in build 9 (setup +0.138 ns, hold +0.027 ns).
+
+Sign-off build 11
+-----------------
+
+Build 11 ran the ECO stage again on build 9's routed layout, with the halfway clock buffer
+moved beside an SRAM when its place would fall over one: 10 um beyond the SRAM's nearer side,
+at the same height. The branch from the upper channel of stack B then took its first-round
+buffer beside the stack's east side, and the second round needed a buffer on one branch only.
+The ECO rounds changed 56 and 6 cells. Sign-off passed every check, the record included:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  clocks       22 of 22 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS pyr_top: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   CHECK clock_slew PASS 222.6 ps worst of 250 ps, typical 177.6 ps
+   CHECK xcheck_netlist PASS 290 output beats, 21 APB accesses, no unknown control output, 52290 cells, 11 s
+
+The lock check had nothing to compare in the build folder, which holds no copy of the locked
+limits beside it. It passes in the repository and in CI. Every own check passed. The clock-slew
+check notes 177.6 ps at the typical corner at ``clkbuf_4_11_1_clk_core_entry_2_regs/A``, an
+input on a long level-4 tree net, over the 150 ps that the specification builds the tree for.
+That target stays open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (slow corner unless named)
+     - Build 9
+     - Build 11
+   * - Setup WNS, func
+     - +0.131 ns
+     - +0.134 ns
+   * - Shift reset recovery
+     - +1.074 ns
+     - +1.114 ns
+   * - Hold WNS, fast corner
+     - +0.028 ns
+     - +0.028 ns
+   * - Worst clock-tree pin, slow / typical
+     - 268.8 / 223.2 ps
+     - 222.6 / 177.6 ps
+   * - Register clock slew, typical corner
+     - 101.3 ps
+     - 99.6 ps
+   * - Clock skew over all registers, port skew
+     - 0.839, 0.237 ns
+     - 0.727, 0.138 ns
+   * - IR drop VDD / VSS
+     - 1.04% / 0.19%
+     - 0.99% / 0.19%
+   * - Cell area
+     - 860,267 um2
+     - 860,231 um2
+   * - Wire length, vias
+     - 3.316 m, 349,938
+     - 3.318 m, 349,955

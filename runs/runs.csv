@@ -23,3 +23,4 @@ sign-off build 8 first ECO,f9777fd,2,ECO round and signed off (FAIL),-1.536 (shi
 sign-off build 9 before ECO,7708444,2,routed (sign-off parasitics in the ECO),-0.576,-1.571,0.018,0,0,,first_signoff_and_eco.rst
 sign-off build 9,7708444,2,two ECO rounds and signed off (all checks pass but record),0.131,0.000,0.028,0,0,860267,first_signoff_and_eco.rst
 sign-off build 10,7708444,2,ECO with wide clock branches and signed off (FAIL),0.138,0.000,0.027,0,0,860300,first_signoff_and_eco.rst
+sign-off build 11,7708444,2,two ECO rounds and signed off (PASS),0.134,0.000,0.028,0,0,860231,first_signoff_and_eco.rst
