@@ -125,7 +125,8 @@ set eco_buffers 0
 # their clock pins saw up to 278 ps of slew at the typical corner, against sign-off's 150 ps. Some tree
 # buffers' inputs saw up to 365 ps at the slow corner, against the SDC's 250 ps. Such loads move to a new
 # buffer halfway between the net's driver and their centre: register pins over 150 ps at the worst corner,
-# which is about 125 ps at the typical one, and tree buffers over 220 ps.
+# which is about 125 ps at the typical one, and tree buffers over 180 ps, which is about 150 ps there, the
+# slew that the tree is built for. At 220 ps a tree buffer's input on build 11 read 177.6 ps at typical.
 set slow_loads {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} { continue }
@@ -133,7 +134,7 @@ foreach net [$block getNets] {
     if {[$iterm getIoType] ne "INPUT"} { continue }
     set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     if {$pin eq ""} { continue }
-    set limit [expr {[[$iterm getInst] isBlock] || [string match "sg13g2_buf_*" [[[$iterm getInst] getMaster] getName]] ? 0.22 : 0.15}]
+    set limit [expr {[[$iterm getInst] isBlock] || [string match "sg13g2_buf_*" [[[$iterm getInst] getMaster] getName]] ? 0.18 : 0.15}]
     if {[get_property $pin slew_max] > $limit} {
       dict lappend slow_loads [$net getName] $iterm
     }
