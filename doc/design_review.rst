@@ -47,7 +47,7 @@ to R13 from a later reading of the architecture.
        releases it synchronously to ``clk_fab``, and its release is timed as a ``clk_fab``
        input. Data, strobe and last have no reset.
      - Bench run feedthrough, which passes. Sign-off's recovery and removal checks on
-       ``rst_fab_n`` pass on the final layout of sign-off build 11.
+       ``rst_fab_n`` pass on the final layout of sign-off build 12.
    * - R4
      - At 1024 input a level-1 row is 813 pixels, so its last 64-bit beat holds 5 pixels.
        With every byte taken as data, the DMA stores 816 pixels a row. Levels 2, 3, 5 and 6
@@ -98,11 +98,10 @@ to R13 from a later reading of the architecture.
      - The SDC limits clock-path transition to 250 ps, met at the slow corner. The tree is
        built for 150 ps at typical, the sign-off limit there.
      - ``scripts/checks/clock_slew``, which reads every clock-tree pin at every corner and
-       mode and fails where one is over. On the final layout of sign-off build 11 it
-       passes with 222.6 ps at worst, and reads 177.6 ps at typical at one tree buffer's
-       input, over the 150 ps target there (open, in signoff/pending). Sign-off reads the
-       register clock pins at 99.6 ps at typical. The SRAM clock lead,
-       ``scripts/checks/clock_report``, is 0.402 to 0.507 ns there.
+       mode and fails where one is over. On the final layout of sign-off build 12 it
+       passes with 185.4 ps at worst and 120.7 ps at typical. Sign-off reads the register
+       clock pins at 99.6 ps at typical. The SRAM clock lead,
+       ``scripts/checks/clock_report``, is 0.411 to 0.508 ns there.
    * - R9
      - On a 140 um grid, a cell in the middle of a square is 99 um from four clusters, so any
        legalization shift or the cluster's 33 um width breaks the 100 um rule. The budget of
@@ -112,7 +111,7 @@ to R13 from a later reading of the architecture.
        placement. The grid is at most 120 um, and clusters are added until every point is
        within 94 um. The RTL has 220 clusters of 11 cells.
      - ``scripts/checks/spares``, seen to fail on a bad input. On the final layout of
-       sign-off build 11 it passes with 3.67% of cell area and 85.2 um at worst.
+       sign-off build 12 it passes with 3.67% of cell area and 85.2 um at worst.
    * - R10
      - At 4,500 cells a lane, a first synthesis 6% over the estimate makes the sizing rule
        pick one lane, whose frame takes about 1.71 million cycles, above the 1.2 million

@@ -186,7 +186,7 @@ the core width, so it was fixed with the outline at RTL freeze. The block's stat
 at most 3% per rail is analyzed with feed points where the chip's TopMetal2 straps cross the
 TopMetal1 straps. The analysis places one on every strap every 150 um in y
 (``flow/scripts/feed_points.py``), which the 100 um pitch asked of the chip covers. The drop in
-the chip's own grid comes on top of the block's 3%. On the final layout of sign-off build 11 the
+the chip's own grid comes on top of the block's 3%. On the final layout of sign-off build 12 the
 static drop is 0.99% on VDD and 0.19% on VSS, with 310 feed points a net.
 
 Stepping B

@@ -261,9 +261,9 @@ Every check was run once on a bad input. The generators are in ``scripts/checks/
      - no ``build/pyr_top/results``
      - cannot run
 
-Results on the final layout of sign-off build 11 are in the run record of the first full
-sign-off run and the ECO stage: every script passes. The clock-slew check notes 177.6 ps at
-the typical corner at one tree buffer's input, over the 150 ps that the tree is built for. As a test of structure only, the rounding hook's session ran
+Results on the final layout of sign-off build 12 are in the run record of the first full
+sign-off run and the ECO stage: every script passes, the clock-slew check with 185.4 ps at
+worst and 120.7 ps at the typical corner. As a test of structure only, the rounding hook's session ran
 on the real RTL's floorplan database with no parasitics and ideal clocks. It found the tie of
 both lanes feeding ``u_round_any``, whose output is constant in stepping A. With the cut, the
 path from the sticky bits (``total[0]``) to the lane's ``pixel`` register appeared in both

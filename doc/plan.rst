@@ -455,14 +455,14 @@ later, and the SRAMs. At RTL freeze the cells come to 576,907 um2, so the total 
 1,782,108 um2, and at the starting utilization of 52% and about 1.6:1 that gives these figures:
 
 =================================  ==============================  ==============================
-Figure                             First placement                 RTL freeze (sign-off build 11)
+Figure                             First placement                 RTL freeze (sign-off build 12)
 =================================  ==============================  ==============================
 Die                                2351.04 x 1481.76 um (1.59:1)   2350.56 x 1481.76 um (1.59:1)
 Die area                           3,483,677 um2                   3,482,966 um2
 Core                               2342.40 x 1466.64 um            2341.92 x 1466.64 um
 Utilization at the start           51.9%                           51.9%
 Utilization after placement        57% (745,407 um2 of cells)      57% (749,806 um2 of cells)
-Utilization at sign-off                                            60.1% (860,231 um2 of cells)
+Utilization at sign-off                                            60.1% (860,381 um2 of cells)
 =================================  ==============================  ==============================
 
 Utilization rises to 53% once tie cells are split, to 55% with the scan flops and to 57%

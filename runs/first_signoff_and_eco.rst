@@ -301,3 +301,50 @@ That target stays open.
    * - Wire length, vias
      - 3.316 m, 349,938
      - 3.318 m, 349,955
+
+Sign-off build 12
+-----------------
+
+Build 12 ran the ECO stage once more on build 9's routed layout, with the limit for tree buffer
+inputs lowered from 220 to 180 ps at the worst corner, about 150 ps at typical. The first round
+put ten clock branches on halfway buffers, three of them on the outputs of clock gates, and the
+second round two more. The new buffers moved some capture clocks, and the second round started
+at -0.127 ns of setup, which it repaired. Sign-off passed every check, the record included, and
+every own check passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS pyr_top: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   NOTE worst at typical 120.7 ps, within the 150 ps the tree is built for
+   CHECK clock_slew PASS 185.4 ps worst of 250 ps, typical 120.7 ps
+   CHECK clock_report PASS SRAM lead 0.411 to 0.508 ns at slow
+   CHECK xcheck_netlist PASS 290 output beats, 21 APB accesses, no unknown control output, 52295 cells, 17 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (slow corner unless named)
+     - Build 11
+     - Build 12
+   * - Setup WNS, func
+     - +0.134 ns
+     - +0.034 ns
+   * - Shift reset recovery
+     - +1.114 ns
+     - +1.108 ns
+   * - Hold WNS, fast corner
+     - +0.028 ns
+     - +0.029 ns
+   * - Worst clock-tree pin, slow / typical
+     - 222.6 / 177.6 ps
+     - 185.4 / 120.7 ps
+   * - Clock skew over all registers, port skew
+     - 0.727, 0.138 ns
+     - 0.831, 0.152 ns
+   * - Cell area
+     - 860,231 um2
+     - 860,381 um2
+
+Setup margin fell by 0.1 ns, because the repair of the second round works on estimates for
+the nets that it changes. The runs/signoff.csv record, written on build 9's layout, still holds
+within its 2% (0.167 ns for a slack).

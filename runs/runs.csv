@@ -24,3 +24,4 @@ sign-off build 9 before ECO,7708444,2,routed (sign-off parasitics in the ECO),-0
 sign-off build 9,7708444,2,two ECO rounds and signed off (all checks pass but record),0.131,0.000,0.028,0,0,860267,first_signoff_and_eco.rst
 sign-off build 10,7708444,2,ECO with wide clock branches and signed off (FAIL),0.138,0.000,0.027,0,0,860300,first_signoff_and_eco.rst
 sign-off build 11,7708444,2,two ECO rounds and signed off (PASS),0.134,0.000,0.028,0,0,860231,first_signoff_and_eco.rst
+sign-off build 12,7708444,2,two ECO rounds and signed off (PASS),0.034,0.000,0.029,0,0,860381,first_signoff_and_eco.rst

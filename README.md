@@ -11,7 +11,7 @@ to its east edge through two register stages on its own clock.
 
 ![Routed layout](runs/pyr_top_routed.png)
 
-The picture is the final layout of sign-off build 11 (runs/runs.csv), drawn from its GDS: the two
+The picture is the final layout of sign-off build 12 (runs/runs.csv), drawn from its GDS: the two
 SRAM stacks (grey) at the west and east, the engine between them, and the wiring by layer, with
 Metal5 (red) carrying the line-buffer buses and the feedthrough over the SRAMs and TopMetal1
 (violet) the supply straps. The placed layout with the spare grid is in runs/pyr_top_placed.png.
@@ -19,37 +19,35 @@ Metal5 (red) carrying the line-buffer buses and the feedthrough over the SRAMs a
 ## Status
 
 The RTL is frozen (see below). The design is routed and the sign-off command passes it:
-`SIGNOFF PASS` on the final layout of sign-off build 11, in both modes and at every corner with
+`SIGNOFF PASS` on the final layout of sign-off build 12, in both modes and at every corner with
 extracted parasitics, against the figures recorded in runs/signoff.csv. Every one of the
-project's own checks passes on that layout too. Build 11 is the routed layout of sign-off
-build 9 (a clean checkout built with `make signoff`) with the ECO stage, the sign-off run and
-the own checks run again by `make signoff` at commit 33be5a2, after the ECO stage changed.
-
-One target is open and stands in signoff/pending: the specification builds the clock tree for
-150 ps of clock-path slew at the typical corner, and one tree buffer's input reads 177.6 ps
-there. Every clock-tree pin is within the SDC's 250 ps at every corner, and sign-off's own
-check of the register clock pins (at most 150 ps at typical) passes with 99.6 ps.
+project's own checks passes on that layout too, and nothing stands in signoff/pending. Build 12
+is the routed layout of sign-off build 9 (a clean checkout built with `make signoff`) with the
+ECO stage, the sign-off run and the own checks run again by `make signoff` at commit 3cca3ff,
+after the ECO stage changed. No build of this commit has started from an empty folder, so the
+whole `make signoff` from a clean checkout has run only for build 9's inputs, whose stages
+before the ECO are unchanged since.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, func, slow corner, 5% OCV | >= 0 ns | +0.134 ns (clk_core, capture register to vertical filter) | sign-off build 11 |
-| Setup, shift, slow corner | >= 0 ns | +1.114 ns (reset recovery bound) | sign-off build 11 |
-| Hold, fast corner, both modes | >= 0 ns | +0.028 ns | sign-off build 11 |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | no pin over | sign-off build 11 |
-| Clock slew at register pins, typical corner | <= 150 ps | 99.6 ps | sign-off build 11 |
-| Clock slew at every tree pin, every corner (own check) | <= 250 ps | 222.6 ps | sign-off build 11, `scripts/checks/clock_slew` |
-| Clock slew at every tree pin, typical corner (own check) | 150 ps, the tree's target | 177.6 ps at one tree buffer's input (open) | sign-off build 11, `scripts/checks/clock_slew` |
-| SRAM clock lead over register leaves | 0.3 to 0.6 ns | 0.402 to 0.507 ns | sign-off build 11, `scripts/checks/clock_report` |
-| Static IR drop | <= 3% | 0.99% VDD, 0.19% VSS | sign-off build 11 |
-| DRC, LVS, antennas, routing | clean | clean on the kit's main DRC deck; its extra rules and the density rules were not run (sign-off leaves them out above 10,000 cells) | sign-off build 11 |
+| Setup, func, slow corner, 5% OCV | >= 0 ns | +0.034 ns (clk_core, capture register to vertical filter) | sign-off build 12 |
+| Setup, shift, slow corner | >= 0 ns | +1.108 ns (reset recovery bound) | sign-off build 12 |
+| Hold, fast corner, both modes | >= 0 ns | +0.029 ns | sign-off build 12 |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | no pin over | sign-off build 12 |
+| Clock slew at register pins, typical corner | <= 150 ps | 99.6 ps | sign-off build 12 |
+| Clock slew at every tree pin, every corner (own check) | <= 250 ps | 185.4 ps | sign-off build 12, `scripts/checks/clock_slew` |
+| Clock slew at every tree pin, typical corner (own check) | 150 ps, the tree's target | 120.7 ps | sign-off build 12, `scripts/checks/clock_slew` |
+| SRAM clock lead over register leaves | 0.3 to 0.6 ns | 0.411 to 0.508 ns | sign-off build 12, `scripts/checks/clock_report` |
+| Static IR drop | <= 3% | 0.99% VDD, 0.19% VSS | sign-off build 12 |
+| DRC, LVS, antennas, routing | clean | clean on the kit's main DRC deck; its extra rules and the density rules were not run (sign-off leaves them out above 10,000 cells) | sign-off build 12 |
 | Frame of 1024 x 1024, all six levels, two lanes | <= 1,200,000 cycles | 1,054,664 cycles | bench run `workload` |
 | Input wait at one pixel a cycle, two lanes | none | 0 cycles at every width from 32 to 1024 | `python3 model/schedule.py`; bench runs `workload` and `sizes` |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 (one survivor, explained in the specification) | sign-off build 11 |
-| Line and branch coverage | 90% each | 99.6% and 99.4% | sign-off build 11, and CI |
-| Starting utilization | 52% | 51.9% (60.1% at sign-off) | sign-off build 11 |
-| Outline | about 1.6:1, wide side north-south | die 2350.56 x 1481.76 um (1.59:1) | sign-off build 11 |
-| Spare cells | >= 2% of cell area, each kind within 100 um | 3.67%, worst 85.2 um | sign-off build 11, `scripts/checks/spares` |
-| Power, typical corner, workload run | | 64.3 mW | sign-off build 11 |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 (one survivor, explained in the specification) | sign-off build 12 |
+| Line and branch coverage | 90% each | 99.6% and 99.4% | sign-off build 12, and CI |
+| Starting utilization | 52% | 51.9% (60.1% at sign-off) | sign-off build 12 |
+| Outline | about 1.6:1, wide side north-south | die 2350.56 x 1481.76 um (1.59:1) | sign-off build 12 |
+| Spare cells | >= 2% of cell area, each kind within 100 um | 3.67%, worst 85.2 um | sign-off build 12, `scripts/checks/spares` |
+| Power, typical corner, workload run | | 64.3 mW | sign-off build 12 |
 
 The cell count at the first synthesis was 38,478 logic cells at two lanes, against the
 planned 31,000. One lane (29,976 cells) would take 1.68 million cycles a frame and could not
