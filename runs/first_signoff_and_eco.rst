@@ -194,7 +194,7 @@ with a ``buf_2`` on the long wire:
    * - Wire length, vias
      -
      - 3.316 m, 349,938
-   * - Power, typical corner, workload run
+   * - Power, typical corner, workload run (estimate)
      -
      - 64.3 mW
 

@@ -47,7 +47,7 @@ before the ECO are unchanged since.
 | Starting utilization | 52% | 51.9% (60.1% at sign-off) | sign-off build 12 |
 | Outline | about 1.6:1, wide side north-south | die 2350.56 x 1481.76 um (1.59:1) | sign-off build 12 |
 | Spare cells | >= 2% of cell area, each kind within 100 um | 3.67%, worst 85.2 um | sign-off build 12, `scripts/checks/spares` |
-| Power, typical corner, workload run | | 64.3 mW | sign-off build 12 |
+| Power, typical corner, workload run | | 64.3 mW, an estimate (typical corner only, activity from a run without cell delays) | sign-off build 12 |
 
 The cell count at the first synthesis was 38,478 logic cells at two lanes, against the
 planned 31,000. One lane (29,976 cells) would take 1.68 million cycles a frame and could not
