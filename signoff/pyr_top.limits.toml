@@ -2,8 +2,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Twice the planned 31,000 cells
-cells = 62000
+# Planned size at two lanes, corrected at the first synthesis from the earlier estimate of 31,000
+cells = 38500
 
 [limits]
 ir_drop_pct = 3
@@ -85,3 +85,9 @@ output_ns = [0.0, 7.0]
 [[goal]]
 figure = "bench_frame_cycles"
 max = 1200000
+
+# Outline at RTL freeze: 52% starting utilization of 576,907 um2 of standard cells and
+# 1,205,201 um2 of SRAM at 1.6:1 gives a die of 2350.56 x 1481.76 um
+[[goal]]
+figure = "die_area_um2"
+max = 3483000
