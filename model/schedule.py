@@ -71,7 +71,7 @@ def simulate(width, height, lanes, policy="deadline", skid=SKID_BEATS, slack=SLA
     cost = [0] + [-(-widths[level] // lanes) for level in range(1, LEVELS + 1)]
     if policy == "plan":
         cost = [value + PLAN_OVERHEAD for value in cost]
-    vertical_latency = 6 if lanes == 1 else 5
+    vertical_latency = 7 if lanes == 1 else 6
     read_gap = 2 if lanes == 1 else 1
 
     # Input source, skid buffer and writer

@@ -64,6 +64,8 @@ module pyr_vertical_filter #(
   logic first_access;
   logic read_capture;
   logic first_capture;
+  logic read_held;
+  logic first_held;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -71,12 +73,27 @@ module pyr_vertical_filter #(
       first_access <= 1'b0;
       read_capture <= 1'b0;
       first_capture <= 1'b0;
+      read_held <= 1'b0;
+      first_held <= 1'b0;
     end else begin
       read_access <= read_valid;
       first_access <= read_first;
       read_capture <= read_access;
       first_capture <= first_access;
+      read_held <= read_capture;
+      first_held <= first_capture;
     end
+  end
+
+  // Source words and the row set are registered once more here, beside the column sums. The
+  // capture registers stand in the SRAM channels, and the wire from a channel to the filter
+  // leaves no room for the sums in the same cycle.
+  logic [127:0] operand_held;
+  logic [43:0]  coefficients_held;
+
+  always_ff @(posedge clk) begin
+    operand_held <= operand;
+    coefficients_held <= row_coefficients;
   end
 
   // Active coefficient set, loaded with the row's first captured word. Three times each
@@ -87,16 +104,16 @@ module pyr_vertical_filter #(
 
   pyr_clock_gate u_set_gate (
     .clk         (clk),
-    .enable      (first_capture),
+    .enable      (first_held),
     .test_enable (scan_en),
     .gated_clk   (set_clock)
   );
 
   always_ff @(posedge set_clock) begin
     for (int slot = 0; slot < 4; slot++) begin
-      coefficient[slot] <= row_coefficients[slot*11 +: 11];
-      coefficient_triple[slot] <= 13'(signed'(row_coefficients[slot*11 +: 11]))
-                                  + (13'(signed'(row_coefficients[slot*11 +: 11])) <<< 1);
+      coefficient[slot] <= coefficients_held[slot*11 +: 11];
+      coefficient_triple[slot] <= 13'(signed'(coefficients_held[slot*11 +: 11]))
+                                  + (13'(signed'(coefficients_held[slot*11 +: 11])) <<< 1);
     end
   end
 
@@ -110,7 +127,7 @@ module pyr_vertical_filter #(
         column_valid <= 1'b0;
         column_half <= 1'b0;
       end else begin
-        column_valid <= read_capture || (column_valid && !column_half);
+        column_valid <= read_held || (column_valid && !column_half);
         column_half <= column_valid && !column_half;
       end
     end
@@ -119,7 +136,7 @@ module pyr_vertical_filter #(
       if (!rst_n)
         column_valid <= 1'b0;
       else
-        column_valid <= read_capture;
+        column_valid <= read_held;
     end
     assign column_half = 1'b0;
   end
@@ -161,7 +178,7 @@ module pyr_vertical_filter #(
     always_comb begin
       for (int slot = 0; slot < 4; slot++) begin
         logic [7:0] pixel;
-        pixel = operand[slot*32 + (column + COLUMNS * column_half)*8 +: 8];
+        pixel = operand_held[slot*32 + (column + COLUMNS * column_half)*8 +: 8];
         for (int digit = 0; digit < 4; digit++) begin
           logic signed [12:0] multiple;
           case (pixel[2*digit +: 2])
