@@ -17,6 +17,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "SRAM clock pins taken off clk_core for the tree"
 
+source $::env(FLOW_DIR)/scripts/clock_branches.tcl
+
 # Clock entry buffers
 # The builder puts each root buffer at the centre of its sinks, up to 1.3 mm from the port, and the port's own
 # driver gives that wire a slew of up to 0.7 ns. A chain of buffers from the port towards that centre, one every

@@ -53,6 +53,24 @@ proc clock_loads {net driver} {
 set block [ord::get_db_block]
 set ::clock_repair_buffers 0
 
+# Clock gates beside their tree
+# The builder puts a gated tree's root buffer at the centre of its sinks, up to 70 um from the gate, and
+# sg13g2_slgcp_1 gave that wire 180 to 200 ps of slew at the slow corner. A gate whose output drives one tree
+# buffer moves next to it, and legalization finds it a place.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match *lgcp* [[$inst getMaster] getName]]} { continue }
+  set output [$inst findITerm GCLK]
+  set loads [lsearch -all -inline -not -exact [[$output getNet] getITerms] $output]
+  if {[llength $loads] != 1} { continue }
+  set buffer [[lindex $loads 0] getInst]
+  if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} { continue }
+  lassign [$buffer getLocation] x y
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth]}] $y
+  incr moved
+}
+puts "Clock gates moved beside their tree's root buffer: $moved"
+
 # Fanout
 # The builder's small trees can leave one buffer driving 16 others, against the kit's limit of 8. Such a net
 # is split under new buffers of the driver's size, each taking at most eight loads that lie together.
