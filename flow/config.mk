@@ -114,3 +114,6 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_layers.tcl
 # Decap cells break the kit's M1.b rule, so rows are filled with plain filler cells only. They go in after the
 # antenna repair that follows detailed routing, because the diode legalizer allows no filler.
 export FILL_CELLS           = sg13g2_fill_2 sg13g2_fill_1
+
+# Final
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_parasitics.tcl
