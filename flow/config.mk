@@ -38,8 +38,10 @@ export REMOVE_ABC_BUFFERS     = 1
 export VERILOG_TOP_PARAMS    ?= LANES 2
 
 # Floorplan
+# The core was sized at RTL freeze (7708444) from 1,782,108 um2 of cells and SRAMs at 52% and 1.6:1, and the
+# outline is held there since, so that later RTL changes leave the die of the specification's limits.
+export OUTLINE_CORE        = 2341.92 1466.64
 export OUTLINE_UTILIZATION = 52
-export OUTLINE_ASPECT      = 1.6
 export CORE_MARGIN         = 4
 export MAKE_TRACKS         = $(FLOW_DIR)/scripts/make_tracks.tcl
 export FASTROUTE_TCL       = $(FLOW_DIR)/scripts/fastroute.tcl

@@ -102,6 +102,7 @@ module pyr_line_buffer (
     if (index < 4) begin : g_group_a
       pyr_sram_2p512x32 u_sram (
         .clk           (clk),
+        .rst_n         (rst_n),
         .write_enable  (write_enable[index]),
         .write_address (write_address[index]),
         .write_data    (write_data[index]),
@@ -112,6 +113,7 @@ module pyr_line_buffer (
     end else begin : g_group_b
       pyr_sram_2p512x32 u_sram (
         .clk           (clk),
+        .rst_n         (rst_n),
         .write_enable  (write_enable[index]),
         .write_address (write_address[index]),
         .write_data    (write_data[index]),

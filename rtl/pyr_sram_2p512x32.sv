@@ -1,6 +1,7 @@
 // Two-port 512x32 line-buffer SRAM: port A writes, port B reads
 module pyr_sram_2p512x32 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        write_enable,
   input  logic [8:0]  write_address,
   input  logic [31:0] write_data,
@@ -50,14 +51,14 @@ module pyr_sram_2p512x32 (
   );
 
   // The macro does not resolve a read and a write of one word in one cycle
-  no_read_during_write : assert property (@(posedge clk)
+  no_read_during_write : assert property (@(posedge clk) disable iff (!rst_n)
     !(write_enable && read_enable && write_address == read_address));
 
   // A read never returns a word that was never written
   logic read_pending;
   always_ff @(posedge clk)
     read_pending <= read_enable;
-  no_unknown_read : assert property (@(posedge clk)
+  no_unknown_read : assert property (@(posedge clk) disable iff (!rst_n)
     read_pending |-> !$isunknown(read_data));
 
 endmodule

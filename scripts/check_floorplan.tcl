@@ -43,7 +43,8 @@ proc setting {key} {
 }
 
 if {[setting OUTLINE_UTILIZATION] != 52} { fail "OUTLINE_UTILIZATION is [setting OUTLINE_UTILIZATION], not 52" }
-if {abs([setting OUTLINE_ASPECT] - 1.6) > 0.05} { fail "OUTLINE_ASPECT is [setting OUTLINE_ASPECT], not about 1.6" }
+lassign [setting OUTLINE_CORE] core_width core_height
+if {abs($core_width / $core_height - 1.6) > 0.05} { fail "OUTLINE_CORE is $core_width x $core_height, not about 1.6:1" }
 if {[setting MAX_ROUTING_LAYER] ne "Metal5"} { fail "signals reach [setting MAX_ROUTING_LAYER], not Metal5 at most" }
 if {[setting MIN_ROUTING_LAYER] ni {Metal1 Metal2}} { fail "signals start on [setting MIN_ROUTING_LAYER]" }
 if {[setting SRAM_CHANNEL] != 80 || [setting SRAM_PAIR_GAP] != 20 || [setting EDGE_COLUMN] != 40} {

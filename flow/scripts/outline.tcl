@@ -16,8 +16,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "Kept $kept spare and tie cells"
 
 # Outline
-# The core holds the synthesized cells and SRAMs at OUTLINE_UTILIZATION, with the wide side east-west. Synthesis
-# buffers are left out of the count, because the floorplan step removes them right after this.
+# The core is the one fixed at RTL freeze (OUTLINE_CORE), and the synthesized cells and SRAMs are measured
+# against it. Synthesis buffers are left out of the count, because the floorplan step removes them right after
+# this. A netlist that would need more than the core at OUTLINE_UTILIZATION stops the flow.
 set area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -26,14 +27,16 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set area [expr {$area / $dbu / $dbu}]
-set core_area [expr {$area / ($::env(OUTLINE_UTILIZATION) / 100.0)}]
 set site_width 0.48
 set row_height 3.78
-set width [expr {ceil(sqrt($core_area * $::env(OUTLINE_ASPECT)) / $site_width) * $site_width}]
-set height [expr {ceil($core_area / $width / (2 * $row_height)) * 2 * $row_height}]
+lassign $::env(OUTLINE_CORE) width height
+set utilization [expr {100.0 * $area / ($width * $height)}]
+if {$utilization > $::env(OUTLINE_UTILIZATION) + 1.0} {
+  utl::error FLW 905 [format "%.0f um2 of cells and SRAMs fill %.1f%% of the frozen core" $area $utilization]
+}
 set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
 set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
 set ::env(CORE_AREA) [list $margin_x $margin_y [expr {$margin_x + $width}] [expr {$margin_y + $height}]]
 set ::env(DIE_AREA) [list 0 0 [expr {2 * $margin_x + $width}] [expr {2 * $margin_y + $height}]]
 puts [format "Outline: %.0f um2 of cells and SRAMs, core %.2f x %.2f um, %.1f%% utilization" \
-  $area $width $height [expr {100.0 * $area / ($width * $height)}]]
+  $area $width $height $utilization]
