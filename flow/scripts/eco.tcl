@@ -12,16 +12,22 @@ foreach corner {slow typ fast} {
 }
 read_db $::env(ECO_START)
 source $::env(LAYER_PARASITICS_FILE)
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC_FILE)
-set_propagated_clock [all_clocks]
 
 # Sign-off's parasitics stand for every net that the ECO leaves alone, and the nets that repair makes or
 # changes get placement estimates. Without the second part, new nets counted as having no wire: the first
-# ECO drove 218 fF through a buf_1 that it had put on a reset net and saw nothing wrong.
-foreach corner {slow typ fast} {
-  read_spef -corner $corner [glob $::env(ECO_PARASITICS)/${corner}_*.spef]
+# ECO drove 218 fF through a buf_1 that it had put on a reset net and saw nothing wrong. As at sign-off, the
+# SDC is read on the extracted layout, so that the port budgets count from the final tree's mean arrival, and
+# the SPEF once more after it.
+proc read_signoff_parasitics {} {
+  foreach corner {slow typ fast} {
+    read_spef -corner $corner [glob $::env(ECO_PARASITICS)/${corner}_*.spef]
+  }
 }
+read_signoff_parasitics
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+read_signoff_parasitics
 est::set_parasitics_src placement
 
 proc report_state {title} {
@@ -65,22 +71,70 @@ proc snapshot {} {
 
 lassign [snapshot] start_cells start_nets
 
+# Scan ports that meet a flop directly
+# Stitching joins each chain's ends to its scan ports after the flow has buffered the ports, so a port that
+# repair did not reach meets a flop directly. A port counts as buffered when, antenna diodes aside, its net has
+# one other pin and that is a buffer or a delay cell (hold repair puts delay cells on some of them).
+proc unbuffered_scan_ports {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match "scan_*" [$bterm getName]]} { continue }
+    set others {}
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} { lappend others $iterm }
+    }
+    if {[llength $others] == 1 && [regexp {^sg13g2_(buf|dlygate)} [[[[lindex $others 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    lappend found $bterm
+  }
+  return $found
+}
+
+# Clock pins over the slew that the tree is built for: register pins over 150 ps at the worst corner, which is
+# about 125 ps at the typical one, and tree buffers and SRAMs over 180 ps, which is about 150 ps there
+proc slow_clock_loads {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} { continue }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} { continue }
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq ""} { continue }
+      set limit [expr {[[$iterm getInst] isBlock] || [string match "sg13g2_buf_*" [[[$iterm getInst] getMaster] getName]] ? 0.18 : 0.15}]
+      if {[get_property $pin slew_max] > $limit} {
+        dict lappend found [$net getName] $iterm
+      }
+    }
+  }
+  return $found
+}
+
+# A round that finds nothing to mend changes nothing, so that the stage run again on its own output gives the
+# same layout. Fanout is left out here, because the timer counts antenna diodes as fanout and sign-off doesn't.
+set misses [dict create \
+  setup [expr {[sta::worst_slack_cmd max] < 0}] \
+  hold [expr {[sta::worst_slack_cmd min] < 0}] \
+  slew [sta::max_slew_violation_count] \
+  capacitance [sta::max_capacitance_violation_count] \
+  scan_ports [llength [unbuffered_scan_ports]] \
+  clock_pins [dict size [slow_clock_loads]]]
+puts "ECO misses at the start: $misses"
+if {[lsearch -exact -not [dict values $misses] 0] < 0} {
+  puts "ECO: nothing to mend, the layout is written unchanged"
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  exit
+}
+
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 # Scan port buffers
-# Stitching joins each chain's ends to its scan ports after the flow has buffered the ports, so a port that
-# repair did not reach meets a flop directly. The buffer goes after the net's driver: the port of an input,
-# the chain's last flop of an output.
+# The buffer goes after the net's driver: the port of an input, the chain's last flop of an output.
 set port_buffers 0
-foreach bterm [$block getBTerms] {
-  if {![string match "scan_*" [$bterm getName]]} { continue }
+foreach bterm [unbuffered_scan_ports] {
   set net [$bterm getNet]
-  set others [$net getITerms]
-  if {[llength $others] == 1 && [string match "sg13g2_buf_*" [[[[lindex $others 0] getInst] getMaster] getName]]} {
-    continue
-  }
   set box [$bterm getBBox]
   set x [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -127,20 +181,9 @@ set eco_buffers 0
 # buffer halfway between the net's driver and their centre: register pins over 150 ps at the worst corner,
 # which is about 125 ps at the typical one, and tree buffers over 180 ps, which is about 150 ps there, the
 # slew that the tree is built for. At 220 ps a tree buffer's input on build 11 read 177.6 ps at typical.
-set slow_loads {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} { continue }
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} { continue }
-    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    if {$pin eq ""} { continue }
-    set limit [expr {[[$iterm getInst] isBlock] || [string match "sg13g2_buf_*" [[[$iterm getInst] getMaster] getName]] ? 0.18 : 0.15}]
-    if {[get_property $pin slew_max] > $limit} {
-      dict lappend slow_loads [$net getName] $iterm
-    }
-  }
-}
-dict for {net_name iterms} $slow_loads {
+# Each clock cell added here is listed with its net and its worst load, for the run record.
+set clock_cells [open $::env(REPORTS_DIR)/eco_clock_cells.txt w]
+dict for {net_name iterms} [slow_clock_loads] {
   set net [$block findNet $net_name]
   lassign [driver_place $net] driver_x driver_y
   set sum_x 0
@@ -165,7 +208,14 @@ dict for {net_name iterms} $slow_loads {
     break
   }
   hang_loads $net $iterms sg13g2_buf_8 $x $y
+  set worst 0.0
+  foreach iterm $iterms {
+    set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+    set worst [expr {max($worst, $slew)}]
+  }
+  puts $clock_cells [format "%s_buffer_%d %s %d loads, worst slew %.3f ns" $eco $::eco_buffers $net_name [llength $iterms] $worst]
 }
+close $clock_cells
 
 # Antenna diodes
 # Repair counts a diode as fanout, which sign-off doesn't. The first ECO split ten nets that were over the
@@ -191,6 +241,8 @@ proc hold_diode_nets {hold} {
 # first ECO's start, nets at 304 to 339 fF by sign-off's parasitics stayed as they were. The nets that the
 # parasitics still put over the slew or capacitance limit are split here: the loads farther from the driver
 # go to a new buffer at their centre, and a single load gets a buffer halfway along its branch.
+# A net that has been split keeps the parasitics of its whole old route, so it is split once a round.
+set ::split_nets {}
 proc split_long_nets {} {
   set nets {}
   foreach check {max_slew max_capacitance} {
@@ -205,10 +257,12 @@ proc split_long_nets {} {
       set pin [get_pins -quiet $name]
       if {$pin eq ""} { continue }
       set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-      if {[$net getSigType] ne "CLOCK" && ![$net isDoNotTouch]} { dict set nets [$net getName] $net }
+      if {[$net getSigType] eq "CLOCK" || [$net isDoNotTouch] || [$net getName] in $::split_nets} { continue }
+      dict set nets [$net getName] $net
     }
   }
   dict for {name net} $nets {
+    lappend ::split_nets $name "${::eco}_net_[expr {$::eco_buffers + 1}]"
     lassign [driver_place $net] driver_x driver_y
     set loads {}
     foreach iterm [$net getITerms] {
