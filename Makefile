@@ -22,7 +22,7 @@ ORFS = timeout $(TIMEOUT) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 OPENROAD = timeout $(TIMEOUT) openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 # The lines of flow/config.mk that belong to one stage
-settings = awk '/^\# (Design|Synthesis|Floorplan|Placement|Clock|Routing)$$/ {keep = ($$2 == "$(1)")} keep' flow/config.mk
+settings = awk '/^\# (Design|Synthesis|Floorplan|Placement|Clock|Routing|Final)$$/ {keep = ($$2 == "$(1)")} keep' flow/config.mk
 
 # A stage's stamp holds the hash of its inputs, and of the stage before it, and is rewritten only when that hash
 # changes, so a stage reruns on new content and never on a new date alone.
@@ -86,7 +86,7 @@ detail-place: $(RESULTS)/3_place.odb
 place: detail-place timing early
 
 # Clock trees, the SRAM clocks and repair at both corners
-CTS_INPUTS := flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/tree_repair.tcl flow/scripts/sram_clock.tcl \
+CTS_INPUTS := flow/scripts/pre_cts.tcl flow/scripts/clock_branches.tcl flow/scripts/post_cts.tcl flow/scripts/tree_repair.tcl flow/scripts/sram_clock.tcl \
   flow/scripts/report_tree.tcl
 
 $(STAMPS)/cts: $(STAMPS)/place FORCE
@@ -115,8 +115,12 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 
 detail-route: $(RESULTS)/5_route.odb
 
-# Final database, netlist and GDS
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+# Final database, netlist and GDS, with the final timing at sign-off's corner parasitics
+$(STAMPS)/final: $(STAMPS)/route FORCE
+	$(call stamp,flow/scripts/final_parasitics.tcl,Final,$<)
+
+$(RESULTS)/6_final.gds: $(STAMPS)/final $(RESULTS)/5_route.odb
+	rm -f $(RESULTS)/6_*
 	$(ORFS) do-finish do-gds
 
 final: $(RESULTS)/6_final.gds
@@ -131,7 +135,7 @@ ORFS_ECO = timeout $(TIMEOUT) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   RESULTS_DIR=$$folder LOG_DIR=$$folder/logs REPORTS_DIR=$$folder/reports OBJECTS_DIR=$(WORK_DIR)/objects \
   NUM_CORES=$(NUM_CORES) VERILOG_TOP_PARAMS="LANES $(LANES)"
 
-$(STAMPS)/eco: $(STAMPS)/route FORCE
+$(STAMPS)/eco: $(STAMPS)/final FORCE
 	$(call stamp,flow/scripts/eco.tcl,Routing,$<,ECO_ROUNDS=$(ECO_ROUNDS))
 
 $(ECO_DIR)/6_final.gds: $(STAMPS)/eco $(RESULTS)/6_final.gds
@@ -187,6 +191,8 @@ ci-place: $(RESULTS)/3_3_place_gp.odb
 # Everything CI runs on a landing
 ci:
 	timeout 1h signoff run signoff/pyr_top.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES)
+	$(MAKE) stepping-b-rtl
+	timeout 30m signoff run signoff/pyr_top_b.toml --only lock,design,bench -j $(NUM_CORES)
 	timeout 20m tests/xcheck/run.sh
 	$(MAKE) ci-place
 	$(MAKE) early EARLY_ODB=$(RESULTS)/3_3_place_gp.odb
@@ -198,21 +204,180 @@ feed-points: $(RESULTS)/2_floorplan.odb
 # The project's own checks, each on its default inputs: the final layout and the sign-off run's parasitics
 OWN_CHECKS := clock_slew clock_report spares rounding_hook gds_layers scan_shift xcheck_netlist
 
+# The tree must meet the clock-path slew limit by itself, so the clock-slew check also runs on the routed layout
+# before the ECO stage, with the parasitics that sign-off extracted from it for the first round.
 own-checks:
 	status=0; \
 	for check in $(OWN_CHECKS); do timeout 2h scripts/checks/$$check || status=1; done; \
+	timeout 2h scripts/checks/clock_slew --odb $(RESULTS)/6_final.odb --parasitics build/signoff/eco_start1/parasitics \
+	  --out build/checks/clock_slew_routed || status=1; \
 	exit $$status
 
 # Sign-off: the level from its sources to GDS, every check of the sign-off command in both modes and at every
 # corner, then the project's own checks. Both parts run before the verdict, so that one report holds every miss.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
+# Stepping B's metal-only ECO needs only A's final layout, so it runs beside A's sign-off run, on a few cores.
+# The hand-off views of both steppings come last, from the two sign-off runs' parasitics.
 signoff: eco feed-points
 	status=0; \
+	$(MAKE) --no-print-directory stepping-b NUM_CORES=4 > build/stepping_b.log 2>&1 & b_build=$$!; \
 	timeout 12h signoff run signoff/pyr_top.toml --out build/signoff/pyr_top -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	wait $$b_build || { cat build/stepping_b.log; status=1; }; \
+	timeout 12h signoff run signoff/pyr_top_b.toml --out build/signoff/pyr_top_b -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 clean:
 	rm -rf $(WORK_DIR)
 
 FORCE:
+
+# Stepping B: patched RTL
+# A copy of rtl/ and tb/ with every patch of eco/ applied, and design.json pointed at the copy with the bench
+# built for stepping B. The patches apply with no fuzz, so that a change to one of A's files stops the build.
+B_SOURCE := build/pyr_top_b/src
+B_STAMP  := build/pyr_top_b/stamps/rtl
+B_INPUTS := design.json $(sort $(wildcard rtl/*.sv tb/*.sv eco/*.patch))
+
+.PHONY: stepping-b-rtl
+
+$(B_STAMP): FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $(B_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+
+$(B_SOURCE)/design.json: $(B_STAMP)
+	rm -rf $(B_SOURCE)
+	mkdir -p $(B_SOURCE)
+	cp -r rtl tb $(B_SOURCE)/
+	for patch in $(sort $(wildcard eco/*.patch)); do \
+	  patch -d $(B_SOURCE) -p1 --fuzz=0 --no-backup-if-mismatch -i $(CURDIR)/$$patch || exit 1; \
+	done
+	python3 -c 'import json, sys; \
+	  design = json.load(open("design.json")); \
+	  copy = lambda files: [sys.argv[1] + "/" + name if name.startswith(("rtl/", "tb/")) else name for name in files]; \
+	  design["files"] = copy(design["files"]); \
+	  design["bench"]["files"] = copy(design["bench"]["files"]); \
+	  design["bench"]["defines"] = design["bench"].get("defines", []) + ["PYR_STEPPING_B"]; \
+	  json.dump(design, open(sys.argv[1] + "/design.json.new", "w"), indent=2)' $(B_SOURCE)
+	mv $@.new $@
+
+stepping-b-rtl: $(B_SOURCE)/design.json
+
+# Hand-off views
+# Each stepping's views are written from its final layout and the parasitics of its own sign-off run into
+# build/handoff/STEPPING: GDS, LEF abstract, Liberty at the three corners of functional mode, netlists with and
+# without supply pins, SPEF at each corner and the SDC of each mode. None of them is committed: they are built
+# again from the final layouts for each hand-off. Nothing here rebuilds a layout or reruns sign-off.
+STEPPING ?= a b
+HANDOFF  ?= build/handoff
+RECORDS  ?= runs
+HANDOFF_CORNERS   := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_LAYOUT_a  := $(ECO_DIR)
+HANDOFF_LAYOUT_b  := build/pyr_top_b/final
+HANDOFF_SIGNOFF_a := build/signoff/pyr_top
+HANDOFF_SIGNOFF_b := build/signoff/pyr_top_b
+
+# The rules below serve one stepping. make handoff runs itself once for each, and a list of steppings
+# defines only the first one's rules, since a name with a space in it would break every rule.
+HANDOFF_ONE   = $(firstword $(STEPPING))
+HANDOFF_DIR   = $(HANDOFF)/$(HANDOFF_ONE)
+HANDOFF_ODB   = $(abspath $(HANDOFF_LAYOUT_$(HANDOFF_ONE)))/6_final.odb
+HANDOFF_RUN   = $(HANDOFF_SIGNOFF_$(HANDOFF_ONE))
+HANDOFF_SPEF  = $(HANDOFF_CORNERS:%=$(HANDOFF_RUN)/parasitics/%.spef)
+HANDOFF_VIEWS = pyr_top.lef $(HANDOFF_CORNERS:%=pyr_top_%.lib) pyr_top_func.sdc pyr_top_shift.sdc
+HANDOFF_BUILT = $(HANDOFF_VIEWS) pyr_top.gds pyr_top.v pyr_top_power.v $(HANDOFF_CORNERS:%=pyr_top_%.spef)
+
+# $(call handoff_timing,VIEW,CORNERS,SDC,OUT)
+handoff_timing = cd $(HANDOFF_DIR)/logs && env -u PYR_TEST_FREE ODB=$(HANDOFF_ODB) STEPPING=$(HANDOFF_ONE) \
+  PARASITICS=$(abspath $(HANDOFF_RUN))/parasitics VIEW=$(1) CORNERS="$(2)" SDC=$(abspath $(3)) OUT=$(abspath $(4)) \
+  $(OPENROAD) $(CURDIR)/flow/scripts/handoff_timing.tcl
+
+# The sign-off run must have read exactly this layout, or the views would mix two layouts
+handoff_fresh = @python3 -c 'import hashlib, json, os, sys; \
+	  run, odb = sys.argv[1:]; \
+	  digest = hashlib.sha256(open(odb, "rb").read()).hexdigest(); \
+	  inputs = json.load(open(run + "/report.json"))["inputs"]; \
+	  same = [name for name, value in inputs.items() if os.path.realpath(name) == os.path.realpath(odb) and value == digest]; \
+	  sys.exit(0 if same else f"{run} is not a sign-off run of {odb} as it stands")' $(HANDOFF_RUN) $(HANDOFF_ODB)
+
+.PHONY: handoff handoff-stepping
+
+handoff:
+	for stepping in $(STEPPING); do $(MAKE) --no-print-directory handoff-stepping STEPPING=$$stepping || exit 1; done
+
+handoff-stepping: $(HANDOFF_BUILT:%=$(HANDOFF_DIR)/%) $(RECORDS)/handoff_$(HANDOFF_ONE).rst
+
+# The flow streams the GDS after it writes the database, so an older GDS is of an earlier layout.
+$(HANDOFF_DIR)/pyr_top.gds: $(HANDOFF_ODB)
+	$(handoff_fresh)
+	test $(<:.odb=.gds) -nt $<
+	mkdir -p $(@D)
+	cp $(<:.odb=.gds) $@
+
+$(HANDOFF_DIR)/pyr_top_%.spef: $(HANDOFF_RUN)/parasitics/%.spef $(HANDOFF_ODB)
+	$(handoff_fresh)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/pyr_top.lef $(HANDOFF_DIR)/pyr_top.v $(HANDOFF_DIR)/pyr_top_power.v &: $(HANDOFF_ODB) \
+  flow/scripts/handoff_views.tcl
+	mkdir -p $(HANDOFF_DIR)/logs
+	cd $(HANDOFF_DIR)/logs && ODB=$(HANDOFF_ODB) STEPPING=$(HANDOFF_ONE) OUT=$(abspath $(HANDOFF_DIR)) \
+	  $(OPENROAD) $(CURDIR)/flow/scripts/handoff_views.tcl > views.log
+
+# write_timing_model counts a port's driving cell into every arc, so the models come from an SDC without one.
+$(HANDOFF_DIR)/logs/pyr_top_func_model.sdc: flow/constraints/pyr_top_func.sdc
+	mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
+	! grep -q set_driving_cell $@
+
+# One corner a session, because with several loaded every model gets the slow corner's clock-to-output
+$(HANDOFF_DIR)/pyr_top_%.lib: $(HANDOFF_DIR)/logs/pyr_top_func_model.sdc $(HANDOFF_ODB) $(HANDOFF_SPEF) \
+  flow/scripts/handoff_timing.tcl
+	$(handoff_fresh)
+	$(call handoff_timing,liberty,$*,$<,$@) > liberty_$*.log
+
+# Each mode's SDC as the timer reads it, every port budget tied to its reference register at all three corners
+$(HANDOFF_DIR)/pyr_top_%.sdc: flow/constraints/pyr_top_%.sdc $(HANDOFF_ODB) $(HANDOFF_SPEF) flow/scripts/handoff_timing.tcl
+	$(handoff_fresh)
+	mkdir -p $(HANDOFF_DIR)/logs
+	$(call handoff_timing,sdc,$(HANDOFF_CORNERS),$<,$@) > sdc_$*.log
+
+# Worst paths and IR drop, from the sign-off run's own reports
+$(RECORDS)/handoff_$(HANDOFF_ONE).rst: $(HANDOFF_RUN)/report.json $(HANDOFF_ODB) scripts/handoff_excerpts.py
+	$(handoff_fresh)
+	python3 scripts/handoff_excerpts.py --run $(HANDOFF_RUN) --stepping $(HANDOFF_ONE) --out $@
+
+# Stepping B: metal-only ECO
+# B's patched RTL is synthesized on its own for sign-off's equivalence check, and B's layout is A's final layout
+# changed by flow/scripts/eco_b.tcl with spare cells and metal alone. Both live in build/pyr_top_b.
+B_WORK_DIR := $(abspath build/pyr_top_b)
+B_FINAL    := $(B_WORK_DIR)/final
+ORFS_B = timeout $(TIMEOUT) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(B_WORK_DIR) \
+  RESULTS_DIR=$(B_FINAL) LOG_DIR=$(B_FINAL)/logs REPORTS_DIR=$(B_FINAL)/reports OBJECTS_DIR=$(B_WORK_DIR)/objects \
+  NUM_CORES=$(NUM_CORES) VERILOG_TOP_PARAMS="LANES $(LANES)"
+
+.PHONY: stepping-b-synth stepping-b
+
+stepping-b-synth: stepping-b-rtl
+	$(MAKE) --no-print-directory synth WORK=build/pyr_top_b VERILOG_FILES="$$(python3 -c 'import json, os; \
+	  print(" ".join(os.path.abspath(name) for name in json.load(open("$(B_SOURCE)/design.json"))["files"]))')"
+
+$(B_WORK_DIR)/stamps/eco: $(STAMPS)/eco FORCE
+	@mkdir -p $(@D)
+	$(call stamp,flow/scripts/eco_b.tcl,Routing,$<)
+
+$(B_FINAL)/6_final.gds: $(B_WORK_DIR)/stamps/eco $(ECO_DIR)/6_final.gds
+	rm -rf $(B_FINAL)
+	mkdir -p $(B_FINAL)
+	$(ORFS_B) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_b.tcl RUN_LOG_NAME_STEM=6_0_eco_b \
+	  ECO_START=$(ECO_DIR)/6_final.odb ECO_SPARE_MAP=$(RESULTS)/spare_map.csv SPARE_MAP_B=$(B_FINAL)/spare_map_b.csv
+	test -f $(B_FINAL)/6_1_fill.odb
+	$(ORFS_B) do-6_report
+	$(ORFS_B) do-gds
+	cp $(B_FINAL)/spare_map_b.csv flow/spare_map_b.csv
+
+stepping-b: $(B_FINAL)/6_final.gds stepping-b-synth

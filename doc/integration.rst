@@ -1,9 +1,9 @@
 Pyramid engine integration notes
 ================================
 
-``pyr_top`` is one flat hard block with eight SRAMs. Its die is 2350.56 x
-1481.76 um, fixed at RTL freeze. It takes frames from the sensor interface on its north edge, sends
-the six levels to the DMA on its south edge, and is programmed over APB from the north. The
+``pyr_top`` is one flat hard block with eight SRAMs. Its die is 2350.56 x 1481.76 um, fixed
+at RTL freeze. It takes frames from the sensor interface on its north edge, sends the six
+levels to the DMA on its south edge, and is programmed over APB from the north. The
 fabric's raw-frame write path crosses it from the west edge to the east edge. These notes
 give what the chip must provide and may expect. The port and register rules themselves are
 in *Pyramid engine interface*.
@@ -24,6 +24,32 @@ the register handshake between ``pclk`` and ``clk_core``. Every clock must run w
 reset is held, because the resets are cleared by counted clock edges. In scan shift every
 clock runs at 25 MHz with ``scan_en`` and ``scan_mode`` at 1.
 
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each clock has its own tree inside the block, rooted at its pin. The top balances its own
+registers on the block's ports against the insertion delay below, because every port budget
+counts from the mean clock arrival at the block's registers (see "Port budgets"). Insertion
+delay is the mean of the early and late arrival at the register clock pins, SRAM and clock
+gate pins left out, and skew is the spread of that arrival over the registers. The
+``clk_core`` SRAM clocks lead the register mean by 0.3 to 0.6 ns by design.
+
+The figures will come from ``scripts/checks/clock_report`` on the final layout that is
+handed off, with the parasitics of its sign-off run. The Liberty models also give the
+shortest and longest insertion of each clock at each of the three corners, as their
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
+
+============  ======  ========================  ============  ===============
+Clock         Corner  Insertion, min/mean/max   Skew          From
+============  ======  ========================  ============  ===============
+``clk_core``  slow    to be filled              to be filled  hand-off build
+``clk_core``  fast    to be filled              to be filled  hand-off build
+``clk_fab``   slow    to be filled              to be filled  hand-off build
+``clk_fab``   fast    to be filled              to be filled  hand-off build
+``pclk``      slow    to be filled              to be filled  hand-off build
+``pclk``      fast    to be filled              to be filled  hand-off build
+============  ======  ========================  ============  ===============
+
 Resets
 ------
 
@@ -40,20 +66,23 @@ Reset           Minimum length
 ``rst_fab_n``   2 ``clk_fab`` cycles
 ==============  ======================================================
 
+After power-up, the three resets are held together for their minimum lengths and can then
+be released in any order. The logic behind ``rst_core_n`` and ``presetn`` leaves reset two
+edges of its own clock after the pin rises, through its synchronizer.
+
 A core reset returns both coefficient tables to their defaults and ``CTRL.ENABLE`` to 0,
 so software must program the block again after one. An APB access while the core is in
 reset completes with PSLVERR and changes nothing, so software can tell such an access from
 a normal one and repeat it once the core is out of reset. The APB side sees the core's
-release at most four ``pclk`` cycles after ``rst_core_n`` rises. After power-up, holding all
-three resets together for their minimum lengths and releasing them in any order is enough.
+release at most four ``pclk`` cycles after ``rst_core_n`` rises.
 
 Port budgets
 ------------
 
 Each budget is the external delay that the chip may use on its side of the port, with the
-clock's own setup margin on top. The block registers every functional input and output
-right at the port, and its timing assumes a drive of sg13g2_buf_4 and a load of 10 fF on
-every port.
+clock's own setup margin on top. It counts from the mean clock arrival at the block's
+registers, at every corner. The block registers every functional input and output right at
+the port, and its timing assumes a drive of sg13g2_buf_4 and a load of 10 fF on every port.
 
 =======================================  =====  ============  ======================
 Interface                                Edge   Clock         External delay, in and out
@@ -64,6 +93,13 @@ APB3 (``apb_*``)                         north  ``pclk``      7.0 ns
 Feedthrough west (``ftw_*``)             west   ``clk_fab``   5.0 ns
 Feedthrough east (``fte_*``)             east   ``clk_fab``   5.0 ns
 =======================================  =====  ============  ======================
+
+In functional mode a scan port takes the budget of the interface on its chain's clock (3.3 ns
+for chains 0 to 9, 5.0 ns for chain 10 and 7.0 ns for chain 11). ``rst_fab_n`` is a
+``clk_fab`` input with 5.0 ns. ``rst_core_n`` and ``presetn`` are asynchronous, and only
+their wire inside the block is bounded, to 8.0 ns from the pin. In scan shift every port
+has 10 ns, a quarter of the 40 ns period. The SDC of each mode in the hand-off views gives
+every budget with the register that it counts from.
 
 Pixel input and frame gap
 -------------------------
@@ -109,22 +145,54 @@ Every register lives on ``clk_core`` and is reached through a handshake, so ever
 has wait states. The request crosses a two-stage synchronizer into ``clk_core``, the core
 answers on its next edge, and the acknowledge crosses back through two ``pclk`` stages. The
 wait states at the nominal clocks are given in *Pyramid engine interface*, section
-"Registers". While the core is in reset an access completes early with PSLVERR. Only ``presetn`` itself holds ``apb_pready`` low for
-longer, until the front end leaves reset. The master must not time out an access early.
+"Registers". While the core is in reset an access completes early with PSLVERR. Only
+``presetn`` itself holds ``apb_pready`` low for longer, until the front end leaves reset.
+The master must not time out an access early.
 
 Feedthrough
 -----------
 
-Beats and credits leave the block exactly two ``clk_fab`` cycles after they enter, and the
-neighbours' credit count may rely on that. Data, strobe and last pass on in every cycle,
-whatever valid says.
+Beats leave on the east edge exactly two ``clk_fab`` cycles after they enter on the west
+edge, and a credit from the frame-store controller (``fte_credit``) leaves on the west edge
+(``ftw_credit``) exactly two cycles after it enters. The path has no flow control of its
+own. The neighbours' credit count covers the beats in flight and assumes exactly this
+latency in both directions. Data, strobe and last pass on in every cycle, whatever valid
+says. ``rst_fab_n`` clears the valid and credit flops of both stages, and a beat or credit
+that enters in the first cycle after its release leaves two cycles later.
+
+The first stage stands in the west edge column and the second in the east one, about
+2.3 mm apart, and the credit runs the other way. Both edges are timed against the 5.0 ns
+budgets above, so the chip's ``clk_fab`` must reach the neighbours balanced against the
+block's ``clk_fab`` insertion.
 
 Test
 ----
 
-The block has twelve scan chains (``scan_in[11:0]`` and ``scan_out[11:0]``), each within one
-clock domain. ``scan_en`` opens every clock gate, and ``scan_mode`` passes the reset pins
-straight through their synchronizers. Both must be 0 in functional operation.
+The block is full scan, with twelve chains (``scan_in[11:0]`` and ``scan_out[11:0]``), each
+within one clock domain, so no lockup latch is needed. Chains 0 to 9 are on ``clk_core``,
+chain 10 on ``clk_fab`` and chain 11 on ``pclk``. The placement step stitches the chains by
+location and lists every flop in its order in ``scan_chains.csv`` beside the layout. The
+split below is that of a placement of the frozen RTL with the current flow. Its total of
+5,918 scan flops is also what the scan shift check counted on sign-off build 8.
+
+==========  ============  ===================
+Chain       Clock         Scan flops
+==========  ============  ===================
+0 to 9      ``clk_core``  549 or 550 each
+10          ``clk_fab``   294
+11          ``pclk``      127
+==========  ============  ===================
+
+To shift, the tester sets ``scan_mode`` and ``scan_en`` to 1, holds all three resets high,
+and runs every clock at 25 MHz or slower. ``scan_en`` opens every clock gate, and
+``scan_mode`` hands the reset pins straight through their synchronizers, so a reset pin that
+falls during shift clears its domain at once. Each ``scan_in`` and ``scan_out`` has 10 ns
+outside the block, from the rising edge of its chain's clock, and a bit reaches ``scan_out``
+as many rising edges after it enters as its chain has flops. The project's shift simulation
+of the final netlist (``scan_shift``, in *Own checks*) runs this procedure through every
+chain, with all three clocks from one 25 MHz source. Only shift is timed, in its own mode.
+Capture timing and test patterns are not part of the hand-off. Both test inputs must be 0 in
+functional operation.
 
 Pin order
 ---------
@@ -164,11 +232,17 @@ from bit 0 upwards.
 The west and east pins are centred on the feedthrough corridor, which crosses the block at
 the height of the gap between the SRAM pairs.
 
+The LEF abstract carries no antenna data, so the chip's antenna check cannot see the gates
+behind the block's inputs or the drivers behind its outputs. We recommend an
+sg13g2_antennanp diode on the chip's side beside each input pin of the block, and beside each
+chip gate that a block output drives.
+
 Supply
 ------
 
 The block's supply pins are its TopMetal1 straps, which run the full core height. The block
-draws nothing on TopMetal2, which is the chip's layer.
+draws nothing on TopVia2 or TopMetal2, which are the chip's layers, and the chip joins its
+TopMetal2 straps to the TopMetal1 pins with TopVia2 where they cross.
 
 =========================  ===================================================================
 Figure                     Value
@@ -177,21 +251,92 @@ TopMetal1 straps           2.2 um wide, from y = 7.34 to 1474.42 um (VDD) and 6.
                            1474.83 um (VSS)
 VDD straps                 31, left edges at x = 24.22 + k x 76.73 um (k = 0 to 30)
 VSS straps                 31, each 4.2 um west of a VDD strap (x = 20.02 + k x 76.73 um)
-Feed points in x           76.73 um apart for each net, where the chip's TopMetal2 crosses
-Chip's TopMetal2 pitch     100 um or less in y
+Chip's TopMetal2 straps    east to west across the block, each net at a pitch of 100 um or
+                           less in y
 =========================  ===================================================================
 
-The floorplan step writes every strap to ``flow/supply_pins.csv``, and the strap pitch follows
-the core width, so it was fixed with the outline at RTL freeze. The block's static IR drop of
-at most 3% per rail is analyzed with feed points where the chip's TopMetal2 straps cross the
-TopMetal1 straps. The analysis places one on every strap every 150 um in y
-(``flow/scripts/feed_points.py``), which the 100 um pitch asked of the chip covers. The drop in
-the chip's own grid comes on top of the block's 3%. On the final layout of sign-off build 12 the
-static drop is 0.99% on VDD and 0.19% on VSS, with 310 feed points a net.
+The floorplan step writes every strap to ``flow/supply_pins.csv``, and the strap pitch
+follows the core width, so it was fixed with the outline at RTL freeze.
+
+The static IR analysis feeds each net only where the chip's TopMetal2 will cross its
+TopMetal1 straps. It places one feed point on the centre line of every strap every 150 um
+in y, from y = 75 to 1425 um, which is 310 points a net (``signoff/pyr_top.feed.toml``,
+written by ``make feed-points``). A chip pitch of 100 um or less gives each strap at least
+as many crossings, none further than 50 um from an assumed point. The specification's 3%
+per rail is the block's share, from the TopMetal1 pins down. The chip's own drop to the
+pins comes on top, so the chip must keep its grid within its total less the block's figure.
+On the final layout of sign-off build 12 the block's static drop is 0.99% on VDD and 0.19%
+on VSS. The figures of the build that is handed off are in its run record (see "Hand-off
+views").
+
+Over the block, the chip's TopMetal2 must keep 5 um between two lines where one of them is
+wider than 5 um and they run side by side for more than 50 um (the kit's rule TM2.bR). This
+holds for the chip's power straps and rings too. A VDD and VSS pair of 10 um straps over the
+block, for example, must stand at least 5 um apart. The block's GDS has no TopMetal2 shape,
+so the rule depends on the chip's layout alone, and the chip must measure it on the merged
+GDS. The project's ``gds_layers`` check (*Own checks*) holds the block's GDS to no shape on
+TopVia2 and TopMetal2.
 
 Stepping B
 ----------
 
-Stepping B keeps every pin, the outline and every layer below Metal1 of stepping A. Two
-things change: the horizontal lanes round half to even, and ``STATUS.INPUT_OVERRUN``
-(bit 5) is set when the input is held off with data pending, and cleared by writing 1.
+Stepping B is stepping A with a metal-only change made from spare cells, so it keeps every
+pin, the outline and every layer below Metal1. Two things change in function. The
+horizontal lanes round half to even, and ``STATUS.INPUT_OVERRUN`` (bit 5) is set when the
+input is held off with data pending, and cleared by writing 1. Software that reads
+``STATUS`` on stepping A sees bit 5 at 0.
+
+B has its own views, built from its own final layout and sign-off run. B's sign-off holds
+its ports, pins, pin order and outline to those of A, so its LEF abstract is expected to
+equal A's. Its timing models, SDC, netlists and SPEF are its own, and the chip must take
+those of the stepping that it builds.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both steppings, and ``make handoff STEPPING=a`` (or
+``b``) one of them. It reads each stepping's final layout (``build/pyr_top/eco`` for A,
+``build/pyr_top_b/final`` for B) and the parasitics of that layout's own sign-off run
+(``build/signoff/pyr_top`` and ``build/signoff/pyr_top_b``). It stops unless the run's
+report gives the layout database with the SHA-256 that it has now, and it rebuilds neither
+the layout nor the run. The views go to ``build/handoff/a`` and ``build/handoff/b``:
+
+=================================  ==========================================================
+File                               Content
+=================================  ==========================================================
+``pyr_top.gds``                    the final GDS
+``pyr_top.lef``                    abstract with the signal pins on their edges and layers,
+                                   the TopMetal1 supply pins, and Metal1 to Metal5 and
+                                   TopMetal1 blocked outside the pins
+``pyr_top_CORNER.lib``             timing model of functional mode at ``slow_1p08V_125C``,
+                                   ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
+``pyr_top.v``                      netlist without supply pins, fill cells left out
+``pyr_top_power.v``                the same netlist with ``VDD`` and ``VSS`` on every cell
+``pyr_top_CORNER.spef``            the sign-off parasitics of each corner
+``pyr_top_MODE.sdc``               the block's constraints of ``func`` and ``shift``, as the
+                                   timer reads them, with every port budget tied to its
+                                   reference register
+=================================  ==========================================================
+
+Each model is written in an OpenROAD session that has only its own corner loaded, because
+with several corners every model gets the slow corner's clock-to-output. The hand-off trial
+ran on the flow's databases of the frozen RTL, before the ECO stage. On its clock-tree
+database the fast model gave ``m_axis_tvalid`` 2.18 ns with all three corners
+loaded and 0.95 ns with its own corner alone. The models come from the functional SDC less
+its ``set_driving_cell``, because ``write_timing_model`` counts a port's driving cell into
+every arc (51 ps more clock-to-output in the same trial). The SDC's 5% derates do not reach
+the models. On the trial's routed layout a slow model written without them was identical,
+so the chip's own derates apply to the block's arcs. The setup and hold values at
+the inputs are single values for a sharp edge at the pin.
+
+``make handoff`` also writes ``runs/handoff_a.rst`` and ``runs/handoff_b.rst``, with the
+worst paths of every mode and corner and the IR drop of each net, taken from the sign-off
+run's own reports by ``scripts/handoff_excerpts.py``. The views themselves are not
+committed, since each comes from a final layout and its sign-off parasitics and is built
+again for every hand-off. In the hand-off trial the LEF, the three models and both SDC files
+came out byte for byte the same when built twice from one layout.
+
+The pin order (``flow/pin_order.csv``), the supply pins (``flow/supply_pins.csv``) and the
+spare-cell maps (``flow/spare_map.csv`` for A, ``flow/spare_map_b.csv`` for B, with the
+spares that B uses) are committed with the flow, and sign-off's ``rebuilt`` check holds each
+to the file that the build writes.

@@ -94,3 +94,16 @@ reason = "every register is a 32-bit word, so the interface ignores the two byte
 # over 10,000 cells leaves them out. The main deck, which they add to, ran clean in 4 minutes.
 [decks]
 extra_rules = false
+
+# Hand-off files that the floorplan step writes and the repository keeps
+[[rebuilt]]
+committed = "flow/pin_order.csv"
+built = "build/pyr_top/results/pin_order.csv"
+
+[[rebuilt]]
+committed = "flow/spare_map.csv"
+built = "build/pyr_top/results/spare_map.csv"
+
+[[rebuilt]]
+committed = "flow/supply_pins.csv"
+built = "build/pyr_top/results/supply_pins.csv"
