@@ -274,10 +274,13 @@ seen in reset has 2 wait states. Addresses are byte addresses of 32-bit words;
      - 0
      - Bit 0 ``BUSY`` (RO): set when a frame starts and cleared when its last level-6 beat
        is sent. Bit 1 ``FRAME_DONE``: the last beat of level 6 of a frame was sent. Bit 2 ``TLAST_EARLY``. Bit 3
-       ``TLAST_MISSING``. Bit 4 ``TUSER_MID``. Bit 5 ``INPUT_OVERRUN``: reads 0 in
-       stepping A. Bit 6 ``DISCARDED``. Writing 1 to a bit clears it; when the engine sets
-       a bit in the same cycle as the write clears it, the bit stays set. Writes to bits 0
-       and 5 are ignored in stepping A.
+       ``TLAST_MISSING``. Bit 4 ``TUSER_MID``. Bit 5 ``INPUT_OVERRUN``, in stepping B:
+       the input was held off with data pending, in a cycle that ``STALL_COUNT`` counts.
+       It reads 0 in stepping A. Bit 6 ``DISCARDED``. Writing 1 to a bit clears it; when
+       the engine sets a bit in the same cycle as the write clears it, the bit stays set.
+       A core reset clears every bit. A beat that waits through the reset sets
+       ``INPUT_OVERRUN`` again, because ``s_axis_tready`` rises only after the register
+       file has left reset. Writes to bit 0, and to bit 5 in stepping A, are ignored.
    * - 0x010
      - ``FRAME_COUNT``
      - RO

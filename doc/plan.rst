@@ -321,7 +321,10 @@ Filter
 The vertical filter reads one word from each SRAM of a group every cycle and makes four
 intermediate columns a cycle. Its coefficients stay fixed for a whole output row, so the
 per-row set is prepared once when the row starts, with the slot rotation and the edge
-clamping already folded in. The read data path therefore has no multiplexer. The filter
+clamping already folded in. The read data path therefore has no multiplexer. The words
+leave the capture registers in the SRAM channels and are registered once more beside the
+column sums, together with the row's coefficient set, so that the wire from a channel to the
+filter has a cycle of its own. The filter
 needs only 1.26 intermediate columns for every output pixel, which is 2.52 columns a cycle
 at two lanes and 3.78 at three, both within the four that a word gives.
 
@@ -449,8 +452,8 @@ The outline was fixed at RTL freeze (commit 7708444, see the README) from the sy
 area of the frozen RTL. It differs from the one of the first placement (run ``place``,
 runs/place_two_lanes.rst, RTL e06976f) by one site in width.
 
-The eight SRAMs measure 685.49 x 219.77 um each, which is 1,205,201 um2 together. The flow
-sizes the core from the synthesized cells without synthesis buffers, since repair adds its own
+The eight SRAMs measure 685.49 x 219.77 um each, which is 1,205,201 um2 together. The core
+was sized from the synthesized cells without synthesis buffers, since repair adds its own
 later, and the SRAMs. At RTL freeze the cells come to 576,907 um2, so the total is
 1,782,108 um2, and at the starting utilization of 52% and about 1.6:1 that gives these figures:
 
@@ -467,6 +470,11 @@ Utilization at sign-off                                            60.1% (860,38
 
 Utilization rises to 53% once tie cells are split, to 55% with the scan flops and to 57%
 with the port buffers and repair.
+
+Since RTL freeze the flow keeps that core (``OUTLINE_CORE``) and only measures the netlist
+against it, because the die is one of the specification's limits. The register stage that
+the vertical filter gained after the freeze adds about 8,700 um2 of cells, which takes the
+starting utilization from 51.9% to 52.1% (1,790,842 um2 in run ``clock branches``).
 
 Group A stands as a stack on the west side and group B on the east side. Each stack is two
 pairs of SRAMs. In a pair the upper SRAM is in R0 and the lower in MX, so their pin edges
@@ -658,8 +666,25 @@ each change is at most 30 gates, and a GDS XOR of B against A shows no change be
    input writer holds the bit, set when the input is held off with data pending, with a few
    spare gates for its set and clear.
 
-B is proved equivalent to the patched RTL and meets every target of A except the spare-cell
-figures.
+The overrun bit follows the other status flags. Its set is the core's ``input_held``, the
+same signal that ``STALL_COUNT`` counts, and its clear is a carried-out write of 1 to bit 5
+of ``STATUS``. When both come in one cycle the set wins, so a held cycle that meets a clear
+still shows. Note that software can only clear the bit once the hold is over. A write of 1
+while the input is still held off leaves it set. The synchronized ``rst_core_n`` clears it.
+The spare flops are asynchronous-reset flops on that reset, on ``clk_core`` leaves and in
+the scan chains, so the flop that B uses needs no new reset or clock wiring and stays in
+its chain.
+
+B's RTL is A's RTL with the patches in ``eco/`` applied to a copy (``make stepping-b-rtl``
+writes it to ``build/pyr_top_b/src``). In ``pyr_horizontal_lane`` the kept ``u_round_tie``
+becomes a tie-low cell, and ``u_round_any`` and ``u_increment`` stay as they are. In
+``pyr_core_regs`` the register ``status_overrun`` takes the place of the kept tie cell
+``u_overrun_tie``::
+
+    status_overrun <= (status_overrun && !overrun_clear) || input_held;
+
+A third patch adds the bench's checks of the overrun bit. B is proved equivalent to the
+patched RTL and meets every target of A except the spare-cell figures.
 
 Timing budgets
 --------------
@@ -674,7 +699,8 @@ SRAM read to capture register      8.333 - 6.6 x 1.05 - 0.25 = 1.15 ns for setup
                                    clock as margin
 Into the SRAM                      setup is negative, hold up to about 1.0 ns, paid by the
                                    early SRAM clock and delay cells in the channels
-Capture register to filter         one full stage, for up to 1 mm of wire
+Capture register to filter         one full stage for up to 1 mm of wire, with only the slot
+                                   select on it, into the filter's word register
 Arbiter loop                       two stages
 Horizontal lane                    tap select, multiply, sum, round and clamp over four or
                                    five stages, with the rounding stage 1 ns clear in A
@@ -784,25 +810,79 @@ workload         a sustained 1024 x 1024 frame at one pixel a cycle with the def
                  activity for power
 ===============  ===========================================================================
 
+A thirteenth run, counters, reaches the ends of the two counters, which no run can reach in
+its time: ``FRAME_COUNT`` wraps after 65,536 frames and ``STALL_COUNT`` saturates after 16.7
+million held cycles. The same bench is built with the define ``PYR_COUNTER_PRESET``, and the
+run presets ``u_core_regs.frame_count`` and ``u_core_regs.stall_count`` by hierarchical
+assignment near their ends. It then checks through APB reads that ``STALL_COUNT`` reads
+0xFF_FFFF both 40 and 240 held cycles after a preset of 0xFF_FFF0, and that ``FRAME_COUNT``
+goes from 0xFFFE to 0xFFFF and then to 0 with one frame each. It also clears ``STALL_COUNT`` from 0x80_0000 while
+the input is held in every cycle, so that the write and a count meet in the cycle of the
+write. The counter must step from its count to 0 at that edge, as the interface's rule (the
+write wins) says, and a later read must be no larger than the held cycles since the write
+started. No netlist keeps those names, and sign-off's mutants check builds every bench it is
+given on a flattened copy of the RTL without them, so the run cannot be one of sign-off's.
+``tests/counters/run.sh`` builds it with Verilator on the RTL alone and runs it, in about two
+minutes, nearly all of them the build. It was seen to fail on four wrong copies of
+``pyr_core_regs``: a stall counter that wraps, one whose count wins over the write, one whose
+write leaves the count of that cycle (it steps to 1), and a frame counter that saturates.
+
 The same bench is built for stepping B with the define ``PYR_STEPPING_B``, which selects the
 half-to-even expected data and expects ``STATUS.INPUT_OVERRUN`` where the input is held off.
+B's bench patch adds checks of the overrun bit to two runs. In markers, one frame is held at
+its last output beat while the next one waits behind it with the input held off, and the
+output is let go a chosen number of cycles after an access starts. ``STALL_COUNT`` reads
+find the release that puts the last held cycle into the cycle in which the access is carried
+out, as ``FRAME_COUNT`` reads do for the frame end, and a write-one clear at that release
+must leave the bit set. In core_reset the bit must read 1 after a reset with a beat
+waiting, and 0 after a reset with the input idle.
 The SRAM wrapper asserts that no word is read and written in one cycle and that no unknown
-word is captured while enabled.
+word is captured while enabled. Both assertions are disabled while the core reset is
+asserted, through the wrapper's ``rst_n``. Note that the second one can only fail in a
+four-state simulator. The bench runs in Verilator, which has two states, so it never fires
+there. An unknown word that reaches a tap shows instead in the four-state check of
+``tests/xcheck``, which samples the kept bytes of ``m_axis_tdata``.
 
 These are the bench's results under ``signoff run signoff/pyr_top.toml`` with ``--only
-bench``, ``mutants`` and ``coverage``, on the current RTL:
+design,bench`` (run ``tests_bench``), ``--only mutants`` (run ``tests_mutants``) and ``--only
+coverage`` (run ``tests_coverage``), on the RTL of commit c67af9d with the SRAM wrapper's
+reset input. Run counters is ``tests/counters/run.sh`` on the same RTL:
 
 =============================  =========================================  ============
 Figure                         Result                                     Sign-off bar
 =============================  =========================================  ============
-Twelve runs on the RTL         pass, 12.6 s of simulation
+Twelve runs on the RTL         pass, 16.3 s of simulation
+Run counters                   pass, 23 us simulated in 0.1 s
 Mutants over all modules       29 of 30 caught                            26
 Mutants in control logic       20 of 20 caught                            14
-Line coverage                  99.57% (924 of 928)                        90%
-Branch coverage                99.38% (320 of 322)                        90%
-Frame cycles, run workload     1,054,664                                  1,200,000
+Line coverage                  99.58% (948 of 952)                        90%
+Branch coverage                99.39% (327 of 329)                        90%
+Frame cycles, run workload     1,054,665                                  1,200,000
 Input wait, run workload       0 refused cycles, ``STALL_COUNT`` 0        0
 =============================  =========================================  ============
+
+Stepping B's bench ran on the patched RTL as ``signoff run signoff/pyr_top_b.toml`` with
+``--only lock,design,bench`` (run ``b_bench``) and ``--only coverage`` (run ``b_coverage``):
+
+=============================  =========================================  ============
+Figure                         Result                                     Sign-off bar
+=============================  =========================================  ============
+Twelve runs on B's RTL         pass, 21.4 s of simulation
+Frame cycles, run workload     1,054,665                                  1,200,000
+Input wait, run workload       0 refused cycles                           0
+Hold meets clear, run markers  last held cycle placed at a release 4
+                               cycles after the access starts, bit kept
+Line coverage                  99.58% (953 of 957)                        90%
+Branch coverage                99.40% (329 of 331)                        90%
+=============================  =========================================  ============
+
+The new checks were each seen to fail on a wrong copy of B's RTL. With the clear winning
+over the set, markers failed with "INPUT_OVERRUN set in the cycle of its write-one clear
+reads 0 (delay 4)". With the overrun flop's reset removed, core_reset failed with "STATUS
+after a core reset with the input idle (00c) reads 00000020". With A's tie-high rounding
+cell, smoke and sizes failed at the first pixel that rounds differently ("level 2 row 0
+pixel 29 of frame 64 x 48: got 13, expected 12"). Mutants were not run on B. Its RTL differs
+from A's only in the two RTL patches, and CI runs lock, design and bench for B.
 
 The one surviving mutant holds ``advanced_middle == 0`` in the top-limit logic of
 ``pyr_row_arbiter``. It only matters for an output row whose middle source row m is 4. With
@@ -812,12 +892,11 @@ are in the spill paths of ``pyr_output_packer`` and ``pyr_write_back``.
 
 Not verified yet:
 
-- ``FRAME_COUNT`` wrapping, which takes 65,536 frames, and ``STALL_COUNT`` saturating, which
-  takes 16.7 million stalled cycles. Both are too long for the bench.
-- A ``STALL_COUNT`` write meeting a count in the same cycle. No run aims at it.
-- Gate-level runs of the synthesized and final netlists, from random memory contents among
-  others. They wait for the final netlist.
-- The bench on stepping B, which waits for B's patched RTL.
+- ``FRAME_COUNT`` wrapping and ``STALL_COUNT`` saturating from reset. Run counters reaches
+  both ends only from preset values, on the RTL, and ``make ci`` does not run it yet.
+- Gate-level runs of the synthesized and final netlists of the current RTL. They passed in
+  sign-off build 12, on the frozen RTL.
+- Gate-level runs and mutants on stepping B.
 
 Sign-off judges the bench on RTL and netlists, coverage, mutants, equivalence, crossings,
 timing, layout and IR drop. The project's own scripts cover the rest. None of the layout
@@ -843,6 +922,7 @@ Script                                      Checks
 ``scripts/checks/scan_shift``               a shift simulation through every chain
 ``tests/xcheck``                            a four-state Icarus simulation in which no control
                                             output is unknown after reset
+``tests/counters/run.sh``                   run counters of the bench, on the RTL
 ``scripts/check_floorplan.tcl``             utilization, halos, pin sides and order, macro
                                             orientation, chains and routing layers of the
                                             placed design
