@@ -27,8 +27,9 @@ to R13 from a later reading of the architecture.
        tie-low. Rounding and clamping form their own stage with 1 ns of setup slack in A.
      - ``scripts/checks/rounding_hook``, which times A with ``halfup`` cut. It exists and was
        seen to fail on a bad input, but has only run as a test of structure on the floorplan
-       database, not on the routed layout. The bench with ``PYR_STEPPING_B`` and B's sign-off
-       have not run, because B's patched RTL is not written yet.
+       database, not on the routed layout. The bench with ``PYR_STEPPING_B`` passes on B's
+       patched RTL (run ``b_bench``, *Pyramid engine specification*, Verification). B's
+       sign-off is not recorded here.
    * - R2
      - ``rst_core_n`` asserted alone while software writes coefficients. The ``pclk`` side
        cannot see it, so PREADY hangs or the write is lost, and a reset that falls between
@@ -37,7 +38,9 @@ to R13 from a later reading of the architecture.
      - ``rst_core_n`` and ``presetn`` are each synchronized into the other domain and clear
        both ends of the handshake. An access while the core is seen in reset ends at once
        with PSLVERR. The minimum reset length covers both synchronizers and a round trip.
-     - Bench runs core_reset, apb_reset and reset_minimum, which pass.
+     - Bench runs core_reset, apb_reset and reset_minimum, which pass (run ``tests_bench``).
+       The four-state check of ``tests/xcheck`` also applies ``rst_core_n`` alone while a beat
+       waits at the output.
    * - R3
      - ``rst_fab_n`` released through a local two-stage synchronizer. A neighbour that
        leaves reset one edge earlier sends a beat or a credit that the first stage drops,
@@ -76,8 +79,9 @@ to R13 from a later reading of the architecture.
        and other rows must fit before the writer needs level 1 again. The policy was later
        changed for R11. The input skid buffer holds 8 beats.
      - ``python3 model/schedule.py``, with zero input wait and 1,054,663 frame cycles at
-       1024 x 1024. Bench run workload, with zero refused input cycles and ``FIGURE
-       frame_cycles 1054664``.
+       1024 x 1024 before the vertical filter's extra register stage. Bench run workload,
+       with zero refused input cycles and ``FIGURE frame_cycles 1054665`` on the current RTL
+       (run ``tests_bench``).
    * - R7
      - Level-1 row 0 takes rows 0, 0, 1 and 2, so slot 3 has a zero coefficient but is still
        read while row 3 is being written into it from word 0. A read and a write of the same
@@ -86,10 +90,15 @@ to R13 from a later reading of the architecture.
      - high
      - The per-row coefficient set gives each slot a read enable. A slot that carries no tap
        keeps ``B_MEN`` low and its capture register at zero.
-     - Assertions in the SRAM wrapper (no same-address read and write in a cycle, no
-       unknown word captured while enabled), which are part of the RTL that every bench run
-       simulates, and a first frame straight after reset in every run that sends frames. Gate-level runs from random memory contents have
-       not run, because there is no final netlist yet.
+     - Assertions in the SRAM wrapper, outside the core reset: no same-address read and write
+       in a cycle, and no unknown word captured while enabled. They are part of the RTL that
+       every bench run simulates, and every run that sends frames sends a first frame
+       straight after reset. The bench is two-state, so the second assertion can never fire
+       there. Unknown words are left to the four-state check of ``tests/xcheck``, in which
+       every SRAM word starts unknown and the kept bytes of ``m_axis_tdata`` are sampled. It
+       passes on the RTL and on a synthesized netlist. Sign-off's gate-level runs from random
+       memory contents passed in sign-off build 12, on the frozen RTL, and have not run on the
+       current RTL.
    * - R8
      - A clock tree built for 150 ps at the typical corner reads about 230 ps at the slow
        corner (buf_8 slows by 1.55), while the requirements hold an SDC clock-slew limit at
@@ -169,4 +178,4 @@ to R13 from a later reading of the architecture.
      - ``python3 model/schedule.py`` (no input wait at any width) and bench runs sizes and
        workload, which compare every pixel or every row with the model. The SRAM wrapper's
        assertion against a read and a write of one word in one cycle is part of the
-       simulated RTL in every run.
+       simulated RTL in every run, outside the core reset.

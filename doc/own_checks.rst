@@ -2,7 +2,7 @@ Own checks
 ==========
 
 Sign-off judges timing, layout, DRC, LVS and the bench, but a few of the block's targets
-are outside what it measures. Seven scripts in ``scripts/checks`` cover them on the final
+are outside what it measures. Eight scripts in ``scripts/checks`` cover them on the final
 layout. Each one runs from the project's root, prints one line ``CHECK <name> PASS|FAIL
 <figure>`` at the end, and exits with 0 on a pass, 1 on a miss and 2 when it cannot run. A
 missing file, an unread report line, a tool error or a time-out is never a pass.
@@ -39,6 +39,9 @@ committed SDC of one mode, and propagates the built tree.
    * - ``xcheck_netlist``
      - a four-state simulation of the final netlist through reset and one 32 x 32 frame
      - a control output is unknown, or the frame does not give its 290 output beats
+   * - ``base_xor``
+     - stepping B's GDS against stepping A's, flattened, on every layer below Metal1
+     - any shape differs
 
 The command lines, with the defaults that point at ``build/pyr_top/results`` and at
 sign-off's parasitics, are these::
@@ -50,12 +53,16 @@ sign-off's parasitics, are these::
     scripts/checks/gds_layers
     scripts/checks/scan_shift
     scripts/checks/xcheck_netlist
+    scripts/checks/base_xor
+    scripts/checks/spares --stepping b
 
 Each takes ``--odb``, ``--gds``, ``--netlist``, ``--chains``, ``--parasitics`` or
 ``--constraints`` as its inputs need, and ``--out`` for its scratch folder under
-``build/checks``. ``clock_slew`` runs four sessions at a time, and ``scan_shift`` builds
-with four jobs. ``xcheck_netlist`` reads ``build/pyr_top/eco/6_final.v`` and gives up after
-900 s (``--timeout``).
+``build/checks``. ``--stepping b`` points ``spares`` at stepping B's final layout in
+``build/pyr_top_b/final``, and ``base_xor`` compares ``build/pyr_top_b/final/6_final.gds``
+with ``build/pyr_top/eco/6_final.gds`` (``--gds`` and ``--reference``). ``clock_slew`` runs
+four sessions at a time, and ``scan_shift`` builds with four jobs. ``xcheck_netlist`` reads
+``build/pyr_top/eco/6_final.v`` and gives up after 900 s (``--timeout``).
 
 Clock slew
 ----------
@@ -94,6 +101,12 @@ of every standard cell except fill and decap. A logic cell is every other cell w
 output, tie cells and clock buffers included. For each one we take the straight-line
 distance between cell centres to the nearest spare of each kind.
 
+A spare is in use once a cell other than a tie cell drives one of its inputs (for the flop,
+its ``D`` pin). It then counts as a logic cell, and the check lists it. The check also lists
+every cluster cell that no longer has its spare name, such as the flop that stepping B
+renames. The specification exempts stepping B from the spare-cell figures, so the result of
+``--stepping b`` is reported with B and not held against it.
+
 Stepping B rounding
 -------------------
 
@@ -103,6 +116,23 @@ constant, so no path runs through it. We set case analysis 0 on each tie output,
 metal change of stepping B does, and report the worst setup slack of the paths through the
 outputs of the cells that read the tie. The run uses the functional SDC at the slow corner
 with that corner's SPEF.
+
+Base layers of stepping B
+-------------------------
+
+Stepping B changes metal alone, so every layer below Metal1 must be the same in both GDS
+files. The layers come from the kit's own files at run time. Every layer and datatype that
+the KLayout layer properties (``libs.tech/klayout/tech/sg13g2.lyp``) name is compared, except
+the layer numbers that the layer map (``sg13g2.map``) gives to Metal1 to Metal5, TopMetal1,
+TopMetal2 and the vias above Contact. Their pin, label, fill and blockage datatypes go with
+them. A layer that either GDS holds and the layer properties do not name is compared too.
+MIM and Vmim are not in the map, so they are compared, and the block has no shapes there.
+
+Both top cells are flattened and XORed in tiles of 400 um with four threads. Labels are text
+without area and are not compared. The check cannot run without both GDS files and the
+kit's two files, with more than one top cell, or when stepping A's GDS has no Activ shape.
+On the trial of stepping B in *Stepping B on a trial layout* it passed in 1 min 41 s, with 10
+of the 256 compared pairs holding shapes.
 
 GDS layers
 ----------
@@ -136,9 +166,13 @@ Four-state netlist simulation
 final netlist, through ``tests/xcheck/run.sh`` with ``XCHECK_NETLIST`` set. Icarus simulates
 the netlist on the kit's own cell and SRAM models, so every flop and every SRAM word starts
 unknown. Fill, decap and antenna cells have empty models and add nothing. The testbench holds
-``scan_en``, ``scan_mode`` and ``scan_in`` at 0, holds all three resets for their minimum
-length, then programs a 32 x 32 frame over APB and sends it. From 60 ns on, while the resets
-are still low, it samples the control outputs at every falling edge of their clock:
+``scan_en``, ``scan_mode`` and ``scan_in`` at 0 and holds all three resets for their minimum
+length. It then reads ``ID``, ``CTRL``, ``FRAME_SIZE``, ``STATUS``, ``FRAME_COUNT`` and
+``STALL_COUNT``, which must read their reset values, and programs a 32 x 32 frame. It sends
+the first four rows with ``m_axis_tready`` low, waits until a beat stands at the output, and
+applies ``rst_core_n`` alone for its minimum length. After that reset it reads the six
+registers again, programs the frame once more and sends all of it. From 60 ns on, while the
+resets are still low, it samples the control outputs at every falling edge of their clock:
 
 - ``s_axis_tready``, ``m_axis_tvalid``, ``apb_pready``, ``fte_valid`` and ``ftw_credit``
   at every edge,
@@ -147,8 +181,9 @@ are still low, it samples the control outputs at every falling edge of their clo
 - ``apb_pslverr`` and the read data when an access completes,
 - ``fte_data``, ``fte_strb`` and ``fte_last`` while ``fte_valid`` is high.
 
-The run passes when no sample is unknown and the frame gives all 290 of its output beats
-within 100 us. It takes about 20 s on one core.
+In the core reset, from its first ``clk_core`` edge, ``m_axis_tvalid`` and ``s_axis_tready``
+must be 0. The run passes when no sample is unknown or away from its reset value and the
+second frame gives all 290 of its output beats within 100 us. It takes about 20 s on one core.
 
 The kit's flop and latch models change Q in the same time step as their clock, and all their
 specify delays are zero. Behind a clock tree of zero-delay buffers a flop at the end of a
@@ -162,11 +197,21 @@ therefore start unknown and fall at 0.1 ns, and the four outputs that an asynchr
 must clear (``s_axis_tready``, ``apb_pready``, ``fte_valid`` and ``ftw_credit``) are sampled
 at 1.0 ns, before any clock edge. ``m_axis_tvalid`` is not sampled there, because *Pyramid
 engine interface* (Clocks and resets) requires it low only from the first ``clk_core`` edge
-of the reset.
+of the reset. Its register loads 0 at that first edge even without a reset, as long as
+``m_axis_tready`` is high. The core reset with a beat held at the output catches it instead,
+because a register without its reset keeps a beat that was not taken. A register that only a
+write loads, such as ``CTRL.ENABLE``, keeps its unknown value until software writes it, and
+no control output shows it before then. The testbench therefore reads the six registers
+back before it writes any of them. The coefficient tables are not read.
 
 On the final netlist of sign-off build 8 after its ECO stage (52,102 instances with the eight
 SRAMs, 5,918 scan flops and 75 clock gates among them) the check passed with 290 output beats, 21 APB accesses
-and no unknown sample, in 20 s. It also passed with the unmodified cell models.
+and no unknown sample, in 20 s. It also passed with the unmodified cell models. The testbench
+as it is now, with the register reads and the core reset in mid-traffic, passed on the RTL
+(290 output beats, 35 APB accesses, 7 s), and on the synthesized and final netlists of a
+flow run of the frozen RTL of commit 7708444 without the ECO stage. Both gave 290 output
+beats and 34 APB accesses, the synthesized netlist (48,257 cells) in 14 s and the final one
+(52,233 cells, 5,918 scan flops) in 26 s.
 
 Results on the trial layout
 ---------------------------
@@ -254,9 +299,15 @@ Every check was run once on a bad input. The generators are in ``scripts/checks/
    * - ``xcheck_netlist``
      - ``unknown_output.py`` with the reset of ``u_output_packer.queue_count[0]`` cut, then
        with the input of the ``s_axis_tready`` port buffer at ``1'bx``; and no
-       ``build/pyr_top/eco``
+       ``build/pyr_top/eco``. On a synthesized and a final netlist, the reset of the
+       ``m_axis_tvalid`` register cut, then that of ``u_core_regs.cfg_enable``
      - FAIL, ``m_axis_tvalid`` unknown from 188.8 ns; FAIL, ``s_axis_tready`` unknown from
-       63.8 ns; cannot run
+       63.8 ns; cannot run. FAIL, ``m_axis_tvalid`` high in the core reset; FAIL, ``CTRL``
+       reads unknown after reset
+   * - ``base_xor``
+     - ``move_cell.py`` (one ``sg13g2_inv_2`` of stepping A's GDS moved by one site), and no
+       GDS of stepping B
+     - FAIL on Activ, GatPoly, Cont and pSD; cannot run
    * - all six
      - no ``build/pyr_top/results``
      - cannot run

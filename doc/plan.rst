@@ -816,11 +816,11 @@ million held cycles. The same bench is built with the define ``PYR_COUNTER_PRESE
 run presets ``u_core_regs.frame_count`` and ``u_core_regs.stall_count`` by hierarchical
 assignment near their ends. It then checks through APB reads that ``STALL_COUNT`` reads
 0xFF_FFFF both 40 and 240 held cycles after a preset of 0xFF_FFF0, and that ``FRAME_COUNT``
-goes from 0xFFFE to 0xFFFF and then to 0 with one frame each. It also clears ``STALL_COUNT`` from 0x80_0000 while
-the input is held in every cycle, so that the write and a count meet in the cycle of the
-write. The counter must step from its count to 0 at that edge, as the interface's rule (the
-write wins) says, and a later read must be no larger than the held cycles since the write
-started. No netlist keeps those names, and sign-off's mutants check builds every bench it is
+goes from 0xFFFE to 0xFFFF and then to 0 with one frame each. It also clears
+``STALL_COUNT`` from 0x80_0000 while the input is held in every cycle, so that the write and
+a count meet in the cycle of the write. The counter must step from its count to 0 at that
+edge, as the interface's rule (the write wins) says, and a later read must be no larger than
+the held cycles since the write started. No netlist keeps those names, and sign-off's mutants check builds every bench it is
 given on a flattened copy of the RTL without them, so the run cannot be one of sign-off's.
 ``tests/counters/run.sh`` builds it with Verilator on the RTL alone and runs it, in about two
 minutes, nearly all of them the build. It was seen to fail on four wrong copies of
@@ -884,11 +884,30 @@ cell, smoke and sizes failed at the first pixel that rounds differently ("level 
 pixel 29 of frame 64 x 48: got 13, expected 12"). Mutants were not run on B. Its RTL differs
 from A's only in the two RTL patches, and CI runs lock, design and bench for B.
 
-The one surviving mutant holds ``advanced_middle == 0`` in the top-limit logic of
-``pyr_row_arbiter``. It only matters for an output row whose middle source row m is 4. With
-m = floor(j x 82575 / 65536), rows j = 3 and 4 give 3 and 5, so m = 4 never occurs and no
-test can catch the mutant. It stays listed as a survivor for that reason. The coverage gaps
-are in the spill paths of ``pyr_output_packer`` and ``pyr_write_back``.
+The one surviving mutant holds bit 2 of ``advanced_middle`` at 0 in the compare
+``advanced_middle == 0`` of the top-limit logic of ``pyr_row_arbiter``, so the compare is
+also true for a middle row of 4. It only matters for an output row whose middle source row m
+is 4, whose top limit would be 4 instead of 7. With m = floor(j x 82575 / 65536), rows j = 3
+and 4 give 3 and 5, so m = 4 never occurs and no test can catch the mutant. It stays listed
+as a survivor for that reason.
+
+``tests/formal/run.sh`` proves this on the RTL. It binds a checker into the arbiter and
+asserts that whenever a level takes its next row from the advanced registers, which is the
+only place where the top limit's compare is used, the middle row is not 4. The arbiter is
+taken alone, with ``scan_en`` at 0 and every other input free but for what the input writer
+guarantees: ``frame_height`` is 32 to 1024 from a frame's start until every row is granted,
+and a frame starts only while no frame is active and no grant is in flight. The clock gates
+are the latch models of the scan check. Twelve more assertions, and eight for each level,
+make the property inductive. Among them, each level's position is its row times 82,575, a
+level's row stays below its height until it finishes, and the heights are 10 to 813 once
+worked out. They are proved with it. The proof is k-induction over 8 steps (4 ``clk_core``
+cycles) with sby and smtbmc on z3, and it passed in 14 minutes on one core. On a copy of the
+arbiter whose levels start a frame at source row 3 instead of 0, the base case failed at
+step 3, and a bounded run of the target alone failed at step 7. Sign-off's own proof of the
+mutant starts from zeros over the whole design and does not decide within its time, so the
+mutant stays a survivor there.
+
+The coverage gaps are in the spill paths of ``pyr_output_packer`` and ``pyr_write_back``.
 
 Not verified yet:
 
@@ -923,6 +942,8 @@ Script                                      Checks
 ``tests/xcheck``                            a four-state Icarus simulation in which no control
                                             output is unknown after reset
 ``tests/counters/run.sh``                   run counters of the bench, on the RTL
+``tests/formal/run.sh``                     the proof that no row of the arbiter has middle
+                                            source row 4 where the top limit's compare is used
 ``scripts/check_floorplan.tcl``             utilization, halos, pin sides and order, macro
                                             orientation, chains and routing layers of the
                                             placed design

@@ -96,3 +96,99 @@ unknown and fall at 0.1 ns, and ``s_axis_tready``, ``apb_pready``, ``fte_valid``
 ``ftw_credit`` are sampled at 1.0 ns, before any clock edge, which catches four of them. For
 ``m_axis_tvalid``, *Pyramid engine interface* (Clocks and resets) allows the first edge. The
 unknown ``cfg_enable`` reached no control output before the testbench wrote the register.
+
+The two cut resets that passed
+------------------------------
+
+The testbench now reads the six control registers before it writes any of them, and once more
+after a core reset that it applies alone while a beat waits at the output with
+``m_axis_tready`` low. From the first ``clk_core`` edge of that reset, ``m_axis_tvalid`` and
+``s_axis_tready`` must be 0, which is the interface's rule. The faults went into the
+synthesized and the final netlist of a flow run of the frozen RTL of commit 7708444 without
+the ECO stage (48,257 cells with no scan flops yet, and 52,233 cells), made with
+``unknown_output.py`` as before. Both netlists gave the same lines. With the reset of
+``u_engine.u_output_packer.m_axis_tvalid$_DFFE_PN0P_`` tied high in the final netlist, exit
+status 1:
+
+.. code-block:: text
+
+   52233 cells, 5918 scan flops, 75 clock gates
+   FAIL m_axis_tvalid is 1 in core reset at 2014.0 ns
+   FAIL m_axis_tvalid is 1 in core reset at 2022.3 ns
+   FAIL 19 samples away from their reset values
+   CHECK xcheck_netlist FAIL 11 findings, first: m_axis_tvalid is 1 in core reset at 2014.0 ns
+
+Without its reset the register keeps the beat that was not taken, because its next value
+with ``m_axis_tready`` low is its own. With the reset of ``u_core_regs.cfg_enable$_DFFE_PN0P_``
+tied high, exit status 1:
+
+.. code-block:: text
+
+   FAIL apb_prdata is unknown at 577.9 ns
+   FAIL register 004 reads 0000000X after reset, not 00000000
+   FAIL register 004 reads 00000001 after reset, not 00000000
+   CHECK xcheck_netlist FAIL 4 findings, first: apb_prdata is unknown at 577.9 ns
+
+The second read of ``CTRL`` shows the 1 written before the core reset, which the reset no
+longer clears.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist of 7708444
+     - Exit status
+     - Result
+   * - synthesized and final, unchanged
+     - 0
+     - PASS, 290 output beats, 34 APB accesses, 14 s and 26 s
+   * - synthesized and final, reset of the output register of ``m_axis_tvalid`` cut
+     - 1
+     - FAIL, ``m_axis_tvalid`` high from the first ``clk_core`` edge of the core reset
+   * - synthesized and final, reset of ``u_core_regs.cfg_enable`` cut
+     - 1
+     - FAIL, ``CTRL`` reads unknown after the power-on reset and 1 after the core reset
+   * - synthesized, reset of ``u_output_packer.queue_count[0]`` cut
+     - 1
+     - FAIL, ``m_axis_tvalid`` unknown from 188.8 ns, as before
+
+The RTL passes the same testbench (``tests/xcheck/run.sh``, 290 output beats, 35 APB
+accesses). None of this has run on a netlist of the current RTL, with the vertical filter's
+extra register stage.
+
+The base-layer XOR on a moved cell
+----------------------------------
+
+``base_xor`` was run on the final GDS of the flow at 9fecf80 (after ``make final``, before
+A's repair ECO), and on stepping B made from it by ``flow/scripts/eco_b.tcl``. For the bad
+input, ``scripts/checks/faults/move_cell.py`` moved the first ``sg13g2_inv_2`` of stepping A's
+GDS (the lowest, at x = 63.36 um and y = 68.04 um) one site east. Exit status 1:
+
+.. code-block:: text
+
+   FAIL Activ.drawing (1/0): 4 shapes differ, within (63.625,68.63;65.43,71.22)
+   FAIL GatPoly.drawing (5/0): 3 shapes differ, within (63.665,68.45;65.085,71.4)
+   FAIL Cont.drawing (6/0): 32 shapes differ, within (63.695,68.7;65.36,71.15)
+   FAIL pSD.drawing (14/0): 1 shapes differ, within (63.43,69.8;63.77,71.64)
+   CHECK base_xor FAIL 40 shapes differ on 256 layers below Metal1 (10 with shapes)
+
+The moved cell sits in a spare cluster, abutting its neighbours, so its outline and well
+merge with theirs and show no difference on ``prBoundary`` or ``NWell``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stepping B input
+     - Exit status
+     - Result
+   * - B's GDS from the ECO
+     - 0
+     - PASS, 0 shapes differ, 1 min 41 s with four threads
+   * - A's GDS with one ``sg13g2_inv_2`` moved by 0.48 um
+     - 1
+     - FAIL on Activ, GatPoly, Cont and pSD, 40 shapes
+   * - no ``build/pyr_top_b/final/6_final.gds``
+     - 2
+     - cannot run, missing GDS
+
+Not provoked: a change on a layer that holds no shape in stepping A, and a GDS with two top
+cells, whose checks only ran clean.

@@ -2065,6 +2065,97 @@ module pyr_tb;
     read_expect(STATUS_ADDRESS, 32'h1 << FRAME_DONE, 32'h0000_007F, "STATUS after the workload");
   endtask
 
+`ifdef PYR_COUNTER_PRESET
+  // Counter ends. FRAME_COUNT would need 65,536 frames and STALL_COUNT 16.7 million held
+  // cycles, so this run presets both counters inside the design near their ends. Only the
+  // RTL has these names, so the run has its own define and never runs on a netlist.
+  task automatic preset_frame_count(input logic [15:0] value);
+    @(negedge clk_core);
+    dut.u_core_regs.frame_count = value;
+  endtask
+
+  task automatic preset_stall_count(input logic [23:0] value);
+    @(negedge clk_core);
+    dut.u_core_regs.stall_count = value;
+  endtask
+
+  // First step of STALL_COUNT that is not a count
+  bit          stall_watch = 1'b0;
+  bit          stall_stepped = 1'b0;
+  logic [23:0] stall_previous = '0;
+  logic [23:0] stall_next = '0;
+  bit          stall_step_held = 1'b0;
+
+  always @(negedge clk_core) begin
+    if (stall_watch && !stall_stepped && dut.u_core_regs.stall_count != stall_previous + 24'd1) begin
+      stall_stepped = 1'b1;
+      stall_next = dut.u_core_regs.stall_count;
+      stall_step_held = s_axis_tvalid && !s_axis_tready;
+    end
+    stall_previous = dut.u_core_regs.stall_count;
+  end
+
+  task automatic run_counters();
+    int index;
+    logic [31:0] count;
+    longint beats;
+    longint refused_start;
+    longint refused_read;
+    watchdog_ns = 300000.0;
+    index = find_frame(REGISTERS, 0);
+    write_expect(FRAME_SIZE_ADDRESS, size_word(index), 1'b0, "FRAME_SIZE");
+
+    // The frame waits for ENABLE, so the input is held once the skid buffer is full
+    fork_frame(index, 0, MARK_NONE);
+    while (source_refused < 20)
+      @(negedge clk_core);
+    beats = source_beats;
+
+    // STALL_COUNT saturates at all ones
+    preset_stall_count(24'hFF_FFF0);
+    repeat (40) @(negedge clk_core);
+    read_expect(STALL_COUNT_ADDRESS, 32'h00FF_FFFF, 32'hFFFF_FFFF, "STALL_COUNT 40 held cycles after a preset of FFFFF0");
+    repeat (200) @(negedge clk_core);
+    read_expect(STALL_COUNT_ADDRESS, 32'h00FF_FFFF, 32'hFFFF_FFFF, "STALL_COUNT 200 held cycles after saturating");
+
+    // A clearing write carried out in a held cycle, away from saturation: the write wins
+    preset_stall_count(24'h80_0000);
+    @(negedge clk_core);
+    stall_watch = 1'b1;
+    refused_start = source_refused;
+    write_expect(STALL_COUNT_ADDRESS, 32'hFFFF_FFFF, 1'b0, "STALL_COUNT");
+    read_value(STALL_COUNT_ADDRESS, count);
+    refused_read = source_refused;
+    stall_watch = 1'b0;
+    if (source_beats != beats)
+      fail("bench: the input took a beat while it should have been held");
+    if (!stall_stepped)
+      fail("STALL_COUNT kept counting through a clearing write in held cycles");
+    else if (!stall_step_held || stall_next != 24'd0)
+      fail($sformatf("STALL_COUNT went to %0d at the clearing write in a %s cycle, expected 0 in a held cycle",
+                     stall_next, stall_step_held ? "held" : "free"));
+    if (count == 0 || count > refused_read - refused_start)
+      fail($sformatf("STALL_COUNT %0d after a clearing write, with %0d held cycles since the write started",
+                     count, refused_read - refused_start));
+
+    // FRAME_COUNT wraps from all ones to zero
+    preset_frame_count(16'hFFFE);
+    read_expect(FRAME_COUNT_ADDRESS, 32'h0000_FFFE, 32'hFFFF_FFFF, "FRAME_COUNT after a preset of FFFE");
+    write_expect(CTRL_ADDRESS, 32'd1, 1'b0, "CTRL");
+    wait_source();
+    wait_frames(200000);
+    wait_idle();
+    read_expect(FRAME_COUNT_ADDRESS, 32'h0000_FFFF, 32'hFFFF_FFFF, "FRAME_COUNT after one frame from FFFE");
+    check_status(32'h1 << FRAME_DONE, "after the first frame");
+    write_expect(STATUS_ADDRESS, 32'h1 << FRAME_DONE, 1'b0, "STATUS");
+    send_frame(index, 0, MARK_NONE);
+    wait_frames(200000);
+    wait_idle();
+    read_expect(FRAME_COUNT_ADDRESS, 32'h0000_0000, 32'hFFFF_FFFF, "FRAME_COUNT after a frame from FFFF");
+    check_status(32'h1 << FRAME_DONE, "after the frame that wraps FRAME_COUNT");
+  endtask
+`endif
+
   // Main
 
   task automatic load_cases();
@@ -2126,6 +2217,9 @@ module pyr_tb;
       "feedthrough":  run_feedthrough();
       "registers":    run_registers();
       "workload":     run_workload();
+`ifdef PYR_COUNTER_PRESET
+      "counters":     run_counters();
+`endif
       default:        fail($sformatf("unknown run '%s'", test_name));
     endcase
 

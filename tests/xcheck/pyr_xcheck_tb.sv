@@ -124,6 +124,7 @@ module pyr_xcheck_tb;
   // Checks, sampled at the falling edges from the second edge of every clock in reset
   reg     checking = 1'b0;
   integer unknowns = 0;
+  integer wrong_values = 0;
   integer output_beats = 0;
   integer reads = 0;
 
@@ -201,6 +202,35 @@ module pyr_xcheck_tb;
     fte_credit = rst_fab_n && ($random & 1);
   end
 
+  // Core reset alone in mid-traffic. From the first clk_core edge of the reset, both stream
+  // handshakes must be low. A cut reset on m_axis_tvalid shows here, because with TREADY low
+  // its register holds a beat that it has not handed over.
+  integer core_reset_edges = 0;
+
+  always @(posedge clk_core) begin
+    if (rst_core_n === 1'b0)
+      core_reset_edges = core_reset_edges + 1;
+    else
+      core_reset_edges = 0;
+  end
+
+  task expect_low_in_reset(input [8*24-1:0] name, input value);
+    begin
+      if (value !== 1'b0) begin
+        if (wrong_values < 10)
+          $display("XCHECK FAIL %0s is %b in core reset at %0.1f ns", name, value, $realtime);
+        wrong_values = wrong_values + 1;
+      end
+    end
+  endtask
+
+  always @(negedge clk_core) begin
+    if (checking && rst_core_n === 1'b0 && core_reset_edges > 0) begin
+      expect_low_in_reset("m_axis_tvalid", m_axis_tvalid);
+      expect_low_in_reset("s_axis_tready", s_axis_tready);
+    end
+  end
+
   // APB access, driven on the falling edge
   reg [31:0] read_data;
 
@@ -232,12 +262,35 @@ module pyr_xcheck_tb;
     end
   endtask
 
-  // One small frame
-  task send_frame;
+  // Reset values of the control registers
+  task expect_reset_value(input [11:0] address, input [31:0] value);
+    begin
+      apb_access(1'b0, address, 32'd0);
+      if (read_data !== value) begin
+        if (wrong_values < 10)
+          $display("XCHECK FAIL register %h reads %h after reset, not %h", address, read_data, value);
+        wrong_values = wrong_values + 1;
+      end
+    end
+  endtask
+
+  task check_reset_values;
+    begin
+      expect_reset_value(12'h000, 32'h5059_5201);
+      expect_reset_value(12'h004, 32'h0000_0000);
+      expect_reset_value(12'h008, 32'h0400_0400);
+      expect_reset_value(12'h00C, 32'h0000_0000);
+      expect_reset_value(12'h010, 32'h0000_0000);
+      expect_reset_value(12'h014, 32'h0000_0000);
+    end
+  endtask
+
+  // The first rows of the frame, or all of it
+  task send_frame(input integer rows);
     integer x;
     integer y;
     begin
-      for (y = 0; y < HEIGHT; y = y + 1)
+      for (y = 0; y < rows; y = y + 1)
         for (x = 0; x < WIDTH; x = x + 4) begin
           @(negedge clk_core);
           s_axis_tvalid = 1'b1;
@@ -273,12 +326,31 @@ module pyr_xcheck_tb;
     rst_fab_n = 1'b1;
     #100.0;
 
-    apb_access(1'b0, 12'h000, 32'd0);
-    if (read_data !== 32'h5059_5201)
-      $display("XCHECK FAIL ID reads %h", read_data);
+    check_reset_values;
+
+    // Four rows with the output held off, until a beat waits at the output
     apb_access(1'b1, 12'h008, {5'd0, 11'd32, 5'd0, 11'd32});
     apb_access(1'b1, 12'h004, 32'd1);
-    send_frame;
+    m_axis_tready = 1'b0;
+    send_frame(4);
+    for (cycle = 0; cycle < 2000 && m_axis_tvalid !== 1'b1; cycle = cycle + 1)
+      @(negedge clk_core);
+    if (m_axis_tvalid !== 1'b1)
+      $display("XCHECK FAIL no output beat within 2000 cycles of the first four rows");
+
+    // Core reset alone at its minimum length, which loses the frame and clears the registers
+    #2.0;
+    rst_core_n = 1'b0;
+    #160.0;
+    rst_core_n = 1'b1;
+    #200.0;
+    m_axis_tready = 1'b1;
+    check_reset_values;
+
+    // The whole frame
+    apb_access(1'b1, 12'h008, {5'd0, 11'd32, 5'd0, 11'd32});
+    apb_access(1'b1, 12'h004, 32'd1);
+    send_frame(HEIGHT);
     for (cycle = 0; cycle < 100 && output_beats < BEATS; cycle = cycle + 1)
       apb_access(1'b0, 12'h00C, 32'd0);
     repeat (100)
@@ -288,6 +360,8 @@ module pyr_xcheck_tb;
       $display("XCHECK FAIL %0d output beats came out of a %0d x %0d frame, not %0d", output_beats, WIDTH, HEIGHT, BEATS);
     else if (unknowns > 0)
       $display("XCHECK FAIL %0d unknown samples", unknowns);
+    else if (wrong_values > 0)
+      $display("XCHECK FAIL %0d samples away from their reset values", wrong_values);
     else
       $display("XCHECK PASS %0d output beats, %0d APB accesses", output_beats, reads);
     $finish;
