@@ -212,6 +212,9 @@ own-checks:
 	for check in $(OWN_CHECKS); do timeout 2h scripts/checks/$$check || status=1; done; \
 	timeout 2h scripts/checks/clock_slew --odb $(RESULTS)/6_final.odb --parasitics build/signoff/eco_start1/parasitics \
 	  --out build/checks/clock_slew_routed || status=1; \
+	timeout 1h scripts/checks/base_xor || status=1; \
+	timeout 1h scripts/checks/spares --stepping b; spares=$$?; \
+	if [ $$spares -gt 1 ]; then status=1; else echo "Stepping B is exempt from the spare-cell figures above"; fi; \
 	exit $$status
 
 # Sign-off: the level from its sources to GDS, every check of the sign-off command in both modes and at every

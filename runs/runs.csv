@@ -25,3 +25,4 @@ sign-off build 9,7708444,2,two ECO rounds and signed off (all checks pass but re
 sign-off build 10,7708444,2,ECO with wide clock branches and signed off (FAIL),0.138,0.000,0.027,0,0,860300,first_signoff_and_eco.rst
 sign-off build 11,7708444,2,two ECO rounds and signed off (PASS),0.134,0.000,0.028,0,0,860231,first_signoff_and_eco.rst
 sign-off build 12,7708444,2,two ECO rounds and signed off (PASS),0.034,0.000,0.029,0,0,860381,first_signoff_and_eco.rst
+stepping B trial,9fecf80 with eco/,2,metal-only ECO on the final layout before the repair ECO and signed off (FAIL),-0.678,-1.775,0.018,,0,859389,stepping_b_layout.rst

@@ -8,6 +8,7 @@ from pathlib import Path
 HERE = Path(__file__).resolve().parent
 RESULTS = Path("build/pyr_top/results")
 FINAL = Path("build/pyr_top/eco")
+FINAL_B = Path("build/pyr_top_b/final")
 PARASITICS = Path("build/signoff/pyr_top/parasitics")
 CONSTRAINTS = Path("flow/constraints")
 MODES = ("func", "shift")

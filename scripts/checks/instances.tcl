@@ -1,4 +1,4 @@
-# Every instance of a layout with its master, class, centre and area
+# Every instance of a layout with its master, class, centre and area, and what drives each spare cell input
 
 read_db $::env(ODB)
 set block [ord::get_db_block]
@@ -19,6 +19,15 @@ foreach inst [$block getInsts] {
   puts $out [join [list inst [$inst getName] [$master getName] [$master getType] [$inst getPlacementStatus] \
     [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] \
     [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}] $outputs] \t]
+  if {![regexp {^g_spare\\?\[[0-9]+\\?\]\.u_spare\.} [$inst getName]]} { continue }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] ne "SIGNAL"} { continue }
+    set driver -
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getFirstOutput] ne "NULL"} {
+      set driver [[[[[$iterm getNet] getFirstOutput] getInst] getMaster] getName]
+    }
+    puts $out [join [list input [$inst getName] [[$iterm getMTerm] getName] $driver] \t]
+  }
 }
 
 puts $out end
