@@ -79,6 +79,12 @@ The worst figure at the typical corner is printed against the 150 ps that the tr
 for. It is not judged here, because sign-off already holds clock-pin slew at typical to
 150 ps.
 
+``make own-checks`` runs the check a second time on the routed layout before the ECO stage
+(``build/pyr_top/results/6_final.odb``), with the parasitics that sign-off extracted from it
+for the first ECO round (``build/signoff/eco_start1/parasitics``), into
+``build/checks/clock_slew_routed``. The tree has to meet the limit by itself, so a miss there
+fails ``make signoff`` even where the ECO stage has mended it.
+
 Clock report
 ------------
 
