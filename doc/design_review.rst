@@ -4,8 +4,8 @@ Pyramid engine design review
 The architecture was worked through concrete cases before design work started, covering
 area and pins against the floorplan, budgets across boundaries and corners, the clock and
 power plans, and the design's own hazards. Every fault below was shown with its failing
-case, and the specification carries each fix. R1 to R10 came from the first review, and R11
-to R13 from a later reading of the architecture.
+case, and the specification carries each fix. R1 to R10 came from the first review, R11
+to R14 from a later reading of the architecture, and R15 from the first routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -25,11 +25,11 @@ to R13 from a later reading of the architecture.
      - A forms guard, last and sticky in kept cells and increments by guard AND (last OR
        sticky OR ``halfup``), with ``halfup`` on a tie-high cell. B moves that input to
        tie-low. Rounding and clamping form their own stage with 1 ns of setup slack in A.
-     - ``scripts/checks/rounding_hook``, which times A with ``halfup`` cut. It exists and was
-       seen to fail on a bad input, but has only run as a test of structure on the floorplan
-       database, not on the routed layout. The bench with ``PYR_STEPPING_B`` passes on B's
-       patched RTL (run ``b_bench``, *Pyramid engine specification*, Verification). B's
-       sign-off is not recorded here.
+     - ``scripts/checks/rounding_hook``, which times A with ``halfup`` cut, was seen to fail
+       on a bad input and passes on A's final layout of sign-off build 13 with 2.610 ns of
+       setup slack. In the same build B's sign-off proves B's netlist equal to the patched RTL
+       and passes B's bench with half-to-even expected data on the RTL and both netlists; B is
+       not signed off because of A's one capacitance miss (signoff/pending).
    * - R2
      - ``rst_core_n`` asserted alone while software writes coefficients. The ``pclk`` side
        cannot see it, so PREADY hangs or the write is lost, and a reset that falls between
@@ -50,7 +50,7 @@ to R13 from a later reading of the architecture.
        releases it synchronously to ``clk_fab``, and its release is timed as a ``clk_fab``
        input. Data, strobe and last have no reset.
      - Bench run feedthrough, which passes. Sign-off's recovery and removal checks on
-       ``rst_fab_n`` pass on the final layout of sign-off build 12.
+       ``rst_fab_n`` pass on the final layout of sign-off build 13.
    * - R4
      - At 1024 input a level-1 row is 813 pixels, so its last 64-bit beat holds 5 pixels.
        With every byte taken as data, the DMA stores 816 pixels a row. Levels 2, 3, 5 and 6
@@ -96,9 +96,9 @@ to R13 from a later reading of the architecture.
        straight after reset. The bench is two-state, so the second assertion can never fire
        there. Unknown words are left to the four-state check of ``tests/xcheck``, in which
        every SRAM word starts unknown and the kept bytes of ``m_axis_tdata`` are sampled. It
-       passes on the RTL and on a synthesized netlist. Sign-off's gate-level runs from random
-       memory contents passed in sign-off build 12, on the frozen RTL, and have not run on the
-       current RTL.
+       passes on the RTL and on a synthesized netlist, and the netlist run on A's final
+       layout passes in sign-off build 13. Sign-off's gate-level runs from random memory
+       contents pass there too, on the current RTL.
    * - R8
      - A clock tree built for 150 ps at the typical corner reads about 230 ps at the slow
        corner (buf_8 slows by 1.55), while the requirements hold an SDC clock-slew limit at
@@ -107,10 +107,12 @@ to R13 from a later reading of the architecture.
      - The SDC limits clock-path transition to 250 ps, met at the slow corner. The tree is
        built for 150 ps at typical, the sign-off limit there.
      - ``scripts/checks/clock_slew``, which reads every clock-tree pin at every corner and
-       mode and fails where one is over. On the final layout of sign-off build 12 it
-       passes with 185.4 ps at worst and 120.7 ps at typical. Sign-off reads the register
-       clock pins at 99.6 ps at typical. The SRAM clock lead,
-       ``scripts/checks/clock_report``, is 0.411 to 0.508 ns there.
+       mode and fails where one is over. On the final layout of sign-off build 13 it
+       passes with 153.0 ps at worst and 101.0 ps at typical, and sign-off reads the register
+       clock pins at 60.7 ps at typical. On that build's routed layout before the ECO stage
+       it fails on one spare flop in the west edge column (315.2 ps, listed in
+       signoff/pending). The SRAM clock lead, ``scripts/checks/clock_report``, is 0.427 to
+       0.492 ns there.
    * - R9
      - On a 140 um grid, a cell in the middle of a square is 99 um from four clusters, so any
        legalization shift or the cluster's 33 um width breaks the 100 um rule. The budget of
@@ -120,7 +122,7 @@ to R13 from a later reading of the architecture.
        placement. The grid is at most 120 um, and clusters are added until every point is
        within 94 um. The RTL has 220 clusters of 11 cells.
      - ``scripts/checks/spares``, seen to fail on a bad input. On the final layout of
-       sign-off build 12 it passes with 3.67% of cell area and 85.2 um at worst.
+       sign-off build 13 it passes with 3.61% of cell area and 88.5 um at worst.
    * - R10
      - At 4,500 cells a lane, a first synthesis 6% over the estimate makes the sizing rule
        pick one lane, whose frame takes about 1.71 million cycles, above the 1.2 million
@@ -179,3 +181,16 @@ to R13 from a later reading of the architecture.
        workload, which compare every pixel or every row with the model. The SRAM wrapper's
        assertion against a read and a write of one word in one cycle is part of the
        simulated RTL in every run, outside the core reset.
+   * - R15
+     - On the routed layout of the frozen RTL, a line-buffer capture register in an SRAM
+       channel drove about 250 fF of wire into the vertical filter's column sums, with the
+       whole carry-save sum in the same cycle, and missed setup by 0.155 ns at sign-off's
+       parasitics before the ECO stage.
+     - high
+     - The vertical filter registers the source words and the row's coefficient set once
+       more beside its sums (RTL c67af9d), with its read pipeline one stage longer. The set
+       is loaded from the delayed copy, so its timing against the arbiter is unchanged.
+     - The bench passes on the new RTL with 1,054,665 frame cycles, and the scheduling model
+       with the latency raised by one keeps zero input wait. Sign-off build 13 meets setup on
+       the routed layout before any ECO with +0.578 ns, and the class is gone from its worst
+       paths (runs/clock_branches.rst, runs/signoff_build_13.rst).

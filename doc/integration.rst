@@ -34,21 +34,25 @@ delay is the mean of the early and late arrival at the register clock pins, SRAM
 gate pins left out, and skew is the spread of that arrival over the registers. The
 ``clk_core`` SRAM clocks lead the register mean by 0.3 to 0.6 ns by design.
 
-The figures will come from ``scripts/checks/clock_report`` on the final layout that is
-handed off, with the parasitics of its sign-off run. The Liberty models also give the
-shortest and longest insertion of each clock at each of the three corners, as their
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
+The figures below come from ``scripts/checks/clock_report`` on the final layout of stepping A
+in sign-off build 13, with the parasitics of its sign-off run. Stepping B changes no clock
+wiring. The Liberty models also give the shortest and longest insertion of each clock at
+each of the three corners, as their ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs.
 
-============  ======  ========================  ============  ===============
-Clock         Corner  Insertion, min/mean/max   Skew          From
-============  ======  ========================  ============  ===============
-``clk_core``  slow    to be filled              to be filled  hand-off build
-``clk_core``  fast    to be filled              to be filled  hand-off build
-``clk_fab``   slow    to be filled              to be filled  hand-off build
-``clk_fab``   fast    to be filled              to be filled  hand-off build
-``pclk``      slow    to be filled              to be filled  hand-off build
-``pclk``      fast    to be filled              to be filled  hand-off build
-============  ======  ========================  ============  ===============
+============  ======  ========================  ========  =====================
+Clock         Corner  Insertion, min/mean/max   Skew      From
+============  ======  ========================  ========  =====================
+``clk_core``  slow    2.184 / 2.447 / 2.613 ns  0.429 ns  sign-off build 13
+``clk_core``  fast    0.974 / 1.099 / 1.174 ns  0.200 ns  sign-off build 13
+``clk_fab``   slow    2.053 / 2.069 / 2.082 ns  0.029 ns  sign-off build 13
+``clk_fab``   fast    0.907 / 0.917 / 0.924 ns  0.017 ns  sign-off build 13
+``pclk``      slow    0.481 / 0.487 / 0.496 ns  0.015 ns  sign-off build 13
+``pclk``      fast    0.202 / 0.208 / 0.218 ns  0.016 ns  sign-off build 13
+============  ======  ========================  ========  =====================
+
+The ``clk_core`` SRAM clocks lead the register mean by 0.427 to 0.492 ns at the slow corner
+in that build.
 
 Resets
 ------
@@ -265,9 +269,10 @@ written by ``make feed-points``). A chip pitch of 100 um or less gives each stra
 as many crossings, none further than 50 um from an assumed point. The specification's 3%
 per rail is the block's share, from the TopMetal1 pins down. The chip's own drop to the
 pins comes on top, so the chip must keep its grid within its total less the block's figure.
-On the final layout of sign-off build 12 the block's static drop is 0.99% on VDD and 0.19%
-on VSS. The figures of the build that is handed off are in its run record (see "Hand-off
-views").
+On the final layout of sign-off build 13 the block's static drop is 0.27% on VDD and 0.12%
+on VSS at 67.6 mW (the power is an estimate at the typical corner), for both steppings. Build
+12 read 0.99% and 0.19% on the older layout. The figures of the build that is handed off are
+in its run record (see "Hand-off views").
 
 Over the block, the chip's TopMetal2 must keep 5 um between two lines where one of them is
 wider than 5 um and they run side by side for more than 50 um (the kit's rule TM2.bR). This

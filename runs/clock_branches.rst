@@ -133,6 +133,23 @@ other clock-tree pin was under the limit. The column's clk_core sinks are about 
 spread over its 1,466 um, and the builder's tree for them runs long branches through the
 column's congestion. That miss is open in the flow; the ECO stage buffers such pins.
 
+A spine for the columns, not kept
+---------------------------------
+
+Run ``clock spine`` took run ``clock branches``'s placement through the tree and routing again
+with one change: the column's clk_core sinks hung on a spine of buffers every 200 um up and
+down the column instead of the builder's tree. Sign-off's clocks check then passed before any
+ECO (setup +0.449 ns, hold +0.001 ns), but the own check moved the miss to the spine itself:
+
+.. code-block:: text
+
+   FAIL func slow: 349.0 ps at clk_core_west_down_1_buffer/A (sg13g2_buf_16 buffer, clk_core)
+   FAIL func slow: 313.3 ps at clock_repair_buffer_3/A (sg13g2_buf_16 buffer, clk_fab)
+   CHECK clock_slew FAIL 349.0 ps worst of 250 ps, typical 287.2 ps
+
+A 200 um segment should read far less, so its route detours too. The cause is the routing
+congestion of the edge columns, not the tree's shape there, and the spine was not kept.
+
 Before and after
 ----------------
 

@@ -26,3 +26,9 @@ sign-off build 10,7708444,2,ECO with wide clock branches and signed off (FAIL),0
 sign-off build 11,7708444,2,two ECO rounds and signed off (PASS),0.134,0.000,0.028,0,0,860231,first_signoff_and_eco.rst
 sign-off build 12,7708444,2,two ECO rounds and signed off (PASS),0.034,0.000,0.029,0,0,860381,first_signoff_and_eco.rst
 stepping B trial,9fecf80 with eco/,2,metal-only ECO on the final layout before the repair ECO and signed off (FAIL),-0.678,-1.775,0.018,,0,859389,stepping_b_layout.rst
+base,7708444 (flow 9fecf80),2,routed (sign-off slack check),-0.678,-1.775,0.018,0,,,clock_branches.rst
+clock branches,c67af9d (flow 54b96e9),2,routed before any ECO (sign-off parasitics),0.362,0.000,0.018,0,,,clock_branches.rst
+clock spine,c67af9d (flow 228a56f with a column spine),2,routed before any ECO (sign-off parasitics),0.449,0.000,0.001,0,,,clock_branches.rst
+sign-off build 13 before ECO,0633780,2,routed (sign-off parasitics in the ECO),0.578,0.000,,0,,,signoff_build_13.rst
+sign-off build 13 A,0633780,2,two ECO rounds and signed off (FAIL: one pin 300.3 fF),0.575,0.000,0.0315,0,0,872637,signoff_build_13.rst
+sign-off build 13 B,0633780 with eco/,2,metal-only ECO and signed off (FAIL: the same pin),0.575,0.000,0.0315,0,0,872637,signoff_build_13.rst

@@ -11,64 +11,105 @@ to its east edge through two register stages on its own clock.
 
 ![Routed layout](runs/pyr_top_routed.png)
 
-The picture is the final layout of sign-off build 12 (runs/runs.csv), drawn from its GDS: the two
-SRAM stacks (grey) at the west and east, the engine between them, and the wiring by layer, with
-Metal5 (red) carrying the line-buffer buses and the feedthrough over the SRAMs and TopMetal1
-(violet) the supply straps. The placed layout with the spare grid is in runs/pyr_top_placed.png.
+The picture is the final layout of stepping A from sign-off build 13 (runs/runs.csv), drawn from
+its GDS: the two SRAM stacks (grey) at the west and east, the engine between them, and the wiring
+by layer, with Metal5 (red) carrying the line-buffer buses and the feedthrough over the SRAMs and
+TopMetal1 (violet) the supply straps. The placed layout with the spare grid is in
+runs/pyr_top_placed.png.
 
 ## Status
 
-The RTL is frozen (see below). The design is routed and the sign-off command passes it:
-`SIGNOFF PASS` on the final layout of sign-off build 12, in both modes and at every corner with
-extracted parasitics, against the figures recorded in runs/signoff.csv. Every one of the
-project's own checks passes on that layout too, and nothing stands in signoff/pending. Build 12
-is the routed layout of sign-off build 9 (a clean checkout built with `make signoff`) with the
-ECO stage, the sign-off run and the own checks run again by `make signoff` at commit 3cca3ff,
-after the ECO stage changed. No build of this commit has started from an empty folder, so the
-whole `make signoff` from a clean checkout has run only for build 9's inputs, whose stages
-before the ECO are unchanged since.
+Neither stepping is signed off. Sign-off build 13 is one `make signoff` from an empty build
+folder on a clean checkout (started at 775c86e, with the checkout brought to 228a56f during
+A's detailed routing, before any stage that reads the files changed in between; see
+runs/signoff_build_13.rst). It built A from its sources, A's two ECO rounds, stepping B's
+metal-only ECO, both sign-off runs, the own checks and the hand-off views.
+
+- Stepping A: `SIGNOFF FAIL` on one item, 28 checks passing. One port buffer's output
+  (`input5505/X`, an `ftw_data` input) carries 300.3 fF against its 300 fF limit at the slow
+  corner. Setup, hold, clocks, IR drop, DRC, LVS, antennas and every function check pass.
+- Stepping B: `SIGNOFF FAIL` on the same pin, 28 checks passing, among them equivalence with
+  the patched RTL, the frozen placement and base layers, and B's bench.
+- Own checks: all pass on A's final layout and B's base layers match A's. The clock-slew check
+  of A's routed layout before the ECO stage fails on one spare flop in the west edge column
+  (315.2 ps against 250 ps), which the ECO stage mends.
+- These three misses stand in signoff/pending with their figures and causes, so a sign-off
+  run now ends `SIGNOFF OPEN`. Release 1.0 is not declared, because `signoff run --release`
+  admits no open item.
+
+What was closed in this build: the worst setup class (the SRAM channel's capture register into
+the vertical filter's sums) by a register stage in the filter, and the feedthrough input class
+by balancing clk_fab (29 ps of skew, 447 ps on the trial tree), so the routed layout met setup
+at sign-off's parasitics before any ECO (+0.578 ns); the flow's final report now agrees with
+sign-off (+0.58 against +0.578 ns; runs/clock_branches.rst); the clock tree gives each SRAM
+channel and edge column a branch of its own, and the ECO stage added 2 clock cells (12 in
+build 12).
+
+## Stepping A: targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, func, slow corner, 5% OCV | >= 0 ns | +0.034 ns (clk_core, capture register to vertical filter) | sign-off build 12 |
-| Setup, shift, slow corner | >= 0 ns | +1.108 ns (reset recovery bound) | sign-off build 12 |
-| Hold, fast corner, both modes | >= 0 ns | +0.029 ns | sign-off build 12 |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | no pin over | sign-off build 12 |
-| Clock slew at register pins, typical corner | <= 150 ps | 99.6 ps | sign-off build 12 |
-| Clock slew at every tree pin, every corner (own check) | <= 250 ps | 185.4 ps | sign-off build 12, `scripts/checks/clock_slew` |
-| Clock slew at every tree pin, typical corner (own check) | 150 ps, the tree's target | 120.7 ps | sign-off build 12, `scripts/checks/clock_slew` |
-| SRAM clock lead over register leaves | 0.3 to 0.6 ns | 0.411 to 0.508 ns | sign-off build 12, `scripts/checks/clock_report` |
-| Static IR drop | <= 3% | 0.99% VDD, 0.19% VSS | sign-off build 12 |
-| DRC, LVS, antennas, routing | clean | clean on the kit's main DRC deck; its extra rules and the density rules were not run (sign-off leaves them out above 10,000 cells) | sign-off build 12 |
-| Frame of 1024 x 1024, all six levels, two lanes | <= 1,200,000 cycles | 1,054,664 cycles | bench run `workload` |
-| Input wait at one pixel a cycle, two lanes | none | 0 cycles at every width from 32 to 1024 | `python3 model/schedule.py`; bench runs `workload` and `sizes` |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 (one survivor, explained in the specification) | sign-off build 12 |
-| Line and branch coverage | 90% each | 99.6% and 99.4% | sign-off build 12, and CI |
-| Starting utilization | 52% | 51.9% (60.1% at sign-off) | sign-off build 12 |
-| Outline | about 1.6:1, wide side north-south | die 2350.56 x 1481.76 um (1.59:1) | sign-off build 12 |
-| Spare cells | >= 2% of cell area, each kind within 100 um | 3.67%, worst 85.2 um | sign-off build 12, `scripts/checks/spares` |
-| Power, typical corner, workload run | | 64.3 mW, an estimate (typical corner only, activity from a run without cell delays) | sign-off build 12 |
+| Setup, func, slow corner, 5% OCV | >= 0 ns | +0.575 ns | sign-off build 13 |
+| Setup, shift, slow corner | >= 0 ns | +0.620 ns | sign-off build 13 |
+| Setup on the routed layout before the ECO stage | >= 0 ns | +0.578 ns (sign-off's parasitics, first ECO round's start) | sign-off build 13 |
+| Hold, every corner, both modes | >= 0 ns | +0.0315 ns (fast) | sign-off build 13 |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | one pin over: 300.3 fF of 300 fF (listed) | sign-off build 13 |
+| Clock slew at register pins, typical corner | <= 150 ps | 60.7 ps | sign-off build 13 |
+| Clock slew at every tree pin, every corner (own check) | <= 250 ps | 153.0 ps on the final layout; 315.2 ps at one spare flop in the west column on the routed layout before the ECO stage (listed) | sign-off build 13, `scripts/checks/clock_slew` |
+| SRAM clock lead over register leaves | 0.3 to 0.6 ns | 0.427 to 0.492 ns | sign-off build 13, `scripts/checks/clock_report` |
+| Insertion delay and skew at the registers, slow / fast | for the top's balancing | clk_core 2.447 ns, 0.429 ns / 1.099 ns, 0.200 ns; clk_fab 2.069, 0.029 / 0.917, 0.017; pclk 0.487, 0.015 / 0.208, 0.016 | sign-off build 13, `scripts/checks/clock_report` |
+| Static IR drop | <= 3% | 0.27% VDD, 0.12% VSS | sign-off build 13 |
+| DRC, LVS, antennas, routing | clean | clean on the kit's main DRC deck; its extra rules and the density rules were not run (sign-off leaves them out above 10,000 cells) | sign-off build 13 |
+| Frame of 1024 x 1024, all six levels, two lanes | <= 1,200,000 cycles | 1,054,665 cycles | sign-off build 13, bench run `workload` |
+| Input wait at one pixel a cycle, two lanes | none | 0 cycles | bench runs `workload` and `sizes`; `python3 model/schedule.py` |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 (one survivor, shown unreachable by `tests/formal`) | sign-off build 13 |
+| Line and branch coverage | 90% each | 99.58% and 99.39% | sign-off build 13 |
+| Size | at most 1.5 times 38,500 logic cells | 38,126 logic cells, 48,507 cells with synthesis buffers (`synth_cells`) | sign-off build 13 |
+| Die area | <= 3,483,000 um2 | 3,482,966 um2 (2350.56 x 1481.76 um, 1.59:1) | sign-off build 13 |
+| Starting utilization | 52% | 52.1% (60.5% at sign-off, 872,637 um2 of cells) | sign-off build 13 |
+| Spare cells | >= 2% of cell area, each kind within 100 um | 3.61%, worst 88.5 um | sign-off build 13, `scripts/checks/spares` |
+| Other own checks | pass | rounding hook +2.610 ns with the tie cut; 12 scan chains of 6,092 flops shift intact; no unknown control output in the four-state netlist run; nothing on TopMetal2 | sign-off build 13 |
+| Power, typical corner, workload run | | 67.6 mW, an estimate (typical corner only, activity from a run without cell delays) | sign-off build 13 |
+
+## Stepping B: targets and results
+
+Stepping B is A's final layout with two metal-only changes from spare cells: the lanes round
+half to even, and `STATUS.INPUT_OVERRUN` is a sticky bit set while the input is held off with
+data pending and cleared by writing 1 (doc/plan.rst, Stepping B). It meets every target of A
+above with A's figures (setup +0.575 ns, hold +0.0315 ns, IR drop 0.27%, the bench at
+1,054,665 frame cycles, 29 of 30 and 20 of 20 mutants), and misses on the same port-buffer pin.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Gates for each change, from spares | <= 30 | rounding 0 gates (two spare tie-low nets), overrun 5 (four gates and one spare scan flop) | sign-off build 13, runs/signoff_build_13.rst |
+| Cells placed, moved or removed | none | none moved; the reused flop is counted once removed and once added for its rename (goals bound 1 each) | sign-off build 13, `frozen` and `goals` |
+| Base layers against A | no change below Metal1 | sign-off's `frozen` passes; the own XOR finds 0 shapes differing on 256 layers | sign-off build 13, `scripts/checks/base_xor` |
+| Equivalence with the patched RTL | proved | `equiv` passes against the netlist synthesized from the patched RTL | sign-off build 13 |
+| Bench with B's expected data | passes | 12 runs pass on the RTL and both netlists | sign-off build 13 |
+| Spare cells | exempt | 3.60%, worst 106.6 um (reported, not judged) | sign-off build 13, `scripts/checks/spares --stepping b` |
+| Slew, capacitance, fanout | Liberty and SDC limits | one pin over, A's: 300.3 fF of 300 fF (listed) | sign-off build 13 |
+
+## Cell count and outline
 
 The cell count at the first synthesis was 38,478 logic cells at two lanes, against the
-planned 31,000. One lane (29,976 cells) would take 1.68 million cycles a frame and could not
-take one pixel a cycle, so the design stays at two lanes (runs/synthesis_lanes.rst).
+earlier estimate of 31,000, and the specification's planned size is now 38,500 cells. Sign-off
+counts 38,126 logic cells in the netlist of sign-off build 13, and 48,507 with the synthesis
+buffers (`synth_cells`), which the floorplan step removes. One lane (29,976 cells) would take
+1.68 million cycles a frame and could not take one pixel a cycle, so the design stays at two
+lanes (runs/synthesis_lanes.rst).
 
-## RTL freeze
-
-The RTL is frozen at commit 7708444. Its function last changed at f9777fd, and 7708444 only
-rewords two file headers. From here on an RTL change needs a reason from a report, a review or
-a failing test.
-
-Synthesis of the frozen RTL gives 1,865,610 um2: 1,205,201 um2 of eight SRAMs and 660,409 um2
-of standard cells. The floorplan step removes the synthesis buffers, since repair adds its own,
-which leaves 576,907 um2 of standard cells. With the SRAMs that is 1,782,108 um2, and at 52%
-utilization and about 1.6:1 it gives this outline:
+The RTL was frozen at 7708444, and the outline was fixed then from its synthesized area:
+1,205,201 um2 of eight SRAMs and 576,907 um2 of standard cells without the synthesis buffers,
+at 52% utilization and about 1.6:1. One change followed with a report as its reason: at c67af9d
+the vertical filter registers the source words and the row set once more beside its column
+sums, because the wire from the SRAM channels to the sums was the worst setup class of the
+routed layout (runs/clock_branches.rst). The flow keeps the RTL-freeze core since then.
 
 | Figure | Value |
 |---|---|
 | Die | 2350.56 x 1481.76 um, 3,482,966 um2 (`die_area_um2` of sign-off) |
 | Core | 2341.92 x 1466.64 um, 3,434,754 um2 |
-| Utilization at the start | 51.9% |
+| Utilization at the start | 51.9% at RTL freeze, 52.1% with the filter's register stage |
 
 ## Layout of the repository
 
@@ -76,12 +117,13 @@ utilization and about 1.6:1 it gives this outline:
 |---|---|
 | rtl/ | SystemVerilog, one module per file; `pyr_coef_pkg.sv` is generated by `model/coefficients.py` |
 | tb/ | The self-checking top-level testbench |
-| tests/ | `cases/`, the testbench's expected data, generated by `tests/make_cases.py`; `xcheck/`, the four-state reset check |
+| tests/ | `cases/`, the testbench's expected data, generated by `tests/make_cases.py`; `xcheck/`, the four-state reset check; `counters/`, the counter-end run; `formal/`, the arbiter proof |
+| eco/ | Stepping B's RTL and bench changes, as patches that `make stepping-b-rtl` applies to a copy |
 | model/ | The bit-exact reference model and the cycle-level scheduling model |
 | doc/ | The specification (`plan.rst`), the interface, the integration notes and the design review |
-| flow/ | Constraints by mode, the ORFS configuration, the project's Tcl hooks and the ECO stage (`flow/scripts/eco.tcl`) |
+| flow/ | Constraints by mode, the ORFS configuration, the project's Tcl hooks, A's ECO stage (`flow/scripts/eco.tcl`), B's metal-only ECO (`flow/scripts/eco_b.tcl`), the hand-off scripts, and the pin order, supply pins and spare maps that the flow writes |
 | scripts/ | The floorplan check and the project's own layout checks |
-| signoff/ | The sign-off configuration, the specification's limits, the IR feed points and the open items (`pending`) |
+| signoff/ | The sign-off configurations of A (`pyr_top.toml`) and B (`pyr_top_b.toml`), the specification's limits, the IR feed points and the open items (`pending`) |
 | runs/ | The runs table, one record for each run that decided something, the layout pictures, and `signoff.csv`, which `signoff run --record` writes |
 
 ## Tools
@@ -98,11 +140,14 @@ The test command is
     bash .ci/run
 
 which runs `make ci`: the testbench with coverage and mutants under `signoff run --only`, the
-four-state reset check on the RTL, the flow through global placement with its checks, and
-`signoff run --early` on the placed database.
+testbench on stepping B's patched RTL, the four-state reset check and the counter-end run on
+the RTL, the flow through global placement with its checks, and `signoff run --early` on the
+placed database. From a clean clone with an empty HOME it passed in 19 min 24 s on 3 cores at
+228a56f. The arbiter proof (`tests/formal/run.sh`, 14 minutes) runs outside CI.
 
-`make signoff` builds the design from its sources to GDS in build/pyr_top, runs the ECO stage
-on the routed layout (build/pyr_top/eco), then the whole sign-off run and the project's own
-checks (`make own-checks`). It took 1 hour 50 minutes on 8 cores for sign-off build 9, about an hour of it to the
-routed layout.
-`make place` stops at the placed design. Every stage reruns when the content of its inputs changes.
+`make signoff` builds stepping A from its sources to GDS in build/pyr_top, runs the ECO stage
+on the routed layout (build/pyr_top/eco), then stepping B's metal-only ECO (build/pyr_top_b)
+beside A's sign-off run, B's sign-off run, the project's own checks (`make own-checks`) and
+the hand-off views of both steppings (`make handoff`, into build/handoff). It took BUILD_TIME on 8
+cores for sign-off build 13. `make place` stops at the placed design. Every stage reruns when
+the content of its inputs changes.
