@@ -318,9 +318,13 @@ Every check was run once on a bad input. The generators are in ``scripts/checks/
      - no ``build/pyr_top/results``
      - cannot run
 
-Results on the final layout of sign-off build 12 are in the run record of the first full
-sign-off run and the ECO stage: every script passes, the clock-slew check with 185.4 ps at
-worst and 120.7 ps at the typical corner. As a test of structure only, the rounding hook's session ran
+Results on the final layouts of sign-off build 13 are in its run record
+(runs/signoff_build_13.rst): every script passes on A's final layout, the clock-slew check
+with 153.0 ps at worst and 101.0 ps at the typical corner, and ``base_xor`` finds no shape of
+B differing from A below Metal1. The clock-slew check of the routed layout before the ECO
+stage fails on one spare flop in the west column (315.2 ps), and B's spare figures (3.60%,
+106.6 um) are exempt. Build 12's results are in the run record of the first full sign-off
+run and the ECO stage. As a test of structure only, the rounding hook's session ran
 on the real RTL's floorplan database with no parasitics and ideal clocks. It found the tie of
 both lanes feeding ``u_round_any``, whose output is constant in stepping A. With the cut, the
 path from the sticky bits (``total[0]``) to the lane's ``pixel`` register appeared in both

@@ -552,6 +552,16 @@ Hold slack, fast corner                     +0.030 ns
 
 Two SRAMs of group B lead by 0.56 ns, near the top of the window.
 
+The final tree gives every SRAM channel and every edge column a branch buffer of its own at
+the region's mouth (``flow/scripts/clock_branches.tcl``), so no clock net joins sinks on two
+sides of a stack. The columns are fed along a channel by a chain of buffers, and clk_fab
+reaches both columns from the die centre by two equal chains. On the final layout of
+sign-off build 13 the register leaves of ``clk_core`` span 2.184 to 2.613 ns at the slow
+corner, those of ``clk_fab`` 2.053 to 2.082 ns, the SRAM clocks lead by 0.427 to 0.492 ns,
+and the worst clock-tree pin reads 153.0 ps. Before the ECO stage one spare flop of the west
+column read 315.2 ps, because the tree's branches there detour through the column's
+congestion.
+
 The SRAM clock pins are clocked 0.3 to 0.6 ns ahead of the register leaves. An early SRAM
 clock adds its advance to the read path, which is the tightest path of the block because the
 SRAM's clock-to-output is 6.6 ns at the slow corner. It also takes the same amount off the
@@ -757,7 +767,9 @@ Output ports        3.700       the packer's TKEEP register to ``m_axis_tkeep``
 
 The worst path overall runs from a capture register in an SRAM channel to the vertical
 filter's column sum, which is the channel-to-filter wire that the budget above gives a full
-stage. The SRAM read keeps 0.54 ns before the clock tree builds the early SRAM clock. The
+stage. On the first routed layouts that class missed setup at sign-off's parasitics, so the
+filter now registers the words once more beside its sums (design review R15), and the
+routed layout of sign-off build 13 meets setup before any ECO with +0.578 ns. The SRAM read keeps 0.54 ns before the clock tree builds the early SRAM clock. The
 later placement of RTL 1f16a51 (run ``place feedthrough columns``) has a worst slack of
 +0.463 ns, and the clock tree figures are given under "Clock tree".
 
@@ -912,10 +924,10 @@ The coverage gaps are in the spill paths of ``pyr_output_packer`` and ``pyr_writ
 Not verified yet:
 
 - ``FRAME_COUNT`` wrapping and ``STALL_COUNT`` saturating from reset. Run counters reaches
-  both ends only from preset values, on the RTL, and ``make ci`` does not run it yet.
-- Gate-level runs of the synthesized and final netlists of the current RTL. They passed in
-  sign-off build 12, on the frozen RTL.
-- Gate-level runs and mutants on stepping B.
+  both ends only from preset values, on the RTL. ``make ci`` runs it.
+
+Gate-level runs of the synthesized and final netlists of the current RTL pass in sign-off
+build 13, for both steppings, and so do the mutants of B's patched RTL (29 of 30, 20 of 20).
 
 Sign-off judges the bench on RTL and netlists, coverage, mutants, equivalence, crossings,
 timing, layout and IR drop. The project's own scripts cover the rest. None of the layout

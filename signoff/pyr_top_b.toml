@@ -119,3 +119,8 @@ reason = "every register is a 32-bit word, so the interface ignores the two byte
 # over 10,000 cells leaves them out. The main deck, which they add to, ran clean in 4 minutes.
 [decks]
 extra_rules = false
+
+# B's spare-cell map, which its ECO writes and the repository keeps
+[[rebuilt]]
+committed = "flow/spare_map_b.csv"
+built = "build/pyr_top_b/final/spare_map_b.csv"

@@ -148,6 +148,6 @@ placed database. From a clean clone with an empty HOME it passed in 19 min 24 s 
 `make signoff` builds stepping A from its sources to GDS in build/pyr_top, runs the ECO stage
 on the routed layout (build/pyr_top/eco), then stepping B's metal-only ECO (build/pyr_top_b)
 beside A's sign-off run, B's sign-off run, the project's own checks (`make own-checks`) and
-the hand-off views of both steppings (`make handoff`, into build/handoff). It took BUILD_TIME on 8
+the hand-off views of both steppings (`make handoff`, into build/handoff). It took 2 hours 25 minutes on 8
 cores for sign-off build 13. `make place` stops at the placed design. Every stage reruns when
 the content of its inputs changes.
