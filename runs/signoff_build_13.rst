@@ -163,5 +163,22 @@ Flow's final report against sign-off        -0.15 against -0.576  +0.58 against 
 Pins over a limit at sign-off               0                     1 (300.3 fF)
 ==========================================  ====================  ====================
 
+Release runs
+------------
+
+``signoff run --release`` on each configuration, on build 13's folder with the checkout at
+1152f11 (signoff/pending written), gave:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 1141 s
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst input5505/X 300.3 fF (at most 300) [open: ...]
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL pyr_top (not signed off): 29 passed; failed: electrical; not applicable: lock, frozen, levels, faults
+   SIGNOFF FAIL pyr_top_b (not signed off): 29 passed; failed: electrical; not applicable: lock, rebuilt, levels, faults
+
+The record check passes, so the figures repeat within 2% of runs/signoff.csv. No release is
+declared.
+
 Not run in this build: the kit's extra DRC rules and density rules, metal fill, scan shift and
 the four-state check on B's netlist, and a third ECO round.

@@ -33,9 +33,11 @@ metal-only ECO, both sign-off runs, the own checks and the hand-off views.
 - Own checks: all pass on A's final layout and B's base layers match A's. The clock-slew check
   of A's routed layout before the ECO stage fails on one spare flop in the west edge column
   (315.2 ps against 250 ps), which the ECO stage mends.
-- These three misses stand in signoff/pending with their figures and causes, so a sign-off
-  run now ends `SIGNOFF OPEN`. Release 1.0 is not declared, because `signoff run --release`
-  admits no open item.
+- These three misses stand in signoff/pending with their figures and causes, and sign-off
+  prints its rows beside the failing items. `signoff run --release` on each configuration,
+  run on build 13's folder at 1152f11, ends `SIGNOFF FAIL` with 29 checks passing (record
+  included) and electrical failing on that pin, since a release admits no open item. Release
+  1.0 is therefore not declared.
 
 What was closed in this build: the worst setup class (the SRAM channel's capture register into
 the vertical filter's sums) by a register stage in the filter, and the feedthrough input class
@@ -142,8 +144,8 @@ The test command is
 which runs `make ci`: the testbench with coverage and mutants under `signoff run --only`, the
 testbench on stepping B's patched RTL, the four-state reset check and the counter-end run on
 the RTL, the flow through global placement with its checks, and `signoff run --early` on the
-placed database. From a clean clone with an empty HOME it passed in 19 min 24 s on 3 cores at
-228a56f. The arbiter proof (`tests/formal/run.sh`, 14 minutes) runs outside CI.
+placed database. From a clean clone with an empty HOME it passed in 17 min 21 s on 5 cores at
+8a50a1a (19 min 24 s on 3 cores at 228a56f). The arbiter proof (`tests/formal/run.sh`, 14 minutes) runs outside CI.
 
 `make signoff` builds stepping A from its sources to GDS in build/pyr_top, runs the ECO stage
 on the routed layout (build/pyr_top/eco), then stepping B's metal-only ECO (build/pyr_top_b)
