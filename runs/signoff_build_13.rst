@@ -37,8 +37,11 @@ cell at the pin, and it drives the west feedthrough register ``west_stage_data[1
 second ECO round started with no capacitance violation at sign-off's parasitics of its start.
 Its design repair, run with a 10% margin, reported four nets inside the margin and changed
 none of them, and its rerouting of neighbouring nets then added the last 0.3 fF of coupling.
-A third ECO round, or a resize of every port buffer over 90% of its limit, is the fix. Neither
-was run in this session, so the miss stands in signoff/pending for both steppings.
+A third ECO round does not see it. Started on sign-off's own parasitics of the final layout
+(run ``round 3`` below), the ECO stage counted no capacitance violation, so its timer and
+sign-off read this pin on either side of the limit; the cause is not found. A resize of every
+port buffer over 90% of its limit is the fix. It was not run, so the miss stands in
+signoff/pending for both steppings.
 
 The routed layout before the ECO stage
 --------------------------------------
@@ -162,6 +165,32 @@ Clock cells added by the ECO stage          12                    2
 Flow's final report against sign-off        -0.15 against -0.576  +0.58 against +0.578
 Pins over a limit at sign-off               0                     1 (300.3 fF)
 ==========================================  ====================  ====================
+
+Rounds 3 and 4, after the build
+-------------------------------
+
+Run ``round 3`` ran the ECO stage once more on A's final layout of build 13, with sign-off's
+parasitics of that layout and with one fix: an output port's buffer now drives the port alone
+(``flow/scripts/eco.tcl`` after 3e1d141). Its start:
+
+.. code-block:: text
+
+   ECO start: 0 slew, 0 capacitance violations
+   ECO misses at the start: setup 0 hold 0 slew 0 capacitance 0 scan_ports 4 clock_pins 0
+   ECO: 4 scan port buffers
+
+Each of the four scan outputs then had a buffer of its own (``eco3_port_buffer_1`` to ``_4``).
+Run ``round 4`` started from round 3's output, with sign-off's parasitics of it, and changed
+nothing:
+
+.. code-block:: text
+
+   ECO misses at the start: setup 0 hold 0 slew 0 capacitance 0 scan_ports 0 clock_pins 0
+   ECO: nothing to mend, the layout is written unchanged
+
+So the stage is idempotent on a layout that it has mended. Neither round saw the 300.3 fF pin,
+and neither output went through sign-off, B's ECO or the own checks. Build 13's layouts are
+the ones that the figures above describe.
 
 Release runs
 ------------

@@ -131,16 +131,29 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 # Scan port buffers
-# The buffer goes after the net's driver: the port of an input, the chain's last flop of an output.
+# An input's buffer goes right after the port, ahead of every load. An output's buffer drives the port alone:
+# the chain's last flop can also drive logic, and a buffer after the flop took those loads too, so the port
+# still shared its net and the next round buffered it again (4 ports in sign-off build 13).
 set port_buffers 0
+set port_master [[ord::get_db] findMaster sg13g2_buf_2]
 foreach bterm [unbuffered_scan_ports] {
   set net [$bterm getNet]
   set box [$bterm getBBox]
-  set x [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
-  set y [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
   incr port_buffers
-  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 -location [list $x $y] \
-    -buffer_name ${eco}_port_buffer_$port_buffers -net_name ${eco}_port_net_$port_buffers
+  if {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 -location [list [to_um $x] [to_um $y]] \
+      -buffer_name ${eco}_port_buffer_$port_buffers -net_name ${eco}_port_net_$port_buffers
+    continue
+  }
+  set buffer [odb::dbInst_create $block $port_master ${eco}_port_buffer_$port_buffers]
+  set port_net [odb::dbNet_create $block ${eco}_port_net_$port_buffers]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $port_net
+  $bterm connect $port_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
 }
 puts "ECO: $port_buffers scan port buffers"
 

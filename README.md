@@ -39,6 +39,12 @@ metal-only ECO, both sign-off runs, the own checks and the hand-off views.
   included) and electrical failing on that pin, since a release admits no open item. Release
   1.0 is therefore not declared.
 
+After build 13, the ECO stage's scan-port buffer for an output was changed to drive the port
+alone, because on four scan outputs the chain's last flop also drives logic and each round
+buffered those ports again. Rerun on build 13's final layout, the fixed stage buffered them
+once, and a further round on its output changed nothing (runs/signoff_build_13.rst). Build 13
+itself was made with the stage as it stood at 228a56f.
+
 What was closed in this build: the worst setup class (the SRAM channel's capture register into
 the vertical filter's sums) by a register stage in the filter, and the feedthrough input class
 by balancing clk_fab (29 ps of skew, 447 ps on the trial tree), so the routed layout met setup
