@@ -10,7 +10,6 @@ source $::env(FLOW_DIR)/scripts/floorplan_util.tcl
 
 set block [ord::get_db_block]
 set ::branch_master [[ord::get_db] findMaster sg13g2_buf_16]
-set ::clock_branch_nets {}
 
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
 lassign [stack_box a] ::west_x0 west_y0 west_x1 west_y1
@@ -125,7 +124,6 @@ foreach channel $::channel_list {
     $iterm disconnect
     $iterm connect $net
   }
-  lappend ::clock_branch_nets [$net getName]
   puts "clk_core $name: [llength [dict get $groups $name]] sinks on their own branch"
 }
 foreach side {west east} {
@@ -135,7 +133,6 @@ foreach side {west east} {
     $iterm disconnect
     $iterm connect $net
   }
-  lappend ::clock_branch_nets [$net getName]
   puts "clk_core $side column: [llength [dict get $groups $side]] sinks on their own branch"
 }
 
@@ -155,7 +152,6 @@ foreach side {west east} {
     $iterm connect $net
     incr count
   }
-  lappend ::clock_branch_nets [$net getName]
   puts "clk_fab $side column: $count sinks on their own branch"
 }
 set left [expr {[llength [clock_inputs $root]] - 1}]

@@ -43,7 +43,8 @@ After build 13, the ECO stage's scan-port buffer for an output was changed to dr
 alone, because on four scan outputs the chain's last flop also drives logic and each round
 buffered those ports again. Rerun on build 13's final layout, the fixed stage buffered them
 once, and a further round on its output changed nothing (runs/signoff_build_13.rst). Build 13
-itself was made with the stage as it stood at 228a56f.
+itself was made with the stage as it stood at 228a56f, and the clock-branch script has since
+lost two unused lines, so no build of HEAD exists yet.
 
 What was closed in this build: the worst setup class (the SRAM channel's capture register into
 the vertical filter's sums) by a register stage in the filter, and the feedthrough input class
