@@ -99,7 +99,7 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 
 # Global routing with repair and antenna diodes, detailed routing with antenna repair, filler cells
-ROUTE_INPUTS := flow/scripts/fastroute.tcl flow/scripts/route_layers.tcl
+ROUTE_INPUTS := flow/scripts/fastroute.tcl flow/scripts/route_layers.tcl flow/scripts/grt_repair.tcl flow/scripts/long_wires.tcl
 
 $(STAMPS)/route: $(STAMPS)/cts FORCE
 	$(call stamp,$(ROUTE_INPUTS),Routing,$<)
@@ -136,7 +136,7 @@ ORFS_ECO = timeout $(TIMEOUT) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) VERILOG_TOP_PARAMS="LANES $(LANES)"
 
 $(STAMPS)/eco: $(STAMPS)/final FORCE
-	$(call stamp,flow/scripts/eco.tcl,Routing,$<,ECO_ROUNDS=$(ECO_ROUNDS))
+	$(call stamp,flow/scripts/eco.tcl flow/scripts/long_wires.tcl,Routing,$<,ECO_ROUNDS=$(ECO_ROUNDS))
 
 $(ECO_DIR)/6_final.gds: $(STAMPS)/eco $(RESULTS)/6_final.gds
 	rm -rf $(WORK_DIR)/eco* build/signoff/eco_start*

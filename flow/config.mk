@@ -112,6 +112,8 @@ export MAX_ROUTING_LAYER    = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl
 # The last few overflowed edges in the channel mouths took more than the stock 30 rip-up iterations
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
+# Clock loads and nets that the last incremental routes left over their limits are mended before detailed routing
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_repair.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_layers.tcl
 # Decap cells break the kit's M1.b rule, so rows are filled with plain filler cells only. They go in after the
 # antenna repair that follows detailed routing, because the diode legalizer allows no filler.
