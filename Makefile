@@ -206,13 +206,17 @@ feed-points: $(RESULTS)/2_floorplan.odb
 OWN_CHECKS := clock_slew clock_report spares rounding_hook gds_layers scan_shift xcheck_netlist
 
 # The tree must meet the clock-path slew limit by itself, so the clock-slew check also runs on the routed layout
-# before the ECO stage, with the parasitics that sign-off extracted from it for the first round.
+# before the ECO stage, with the parasitics that sign-off extracted from it for the first round. Stepping B's final
+# netlist gets the scan shift and the four-state check too, with the chain report that its ECO stage writes.
 own-checks:
 	status=0; \
 	for check in $(OWN_CHECKS); do timeout 2h scripts/checks/$$check || status=1; done; \
 	timeout 2h scripts/checks/clock_slew --odb $(RESULTS)/6_final.odb --parasitics build/signoff/eco_start1/parasitics \
 	  --out build/checks/clock_slew_routed || status=1; \
 	timeout 1h scripts/checks/base_xor || status=1; \
+	timeout 2h scripts/checks/scan_shift --netlist $(B_FINAL)/6_final.v --chains $(B_FINAL)/scan_chains.csv \
+	  --out build/checks/scan_shift_b || status=1; \
+	timeout 2h scripts/checks/xcheck_netlist --netlist $(B_FINAL)/6_final.v --out build/checks/xcheck_netlist_b || status=1; \
 	timeout 1h scripts/checks/spares --stepping b; spares=$$?; \
 	if [ $$spares -gt 1 ]; then status=1; else echo "Stepping B is exempt from the spare-cell figures above"; fi; \
 	exit $$status
@@ -378,7 +382,8 @@ $(B_FINAL)/6_final.gds: $(B_WORK_DIR)/stamps/eco $(ECO_DIR)/6_final.gds
 	rm -rf $(B_FINAL)
 	mkdir -p $(B_FINAL)
 	$(ORFS_B) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_b.tcl RUN_LOG_NAME_STEM=6_0_eco_b \
-	  ECO_START=$(ECO_DIR)/6_final.odb ECO_SPARE_MAP=$(RESULTS)/spare_map.csv SPARE_MAP_B=$(B_FINAL)/spare_map_b.csv
+	  ECO_START=$(ECO_DIR)/6_final.odb ECO_SPARE_MAP=$(RESULTS)/spare_map.csv SPARE_MAP_B=$(B_FINAL)/spare_map_b.csv \
+	  ECO_SCAN_CHAINS=$(RESULTS)/scan_chains.csv SCAN_CHAINS_B=$(B_FINAL)/scan_chains.csv
 	test -f $(B_FINAL)/6_1_fill.odb
 	$(ORFS_B) do-6_report
 	$(ORFS_B) do-gds
