@@ -1,0 +1,135 @@
+Proofs of the counters and of the input writer's frame start
+=============================================================
+
+``FRAME_COUNT`` and ``STALL_COUNT`` live in ``pyr_core_regs``. The bench showed their ends
+only from preset values, so we proved both on the RTL from a core reset, with no preset. In
+the same way we proved the two frame assumptions of the arbiter proof on the input writer that
+drives ``frame_start`` and ``frame_height``. ``tests/formal/run.sh`` now runs three tasks
+(``row_middle``, ``counters`` and ``writer``) and prints one verdict line for each. All three
+use sby with smtbmc on z3, k-induction and the latch models of the scan check for the clock
+gates. They start in reset with ``scan_en`` at 0, and every other input is free.
+
+Counters
+--------
+
+The ``counters`` task takes ``pyr_core_regs`` and ``pyr_input_writer`` wired as in the
+design, so that the stall count can be followed back to the pixel input. The register request
+(address, write flag, data), the APB reset, ``frame_done`` and the AXI4-Stream inputs are free.
+One checker is bound into each module. An access counts as carried out at the edge where
+the core's acknowledge rises.
+
+===========================================  ==================================================
+Assertion                                     Statement
+===========================================  ==================================================
+``frame_reset``, ``stall_reset``              Both counts are 0 from a core reset until the first edge after it
+``frame_counted``                             Every edge adds ``frame_done`` to ``FRAME_COUNT`` modulo 2^16, so 0xFFFF goes to 0
+``frame_flag_set``, ``frame_flag_counted``    The edge that counts a frame sets ``STATUS.FRAME_DONE``, and no other edge sets it
+``stall_counted``                             ``STALL_COUNT`` adds one for each held cycle up to 0xFF_FFFF and stays there until a carried-out write to 0x014 clears it, which wins over a held cycle
+``frame_read``, ``stall_read``                A read of 0x010 or 0x014 returns the count before that edge, with the upper bits 0
+``held_from_port``                            The held input that the count adds is ``s_axis_tvalid`` high and ``s_axis_tready`` low in the cycle before, and 0 after a reset
+===========================================  ==================================================
+
+Writes to ``FRAME_COUNT`` are covered by ``frame_counted``, which leaves no room for them. The
+properties are 1-inductive. The depth of 24 steps (12 ``clk_core`` cycles) is there for the base
+case, which needs that long to carry out a write to ``STALL_COUNT`` while the input is held off.
+
+Input writer
+------------
+
+The ``writer`` task takes ``pyr_core_regs``, ``pyr_input_writer`` and ``pyr_row_arbiter`` wired
+as in ``pyr_engine``. It asserts ``frame_height_range`` and ``frame_start_idle`` with the same
+expressions that the arbiter proof assumes, reading the arbiter's ``frame_active``,
+``grant_valid`` and ``staged_valid`` by hierarchical reference. Four invariants make it
+inductive: ``FRAME_SIZE`` holds a height of 32 to 1024, the writer's ``frame_height`` is 0 or in
+that range, ``frame_start`` comes with ``busy``, and the arbiter is idle whenever ``busy`` is 0.
+
+One assumption is not about the ports. The writer clears ``busy`` on ``frame_done``, which the
+output packer raises after the last level-6 beat of a frame. We assume that the arbiter is idle
+(no frame active, no grant, no staged row) and that ``frame_start`` is low whenever
+``frame_done`` is high. The last level-6 row is granted after every other row of its frame, so
+this should hold, but it rests on the whole filter pipeline and is not proved. A one-off bench
+build with a checker for it bound into ``pyr_engine`` saw 46 ``frame_done`` pulses in smoke,
+back_to_back, sizes, core_reset, backpressure, markers, workload, registers, coefficients,
+apb_reset and reset_minimum, all with the arbiter idle. That build was not kept.
+
+Note that the arbiter proof still states the two as assumptions. They are discharged by
+composing the two proofs, not by one run over the arbiter and the writer together.
+
+Results
+-------
+
+``FORMAL_OUT=build/formal tests/formal/run.sh`` on the RTL of fee3d65, one task after the
+other on one core each, with other proofs running on the machine:
+
+.. code-block:: text
+
+   FORMAL PASS row_middle: proved by induction in 1138 s
+   FORMAL PASS counters: proved by induction in 54 s
+   FORMAL PASS writer: proved by induction in 3 s
+
+Both new tasks closed at the first induction step:
+
+.. code-block:: text
+
+   engine_0.induction: ##   0:00:00  Trying induction in step 23..
+   engine_0.induction: ##   0:00:00  Temporal induction successful.
+   summary: successful proof by k-induction.
+
+=============  ======================================  =====  ========  ========
+Task           Model                                   Depth  Result    Time (s)
+=============  ======================================  =====  ========  ========
+row_middle     Arbiter                                 8      PASS      1138
+counters       Register file and input writer          24     PASS      54
+writer         Register file, input writer, arbiter    16     PASS      3
+=============  ======================================  =====  ========  ========
+
+Runs on bad inputs
+------------------
+
+Each new task was run through ``FORMAL_SBY`` on task files that read a changed copy of one RTL
+module from a build folder, with the rest of the design as it is.
+
+========================================================  ==========  =======================  ========
+Changed copy                                              Task        Verdict                  Time (s)
+========================================================  ==========  =======================  ========
+``FRAME_COUNT`` stops at 0xFFFF                           counters    induction fails, exit 2  328
+``STALL_COUNT`` wraps from 0xFF_FFFF to 0                 counters    induction fails, exit 2  776
+Count wins over a write to ``STALL_COUNT``                counters    FAIL at step 23, exit 1  79
+A frame starts while ``busy``                             writer      induction fails, exit 2  70
+A frame starts on every TUSER beat, in a frame or not     writer      FAIL at step 11, exit 1  2
+========================================================  ==========  =======================  ========
+
+.. code-block:: text
+
+   FORMAL FAIL counters_frame_saturates: undecided, induction step fails: failed assertion
+     pyr_counters_top.regs.\u_counters_check.frame_counted at pyr_counters_check.sv:73.7-73.79
+   FORMAL FAIL counters_stall_wraps: undecided, induction step fails: failed assertion
+     pyr_counters_top.regs.\u_counters_check.stall_counted at pyr_counters_check.sv:84.7-84.62
+   FORMAL FAIL counters_count_beats_clear: failed assertion
+     pyr_counters_top.regs.\u_counters_check.stall_counted at pyr_counters_check.sv:84.7-84.62 step 23
+   FORMAL FAIL writer_start_while_busy: undecided, induction step fails: failed assertion
+     pyr_writer_top.check.frame_start_idle at pyr_writer_check.sv:153.7-153.48
+   FORMAL FAIL writer_start_in_frame: failed assertion
+     pyr_writer_top.check.frame_start_idle at pyr_writer_check.sv:153.7-153.48 step 11
+
+The saturating and wrapping copies fail only in the induction step, from a count of 0xFFFE
+and 0xFF_FFFF. Reaching those counts from reset takes 65,535 frames or 2^24 held cycles, far
+beyond any base case, so sby reports UNKNOWN and the script exits 2, never 0. The same holds for
+a start while ``busy``, because the frame before has to take all of its W x H pixels first. Its
+induction trace shows ``frame_start`` with ``busy``, ``in_frame`` and the arbiter's
+``frame_active`` all at 1. The other two copies give counterexamples from reset.
+
+Not proved
+----------
+
+- That ``frame_done`` comes only with the arbiter idle, as above.
+- That ``frame_done`` marks the last level-6 beat of a frame, which is the output packer's.
+- The APB front end. The register request is free, which allows more than the front end can
+  send, so the counter properties also hold for every request that it does send.
+- Scan mode, and arbiters of one or three lanes (the arbiter is taken at two).
+
+The count lags the pixel input by one cycle, because ``input_held`` comes from the port
+capture flops. When a write to ``STALL_COUNT`` is carried out at a ``clk_core`` edge, a held
+cycle that ends one edge earlier is lost with the clear, and the held cycle just before the
+edge is counted after it. The specification says only that the write wins when it meets the
+count in one cycle, and does not give this lag.
