@@ -115,7 +115,10 @@ global_route -start_incremental
 # Scan port buffers
 # An input's buffer goes right after the port, ahead of every load. An output's buffer drives the port alone:
 # the chain's last flop can also drive logic, and a buffer after the flop took those loads too, so the port
-# still shared its net and the next round buffered it again (4 ports in sign-off build 13).
+# still shared its net and the next round buffered it again (4 ports in sign-off build 13). The port keeps its
+# own net, and the driver and the other loads move to a new one. The netlist writer names a port's net after
+# the port, so a port moved to a new net left its old net under the port's name, and the written netlist
+# joined the buffer's input to its output (sign-off build 14, a loop through scan_out[10]).
 set port_buffers 0
 set port_master [[ord::get_db] findMaster sg13g2_buf_2]
 foreach bterm [unbuffered_scan_ports] {
@@ -129,11 +132,14 @@ foreach bterm [unbuffered_scan_ports] {
       -buffer_name ${eco}_port_buffer_$port_buffers -net_name ${eco}_port_net_$port_buffers
     continue
   }
+  set inner [odb::dbNet_create $block ${eco}_port_net_$port_buffers]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
   set buffer [odb::dbInst_create $block $port_master ${eco}_port_buffer_$port_buffers]
-  set port_net [odb::dbNet_create $block ${eco}_port_net_$port_buffers]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $port_net
-  $bterm connect $port_net
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm X] connect $net
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 }
