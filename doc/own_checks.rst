@@ -55,6 +55,8 @@ sign-off's parasitics, are these::
     scripts/checks/xcheck_netlist
     scripts/checks/base_xor
     scripts/checks/spares --stepping b
+    scripts/checks/scan_shift --netlist build/pyr_top_b/final/6_final.v --chains build/pyr_top_b/final/scan_chains.csv
+    scripts/checks/xcheck_netlist --netlist build/pyr_top_b/final/6_final.v
 
 Each takes ``--odb``, ``--gds``, ``--netlist``, ``--chains``, ``--parasitics`` or
 ``--constraints`` as its inputs need, and ``--out`` for its scratch folder under
@@ -63,6 +65,17 @@ Each takes ``--odb``, ``--gds``, ``--netlist``, ``--chains``, ``--parasitics`` o
 with ``build/pyr_top/eco/6_final.gds`` (``--gds`` and ``--reference``). ``clock_slew`` runs
 four sessions at a time, and ``scan_shift`` builds with four jobs. ``xcheck_netlist`` reads
 ``build/pyr_top/eco/6_final.v`` and gives up after 900 s (``--timeout``).
+
+The last two lines run the shift and the four-state check on stepping B's final netlist (their
+scratch folders are ``build/checks/scan_shift_b`` and ``build/checks/xcheck_netlist_b``). B's
+ECO stage writes B's chain report: A's, with the reused spare flop under the register's name in
+its old place. Run with A's chain report on build 13's B netlist, ``scan_shift`` failed as it
+should, on the renamed flop:
+
+.. code-block:: text
+
+   FAIL scan flop u_core_regs.status_overrun$_DFF_PN0_ of the netlist is on no chain of the report
+   FAIL chain flop g_spare[169].u_spare.u_flop is not a scan flop of the netlist
 
 Clock slew
 ----------
