@@ -204,7 +204,8 @@ Pin order
 The pin placement script (``flow/scripts/pins.tcl``) places the pins by port prefix and
 writes every pin with its edge, layer and position to ``flow/pin_order.csv``, which is the
 reference. North and south pins are on Metal4 at a 2.4 um pitch, listed from west to east.
-West and east pins are on Metal3 at a 2.52 um pitch, listed from south to north. Buses run
+West and east pins are on Metal3 at a 3.78 um pitch, one standard-cell row each, listed from
+south to north. Buses run
 from bit 0 upwards.
 
 .. list-table:: Pin order at the first placement
@@ -227,11 +228,11 @@ from bit 0 upwards.
    * - West
      - ``ftw_data``, ``ftw_strb``, ``ftw_last``, ``ftw_valid``, ``ftw_credit``, ``clk_fab``,
        ``rst_fab_n``
-     - y = 554.40 to 927.36 um, 149 pins
+     - y = 461.16 to 1020.60 um, 149 pins
    * - East
      - ``fte_data``, ``fte_strb``, ``fte_last``, ``fte_valid``, ``fte_credit``, each bit at
        the height of its ``ftw_`` bit
-     - y = 554.40 to 922.32 um, 147 pins
+     - y = 461.16 to 1013.04 um, 147 pins
 
 The west and east pins are centred on the feedthrough corridor, which crosses the block at
 the height of the gap between the SRAM pairs.

@@ -507,7 +507,8 @@ Pins
 ~~~~
 
 Pins are placed by ``flow/scripts/pins.tcl`` by port prefix. North and south pins are on
-Metal4 at a 2.4 um pitch, west and east pins on Metal3 at 2.52 um. The script writes the
+Metal4 at a 2.4 um pitch, west and east pins on Metal3 at 3.78 um, one row a pin, so that
+each port's delay cell, buffer and register stand beside its pin (runs/pin_pitch.rst). The script writes the
 order to ``flow/pin_order.csv``, and the integration notes summarize it.
 
 =====  ===========================================================  ====

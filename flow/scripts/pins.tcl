@@ -58,8 +58,10 @@ place_row south Metal4 $middle_x 2.4 [ports_with_prefix m_axis_]
 # West and east edges, bit for bit at the same heights so that the feedthrough runs straight across
 set west [concat [ports_with_prefix ftw_data] [ports_with_prefix ftw_strb] {ftw_last ftw_valid ftw_credit}]
 set east [concat [ports_with_prefix fte_data] [ports_with_prefix fte_strb] {fte_last fte_valid fte_credit}]
-place_row west Metal3 $corridor_y 2.52 [concat $west {clk_fab rst_fab_n}]
-place_row east Metal3 [expr {$corridor_y - 2.52}] 2.52 $east
+# One row a pin: at 2.52 um the port cells spread over twice the pins' height, and the port nets running
+# up and down the edge columns used up their vertical tracks, so the clock branches there detoured
+place_row west Metal3 $corridor_y 3.78 [concat $west {clk_fab rst_fab_n}]
+place_row east Metal3 [expr {$corridor_y - 3.78}] 3.78 $east
 
 # Every port must have a place
 foreach bterm [$block getBTerms] {
