@@ -32,3 +32,10 @@ clock spine,c67af9d (flow 228a56f with a column spine),2,routed before any ECO (
 sign-off build 13 before ECO,0633780,2,routed (sign-off parasitics in the ECO),0.578,0.000,,0,,,signoff_build_13.rst
 sign-off build 13 A,0633780,2,two ECO rounds and signed off (FAIL: one pin 300.3 fF),0.575,0.000,0.0315,0,0,872637,signoff_build_13.rst
 sign-off build 13 B,0633780 with eco/,2,metal-only ECO and signed off (FAIL: the same pin),0.575,0.000,0.0315,0,0,872637,signoff_build_13.rst
+capacitance listing,0633780 (build 13's final layout),2,timer session on sign-off's parasitics,,,,,,,long_wires.rst
+global route with the long-wire hook,0633780 (build 13's tree),2,global route,,,,0,,,long_wires.rst
+routed with the long-wire hook,0633780 (build 13's tree),2,final report (clock slew 382.3 ps before ECO),0.51,0.000,,0,0,,long_wires.rst
+ECO round 3 on build 13,0633780 (build 13's final layout),2,ECO round (one capacitance split),,,,0,,,long_wires.rst
+pins at one row,0633780 with the 3.78 um edge pitch,2,final report (clock slew 148.7 ps before ECO),0.45,0.000,,0,0,,pin_pitch.rst
+sign-off build 14 before ECO,0633780,2,routed (sign-off parasitics in the ECO),0.513,0.000,-0.087,0,,,signoff_build_14.rst
+sign-off build 14 first sign-off,0633780,2,ECO rounds and signed off (FAIL: a loop through scan_out[10]),,,,0,0,,signoff_build_14.rst

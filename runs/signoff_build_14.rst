@@ -58,3 +58,58 @@ and resized one, and the second round found nothing to mend. The routing stage's
 step had buffered the same west-column clock branch at global route (runs/long_wires.rst), but
 the detailed route of the new buffer's input detoured too, and the ECO stage added one clock
 buffer, listed above with the slew before the move.
+
+Sign-off
+--------
+
+At 3d05daa, in ``make signoff``, both configurations failed on one item only, the pending row
+that no longer had a miss under it:
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 20 items passed, 676 s
+           fail pending/capacitance/*: nothing fails under the pending row pyr_top:electrical:capacitance/*: remove the row
+   SIGNOFF FAIL pyr_top (not signed off): 28 passed; failed: electrical; not applicable: lock, frozen, levels, faults, record
+   SIGNOFF FAIL pyr_top_b (not signed off): 29 passed; failed: electrical; not applicable: lock, levels, faults, record
+
+The rows left signoff/pending at 87a6546, which changes no input of the build, and sign-off
+ran again on the same build folder from a clean clone of that commit, with ``--record`` and
+an output folder of its own (``build/signoff/pyr_top_r``, 5 jobs, 27 min 35 s):
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 672 s
+   PASS  slack        42 of 42 items passed, 674 s
+   PASS  clocks       22 of 22 items passed, 923 s
+   PASS  drc          3 of 3 items passed, 1511 s
+   figures: bench_frame_cycles=1.0547e+06 synth_cells=48507 die_area_um2=3.483e+06 core_area_um2=3.4348e+06 cell_area_um2=8.7268e+05 wire_length_um=3.3486e+06 power_mw=67.602 period_ns=8.333 setup_slack_ns=0.50133 hold_slack_ns=0.032583 timed_endpoints=30888 exceptions=16 excepted_endpoints=10490 max_delays_ns=8
+   SIGNOFF PASS pyr_top: 29 passed; not applicable: lock, frozen, levels, faults, record
+
+Lock is N/A in a clone with no locked folder beside it; the repository's lock check passes in
+CI.
+
+Own checks
+----------
+
+.. code-block:: text
+
+   CHECK clock_slew PASS 152.7 ps worst of 250 ps, typical 100.9 ps
+   CHECK clock_report PASS SRAM lead 0.425 to 0.495 ns at slow
+   CHECK spares PASS 3.61% spare area, worst distance 88.5 um over 50054 logic cells, 0 spares in use
+   CHECK rounding_hook PASS 2.595 ns worst setup slack over 2 lanes with the tie cut
+   CHECK gds_layers PASS 0 shapes on TopMetal2 and TopVia2, 0 off the supply nets on TopMetal1 and TopVia1
+   CHECK scan_shift PASS 12 of 12 chains shift intact, 6092 flops
+   CHECK xcheck_netlist PASS 290 output beats, 35 APB accesses, no unknown control output, 52482 cells, 30 s
+
+Clock insertion delay and skew at the register leaves of the final layout (``clock_report``):
+
+=========  ======================  ======================
+Clock      Slow mean / skew (ns)   Fast mean / skew (ns)
+=========  ======================  ======================
+clk_core   2.438 / 0.519           1.090 / 0.243
+clk_fab    2.058 / 0.051           0.912 / 0.023
+pclk       0.486 / 0.014           0.208 / 0.015
+=========  ======================  ======================
+
+The ``clk_core`` skew at the slow corner grew from 0.429 ns in build 13 to 0.519 ns, with the
+latest leaf at 2.694 ns; which leaves those are was not read.

@@ -11,7 +11,7 @@ to its east edge through two register stages on its own clock.
 
 ![Routed layout](runs/pyr_top_routed.png)
 
-The picture is the final layout of stepping A from sign-off build 13 (runs/runs.csv), drawn from
+The picture is the final layout of stepping A from sign-off build 14 (runs/runs.csv), drawn from
 its GDS: the two SRAM stacks (grey) at the west and east, the engine between them, and the wiring
 by layer, with Metal5 (red) carrying the line-buffer buses and the feedthrough over the SRAMs and
 TopMetal1 (violet) the supply straps. The placed layout with the spare grid is in
@@ -19,66 +19,63 @@ runs/pyr_top_placed.png.
 
 ## Status
 
-Neither stepping is signed off. Sign-off build 13 is one `make signoff` from an empty build
-folder on a clean checkout (started at 775c86e, with the checkout brought to 228a56f during
-A's detailed routing, before any stage that reads the files changed in between; see
-runs/signoff_build_13.rst). It built A from its sources, A's two ECO rounds, stepping B's
-metal-only ECO, both sign-off runs, the own checks and the hand-off views.
+Neither stepping is signed off yet, because the clock tree of A's routed layout still misses
+the clock-path slew limit at one west-column buffer before the ECO stage. Every check of the
+sign-off command passes on A's final layout.
 
-- Stepping A: `SIGNOFF FAIL` on one item, 28 checks passing. One port buffer's output
-  (`input5505/X`, an `ftw_data` input) carries 300.3 fF against its 300 fF limit at the slow
-  corner. Setup, hold, clocks, IR drop, DRC, LVS, antennas and every function check pass.
-- Stepping B: `SIGNOFF FAIL` on the same pin, 28 checks passing, among them equivalence with
-  the patched RTL, the frozen placement and base layers, and B's bench.
-- Own checks: all pass on A's final layout and B's base layers match A's. The clock-slew check
-  of A's routed layout before the ECO stage fails on one spare flop in the west edge column
-  (315.2 ps against 250 ps), which the ECO stage mends.
-- These three misses stand in signoff/pending with their figures and causes, and sign-off
-  prints its rows beside the failing items. `signoff run --release` on each configuration,
-  run on build 13's folder at 1152f11, ends `SIGNOFF FAIL` with 29 checks passing (record
-  included) and electrical failing on that pin, since a release admits no open item. Release
-  1.0 is therefore not declared.
+Sign-off build 14 is one `make signoff` from an empty build folder on a clean clone of fee3d65
+(runs/signoff_build_14.rst). Its first sign-off run failed on a loop that the ECO stage's
+scan-port buffer made through `scan_out[10]`. The stage was mended at 3d05daa and the same
+folder was run again from the ECO stage on, with every earlier stage unchanged by its content
+stamps. The two stale capacitance rows then left the open items at 87a6546, and sign-off ran
+once more on the same build at that commit.
 
-After build 13, the ECO stage's scan-port buffer for an output was changed to drive the port
-alone, because on four scan outputs the chain's last flop also drives logic and each round
-buffered those ports again. Rerun on build 13's final layout, the fixed stage buffered them
-once, and a further round on its output changed nothing (runs/signoff_build_13.rst). Build 13
-itself was made with the stage as it stood at 228a56f, and the clock-branch script has since
-lost two unused lines, so no build of HEAD exists yet.
+- Stepping A: `SIGNOFF PASS` at 87a6546, 29 checks passing on the build's final layout. At
+  3d05daa the only failing item was the stale pending row.
+- Stepping B: at 3d05daa, 29 checks passing and only the stale pending row failing; its run
+  at 87a6546 is in runs/signoff_build_14.rst.
+- Own checks: all pass on A's final layout (clock slew 152.7 ps worst). The clock-slew check
+  of A's routed layout before the ECO stage fails at 382.3 ps, at the routing stage's halfway
+  buffer on the west column's `clk_core` branch.
+- The pre-ECO clock miss stands in signoff/pending. It is in the west edge column, where the
+  `ftw_data` port nets use up the vertical tracks and the clock branch detours past the SRAM
+  stack (runs/long_wires.rst). Three attempts moved it along the branch. Edge pins one row apart
+  (f6d76b4) read 148.7 ps before any ECO in a scratch build (runs/pin_pitch.rst); that change
+  moves the west and east pins, and no clean build of it has been made yet.
+- Release 1.0 is not declared. The pin change alters the interface, so the release waits for
+  one clean build of it.
 
-What was closed in this build: the worst setup class (the SRAM channel's capture register into
-the vertical filter's sums) by a register stage in the filter, and the feedthrough input class
-by balancing clk_fab (29 ps of skew, 447 ps on the trial tree), so the routed layout met setup
-at sign-off's parasitics before any ECO (+0.578 ns); the flow's final report now agrees with
-sign-off (+0.58 against +0.578 ns; runs/clock_branches.rst); the clock tree gives each SRAM
-channel and edge column a branch of its own, and the ECO stage added 2 clock cells (12 in
-build 12).
+What changed in this build: the ECO stage reads its slew and capacitance misses from the full
+check list, because the timer's violator list compares with a tolerance and left out build
+13's 300.3 fF pin; the routing stage mends long clock and signal wires after its hold repair;
+B's ECO writes B's chain report, and B's final netlist gets the scan shift and the four-state
+check.
 
 ## Stepping A: targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, func, slow corner, 5% OCV | >= 0 ns | +0.575 ns | sign-off build 13 |
-| Setup, shift, slow corner | >= 0 ns | +0.620 ns | sign-off build 13 |
-| Setup on the routed layout before the ECO stage | >= 0 ns | +0.578 ns (sign-off's parasitics, first ECO round's start) | sign-off build 13 |
-| Hold, every corner, both modes | >= 0 ns | +0.0315 ns (fast) | sign-off build 13 |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | one pin over: 300.3 fF of 300 fF (listed) | sign-off build 13 |
-| Clock slew at register pins, typical corner | <= 150 ps | 60.7 ps | sign-off build 13 |
-| Clock slew at every tree pin, every corner (own check) | <= 250 ps | 153.0 ps on the final layout; 315.2 ps at one spare flop in the west column on the routed layout before the ECO stage (listed) | sign-off build 13, `scripts/checks/clock_slew` |
-| SRAM clock lead over register leaves | 0.3 to 0.6 ns | 0.427 to 0.492 ns | sign-off build 13, `scripts/checks/clock_report` |
-| Insertion delay and skew at the registers, slow / fast | for the top's balancing | clk_core 2.447 ns, 0.429 ns / 1.099 ns, 0.200 ns; clk_fab 2.069, 0.029 / 0.917, 0.017; pclk 0.487, 0.015 / 0.208, 0.016 | sign-off build 13, `scripts/checks/clock_report` |
-| Static IR drop | <= 3% | 0.27% VDD, 0.12% VSS | sign-off build 13 |
-| DRC, LVS, antennas, routing | clean | clean on the kit's main DRC deck; its extra rules and the density rules were not run (sign-off leaves them out above 10,000 cells) | sign-off build 13 |
-| Frame of 1024 x 1024, all six levels, two lanes | <= 1,200,000 cycles | 1,054,665 cycles | sign-off build 13, bench run `workload` |
+| Setup, func, slow corner, 5% OCV | >= 0 ns | +0.501 ns | sign-off build 14 |
+| Setup, shift, slow corner | >= 0 ns | +0.668 ns | sign-off build 14 |
+| Setup on the routed layout before the ECO stage | >= 0 ns | +0.513 ns (sign-off's parasitics, first ECO round's start) | sign-off build 14 |
+| Hold, every corner, both modes | >= 0 ns | +0.0326 ns (fast) | sign-off build 14 |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | none over | sign-off build 14 |
+| Clock slew at register pins, typical corner | <= 150 ps | 59.8 ps | sign-off build 14 |
+| Clock slew at every tree pin, every corner (own check) | <= 250 ps | 152.7 ps on the final layout; 382.3 ps at the west column's halfway clock buffer on the routed layout before the ECO stage (listed) | sign-off build 14, `scripts/checks/clock_slew` |
+| SRAM clock lead over register leaves | 0.3 to 0.6 ns | 0.425 to 0.495 ns | sign-off build 14, `scripts/checks/clock_report` |
+| Insertion delay and skew at the registers, slow / fast | for the top's balancing | clk_core 2.438 ns, 0.519 ns / 1.090 ns, 0.243 ns; clk_fab 2.058, 0.051 / 0.912, 0.023; pclk 0.486, 0.014 / 0.208, 0.015 | sign-off build 14, `scripts/checks/clock_report` |
+| Static IR drop | <= 3% | 0.27% VDD, 0.12% VSS | sign-off build 14 |
+| DRC, LVS, antennas, routing | clean | clean on the kit's main DRC deck; its extra rules and the density rules were not run (sign-off leaves them out above 10,000 cells) | sign-off build 14 |
+| Frame of 1024 x 1024, all six levels, two lanes | <= 1,200,000 cycles | 1,054,665 cycles | sign-off build 14, bench run `workload` |
 | Input wait at one pixel a cycle, two lanes | none | 0 cycles | bench runs `workload` and `sizes`; `python3 model/schedule.py` |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 (one survivor, shown unreachable by `tests/formal`) | sign-off build 13 |
-| Line and branch coverage | 90% each | 99.58% and 99.39% | sign-off build 13 |
-| Size | at most 1.5 times 38,500 logic cells | 38,126 logic cells, 48,507 cells with synthesis buffers (`synth_cells`) | sign-off build 13 |
-| Die area | <= 3,483,000 um2 | 3,482,966 um2 (2350.56 x 1481.76 um, 1.59:1) | sign-off build 13 |
-| Starting utilization | 52% | 52.1% (60.5% at sign-off, 872,637 um2 of cells) | sign-off build 13 |
-| Spare cells | >= 2% of cell area, each kind within 100 um | 3.61%, worst 88.5 um | sign-off build 13, `scripts/checks/spares` |
-| Other own checks | pass | rounding hook +2.610 ns with the tie cut; 12 scan chains of 6,092 flops shift intact; no unknown control output in the four-state netlist run; nothing on TopMetal2 | sign-off build 13 |
-| Power, typical corner, workload run | | 67.6 mW, an estimate (typical corner only, activity from a run without cell delays) | sign-off build 13 |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 (one survivor, shown unreachable by `tests/formal`) | sign-off build 14 |
+| Line and branch coverage | 90% each | 99.58% and 99.39% | sign-off build 14 |
+| Size | at most 1.5 times 38,500 logic cells | 38,126 logic cells, 48,507 cells with synthesis buffers (`synth_cells`) | sign-off build 14 |
+| Die area | <= 3,483,000 um2 | 3,482,966 um2 (2350.56 x 1481.76 um, 1.59:1) | sign-off build 14 |
+| Starting utilization | 52% | 52.1% (60.5% at sign-off, 872,676 um2 of cells) | sign-off build 14 |
+| Spare cells | >= 2% of cell area, each kind within 100 um | 3.61%, worst 88.5 um | sign-off build 14, `scripts/checks/spares` |
+| Other own checks | pass | rounding hook +2.595 ns with the tie cut; 12 scan chains of 6,092 flops shift intact; no unknown control output in the four-state netlist run; nothing on TopMetal2 | sign-off build 14 |
+| Power, typical corner, workload run | | 67.6 mW, an estimate (typical corner only, activity from a run without cell delays) | sign-off build 14 |
 
 ## Stepping B: targets and results
 
@@ -102,7 +99,7 @@ above with A's figures (setup +0.575 ns, hold +0.0315 ns, IR drop 0.27%, the ben
 
 The cell count at the first synthesis was 38,478 logic cells at two lanes, against the
 earlier estimate of 31,000, and the specification's planned size is now 38,500 cells. Sign-off
-counts 38,126 logic cells in the netlist of sign-off build 13, and 48,507 with the synthesis
+counts 38,126 logic cells in the netlist of sign-off build 14, and 48,507 with the synthesis
 buffers (`synth_cells`), which the floorplan step removes. One lane (29,976 cells) would take
 1.68 million cycles a frame and could not take one pixel a cycle, so the design stays at two
 lanes (runs/synthesis_lanes.rst).
