@@ -35,7 +35,7 @@ gate pins left out, and skew is the spread of that arrival over the registers. T
 ``clk_core`` SRAM clocks lead the register mean by 0.3 to 0.6 ns by design.
 
 The figures below come from ``scripts/checks/clock_report`` on the final layout of stepping A
-in sign-off build 13, with the parasitics of its sign-off run. Stepping B changes no clock
+in sign-off build 14, with the parasitics of its sign-off run. Stepping B changes no clock
 wiring. The Liberty models also give the shortest and longest insertion of each clock at
 each of the three corners, as their ``min_clock_tree_path`` and ``max_clock_tree_path``
 arcs.
@@ -43,16 +43,17 @@ arcs.
 ============  ======  ========================  ========  =====================
 Clock         Corner  Insertion, min/mean/max   Skew      From
 ============  ======  ========================  ========  =====================
-``clk_core``  slow    2.184 / 2.447 / 2.613 ns  0.429 ns  sign-off build 13
-``clk_core``  fast    0.974 / 1.099 / 1.174 ns  0.200 ns  sign-off build 13
-``clk_fab``   slow    2.053 / 2.069 / 2.082 ns  0.029 ns  sign-off build 13
-``clk_fab``   fast    0.907 / 0.917 / 0.924 ns  0.017 ns  sign-off build 13
-``pclk``      slow    0.481 / 0.487 / 0.496 ns  0.015 ns  sign-off build 13
-``pclk``      fast    0.202 / 0.208 / 0.218 ns  0.016 ns  sign-off build 13
+``clk_core``  slow    2.175 / 2.438 / 2.694 ns  0.519 ns  sign-off build 14
+``clk_core``  fast    0.961 / 1.090 / 1.203 ns  0.243 ns  sign-off build 14
+``clk_fab``   slow    2.032 / 2.058 / 2.083 ns  0.051 ns  sign-off build 14
+``clk_fab``   fast    0.899 / 0.912 / 0.921 ns  0.023 ns  sign-off build 14
+``pclk``      slow    0.481 / 0.486 / 0.495 ns  0.014 ns  sign-off build 14
+``pclk``      fast    0.202 / 0.208 / 0.216 ns  0.015 ns  sign-off build 14
 ============  ======  ========================  ========  =====================
 
-The ``clk_core`` SRAM clocks lead the register mean by 0.427 to 0.492 ns at the slow corner
-in that build.
+The ``clk_core`` SRAM clocks lead the register mean by 0.425 to 0.495 ns at the slow corner
+in that build. The next build moves the edge pins (see Pin order), so these figures belong to
+build 14's layout and its hand-off views.
 
 Resets
 ------
@@ -205,8 +206,9 @@ The pin placement script (``flow/scripts/pins.tcl``) places the pins by port pre
 writes every pin with its edge, layer and position to ``flow/pin_order.csv``, which is the
 reference. North and south pins are on Metal4 at a 2.4 um pitch, listed from west to east.
 West and east pins are on Metal3 at a 3.78 um pitch, one standard-cell row each, listed from
-south to north. Buses run
-from bit 0 upwards.
+south to north. Buses run from bit 0 upwards. Sign-off build 14 and its hand-off views still
+have the earlier 2.52 um pitch, with the west pins at y = 554.40 to 927.36 um; the table gives
+the pitch of the current pin script.
 
 .. list-table:: Pin order at the first placement
    :header-rows: 1
@@ -270,7 +272,7 @@ written by ``make feed-points``). A chip pitch of 100 um or less gives each stra
 as many crossings, none further than 50 um from an assumed point. The specification's 3%
 per rail is the block's share, from the TopMetal1 pins down. The chip's own drop to the
 pins comes on top, so the chip must keep its grid within its total less the block's figure.
-On the final layout of sign-off build 13 the block's static drop is 0.27% on VDD and 0.12%
+On the final layout of sign-off build 14 the block's static drop is 0.27% on VDD and 0.12%
 on VSS at 67.6 mW (the power is an estimate at the typical corner), for both steppings. Build
 12 read 0.99% and 0.19% on the older layout. The figures of the build that is handed off are
 in its run record (see "Hand-off views").

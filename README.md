@@ -82,18 +82,20 @@ check.
 Stepping B is A's final layout with two metal-only changes from spare cells: the lanes round
 half to even, and `STATUS.INPUT_OVERRUN` is a sticky bit set while the input is held off with
 data pending and cleared by writing 1 (doc/plan.rst, Stepping B). It meets every target of A
-above with A's figures (setup +0.575 ns, hold +0.0315 ns, IR drop 0.27%, the bench at
-1,054,665 frame cycles, 29 of 30 and 20 of 20 mutants), and misses on the same port-buffer pin.
+above with A's figures (setup +0.501 ns, hold +0.0326 ns, IR drop 0.27%, the bench at
+1,054,665 frame cycles, 29 of 30 and 20 of 20 mutants). It is built on A's final layout, so
+A's pre-ECO clock miss stands for it too.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Gates for each change, from spares | <= 30 | rounding 0 gates (two spare tie-low nets), overrun 5 (four gates and one spare scan flop) | sign-off build 13, runs/signoff_build_13.rst |
-| Cells placed, moved or removed | none | none moved; the reused flop is counted once removed and once added for its rename (goals bound 1 each) | sign-off build 13, `frozen` and `goals` |
-| Base layers against A | no change below Metal1 | sign-off's `frozen` passes; the own XOR finds 0 shapes differing on 256 layers | sign-off build 13, `scripts/checks/base_xor` |
-| Equivalence with the patched RTL | proved | `equiv` passes against the netlist synthesized from the patched RTL | sign-off build 13 |
-| Bench with B's expected data | passes | 12 runs pass on the RTL and both netlists | sign-off build 13 |
-| Spare cells | exempt | 3.60%, worst 106.6 um (reported, not judged) | sign-off build 13, `scripts/checks/spares --stepping b` |
-| Slew, capacitance, fanout | Liberty and SDC limits | one pin over, A's: 300.3 fF of 300 fF (listed) | sign-off build 13 |
+| Gates for each change, from spares | <= 30 | rounding 0 gates (two spare tie-low nets), overrun 5 (four gates and one spare scan flop) | sign-off build 14, runs/signoff_build_14.rst |
+| Cells placed, moved or removed | none | none moved; the reused flop is counted once removed and once added for its rename (goals bound 1 each) | sign-off build 14, `frozen` and `goals` |
+| Base layers against A | no change below Metal1 | sign-off's `frozen` passes; the own XOR finds 0 shapes differing on 256 layers | sign-off build 14, `scripts/checks/base_xor` |
+| Equivalence with the patched RTL | proved | `equiv` passes against the netlist synthesized from the patched RTL | sign-off build 14 |
+| Bench with B's expected data | passes | 12 runs pass on the RTL and both netlists | sign-off build 14 |
+| Spare cells | exempt | 3.60%, worst 106.6 um, 4 spares counted in use (reported, not judged) | sign-off build 14, `scripts/checks/spares --stepping b` |
+| Slew, capacitance, fanout | Liberty and SDC limits | none over | sign-off build 14 |
+| Scan shift and four-state check on B's netlist (own checks) | pass | 12 chains of 6,092 flops shift intact; no unknown control output | sign-off build 14 |
 
 ## Cell count and outline
 
