@@ -107,12 +107,13 @@ to R14 from a later reading of the architecture, and R15 from the first routed l
      - The SDC limits clock-path transition to 250 ps, met at the slow corner. The tree is
        built for 150 ps at typical, the sign-off limit there.
      - ``scripts/checks/clock_slew``, which reads every clock-tree pin at every corner and
-       mode and fails where one is over. On the final layout of sign-off build 13 it
-       passes with 153.0 ps at worst and 101.0 ps at typical, and sign-off reads the register
-       clock pins at 60.7 ps at typical. On that build's routed layout before the ECO stage
-       it fails on one spare flop in the west edge column (315.2 ps, listed in
-       signoff/pending). The SRAM clock lead, ``scripts/checks/clock_report``, is 0.427 to
-       0.492 ns there.
+       mode and fails where one is over. On the final layout of sign-off build 14 it
+       passes with 152.7 ps at worst and 100.9 ps at typical, and sign-off reads the register
+       clock pins at 59.8 ps at typical. On that build's routed layout before the ECO stage
+       it fails at the west column's halfway clock buffer (382.3 ps, listed in
+       signoff/pending); edge pins one row apart read 148.7 ps there in a scratch build
+       (runs/pin_pitch.rst). The SRAM clock lead, ``scripts/checks/clock_report``, is 0.425 to
+       0.495 ns in build 14.
    * - R9
      - On a 140 um grid, a cell in the middle of a square is 99 um from four clusters, so any
        legalization shift or the cluster's 33 um width breaks the 100 um rule. The budget of

@@ -556,12 +556,14 @@ Two SRAMs of group B lead by 0.56 ns, near the top of the window.
 The final tree gives every SRAM channel and every edge column a branch buffer of its own at
 the region's mouth (``flow/scripts/clock_branches.tcl``), so no clock net joins sinks on two
 sides of a stack. The columns are fed along a channel by a chain of buffers, and clk_fab
-reaches both columns from the die centre by two equal chains. On the final layout of
-sign-off build 13 the register leaves of ``clk_core`` span 2.184 to 2.613 ns at the slow
-corner, those of ``clk_fab`` 2.053 to 2.082 ns, the SRAM clocks lead by 0.427 to 0.492 ns,
-and the worst clock-tree pin reads 153.0 ps. Before the ECO stage one spare flop of the west
-column read 315.2 ps, because the tree's branches there detour through the column's
-congestion.
+reaches both columns from the die centre by two equal chains. After global routing, any clock
+load over the slew that the tree is built for moves to a buffer halfway along its branch
+(``flow/scripts/grt_repair.tcl``). On the final layout of sign-off build 14 the register
+leaves of ``clk_core`` span 2.175 to 2.694 ns at the slow corner, those of ``clk_fab`` 2.032
+to 2.083 ns, the SRAM clocks lead by 0.425 to 0.495 ns, and the worst clock-tree pin reads
+152.7 ps. Before the ECO stage the west column's halfway buffer read 382.3 ps, because the
+edge pins at 2.52 um left no vertical track in the column and the branch detoured past the
+SRAM stack (runs/long_wires.rst). The pins now stand one row apart (runs/pin_pitch.rst).
 
 The SRAM clock pins are clocked 0.3 to 0.6 ns ahead of the register leaves. An early SRAM
 clock adds its advance to the read path, which is the tightest path of the block because the
@@ -770,7 +772,7 @@ The worst path overall runs from a capture register in an SRAM channel to the ve
 filter's column sum, which is the channel-to-filter wire that the budget above gives a full
 stage. On the first routed layouts that class missed setup at sign-off's parasitics, so the
 filter now registers the words once more beside its sums (design review R15), and the
-routed layout of sign-off build 13 meets setup before any ECO with +0.578 ns. The SRAM read keeps 0.54 ns before the clock tree builds the early SRAM clock. The
+routed layouts of sign-off builds 13 and 14 meet setup before any ECO with +0.578 and +0.513 ns. The SRAM read keeps 0.54 ns before the clock tree builds the early SRAM clock. The
 later placement of RTL 1f16a51 (run ``place feedthrough columns``) has a worst slack of
 +0.463 ns, and the clock tree figures are given under "Clock tree".
 

@@ -113,3 +113,83 @@ pclk       0.486 / 0.014           0.208 / 0.015
 
 The ``clk_core`` skew at the slow corner grew from 0.429 ns in build 13 to 0.519 ns, with the
 latest leaf at 2.694 ns; which leaves those are was not read.
+
+The own clock-slew check on the routed layout before the ECO stage, with the parasitics that
+sign-off extracted for the first ECO round, fails as the runs of runs/long_wires.rst predicted,
+so ``make signoff`` ends with exit 2:
+
+.. code-block:: text
+
+   FAIL func slow: 382.3 ps at grt_buffer_1/A (sg13g2_buf_8 buffer, clk_core)
+   CHECK clock_slew FAIL 382.3 ps worst of 250 ps, typical 320.6 ps
+
+On stepping B:
+
+.. code-block:: text
+
+   CHECK base_xor PASS 0 shapes differ on 256 layers below Metal1 (10 with shapes)
+   CHECK scan_shift PASS 12 of 12 chains shift intact, 6092 flops
+   CHECK xcheck_netlist PASS 290 output beats, 35 APB accesses, no unknown control output, 52482 cells, 31 s
+   CHECK spares FAIL 3.60% spare area, worst distance 106.6 um over 50059 logic cells, 4 spares in use
+   Stepping B is exempt from the spare-cell figures above
+
+B's ECO used the same spares as in build 13 (rounding 0 gates and two spare tie-low cells,
+overrun 5 gates and flops, 14 nets routed again, no cell added, moved or removed).
+
+Times and what was not run
+--------------------------
+
+The first part of the build (synthesis to A's first sign-off run) ran from 02:34 to 05:10, and
+the second part (from the ECO stage to the hand-off views) from 05:12 to 07:17, both on 8
+cores, with scratch runs beside them. The hand-off views (runs/handoff_a.rst and
+runs/handoff_b.rst) were built from the sign-off runs at 3d05daa, whose only failing item was
+the stale pending row; the reruns at 87a6546 read the same layouts. ``signoff run --release``
+was not run, because the pre-ECO clock miss is open and the edge-pin change that should close
+it needs one more clean build.
+
+Stepping B's sign-off at 87a6546, on the same build folder (``build/signoff/pyr_top_b_r``, 5
+jobs, 28 min 41 s):
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 351 s
+   PASS  equiv        6 of 6 items passed, 201 s
+   PASS  goals        5 of 5 items passed, 0 s
+   figures: bench_frame_cycles=1.0547e+06 synth_cells=48710 die_area_um2=3.483e+06 core_area_um2=3.4348e+06 cell_area_um2=8.7268e+05 wire_length_um=3.349e+06 power_mw=67.601 period_ns=8.333 setup_slack_ns=0.49312 hold_slack_ns=0.032629
+   SIGNOFF PASS pyr_top_b: 30 passed; not applicable: lock, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Build 13 A
+     - Build 14 A
+     - Build 14 B
+   * - Verdict
+     - FAIL (300.3 fF pin)
+     - PASS
+     - PASS
+   * - Setup, slow, func
+     - +0.575 ns
+     - +0.501 ns
+     - +0.493 ns
+   * - Hold, fast
+     - +0.0315 ns
+     - +0.0326 ns
+     - +0.0326 ns
+   * - Setup before the ECO stage
+     - +0.578 ns
+     - +0.513 ns
+     - (A's)
+   * - Worst clock-tree pin, final / before the ECO stage
+     - 153.0 / 315.2 ps
+     - 152.7 / 382.3 ps
+     - (A's)
+   * - Clock cells the ECO stage added
+     - 2
+     - 1
+     - 0
+   * - Cell area
+     - 872,637 um2
+     - 872,676 um2
+     - 872,676 um2

@@ -20,8 +20,8 @@ runs/pyr_top_placed.png.
 ## Status
 
 Neither stepping is signed off yet, because the clock tree of A's routed layout still misses
-the clock-path slew limit at one west-column buffer before the ECO stage. Every check of the
-sign-off command passes on A's final layout.
+the clock-path slew limit at one west-column buffer before the ECO stage, which the project's
+own check holds it to. Sign-off itself passes on both steppings' final layouts.
 
 Sign-off build 14 is one `make signoff` from an empty build folder on a clean clone of fee3d65
 (runs/signoff_build_14.rst). Its first sign-off run failed on a loop that the ECO stage's
@@ -32,8 +32,8 @@ once more on the same build at that commit.
 
 - Stepping A: `SIGNOFF PASS` at 87a6546, 29 checks passing on the build's final layout. At
   3d05daa the only failing item was the stale pending row.
-- Stepping B: at 3d05daa, 29 checks passing and only the stale pending row failing; its run
-  at 87a6546 is in runs/signoff_build_14.rst.
+- Stepping B: `SIGNOFF PASS` at 87a6546, 30 checks passing, among them equivalence with the
+  patched RTL, the frozen placement and base layers, and B's bench.
 - Own checks: all pass on A's final layout (clock slew 152.7 ps worst). The clock-slew check
   of A's routed layout before the ECO stage fails at 382.3 ps, at the routing stage's halfway
   buffer on the west column's `clk_core` branch.
@@ -82,8 +82,8 @@ check.
 Stepping B is A's final layout with two metal-only changes from spare cells: the lanes round
 half to even, and `STATUS.INPUT_OVERRUN` is a sticky bit set while the input is held off with
 data pending and cleared by writing 1 (doc/plan.rst, Stepping B). It meets every target of A
-above with A's figures (setup +0.501 ns, hold +0.0326 ns, IR drop 0.27%, the bench at
-1,054,665 frame cycles, 29 of 30 and 20 of 20 mutants). It is built on A's final layout, so
+above (setup +0.493 ns, hold +0.0326 ns, IR drop 0.27%, the bench at 1,054,665 frame
+cycles, 29 of 30 and 20 of 20 mutants). It is built on A's final layout, so
 A's pre-ECO clock miss stands for it too.
 
 | Target | Specification | Measured | Run |
@@ -158,5 +158,6 @@ fee3d65, runs/formal_counters.rst) run outside CI.
 on the routed layout (build/pyr_top/eco), then stepping B's metal-only ECO (build/pyr_top_b)
 beside A's sign-off run, B's sign-off run, the project's own checks (`make own-checks`) and
 the hand-off views of both steppings (`make handoff`, into build/handoff). It took 2 hours 25 minutes on 8
-cores for sign-off build 13. `make place` stops at the placed design. Every stage reruns when
+cores for sign-off build 13; build 14 ran in two parts, 2 h 36 min to A's first sign-off run and
+2 h 5 min from the ECO stage on. `make place` stops at the placed design. Every stage reruns when
 the content of its inputs changes.
