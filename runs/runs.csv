@@ -39,3 +39,5 @@ ECO round 3 on build 13,0633780 (build 13's final layout),2,ECO round (one capac
 pins at one row,0633780 with the 3.78 um edge pitch,2,final report (clock slew 148.7 ps before ECO),0.45,0.000,,0,0,,pin_pitch.rst
 sign-off build 14 before ECO,0633780,2,routed (sign-off parasitics in the ECO),0.513,0.000,-0.087,0,,,signoff_build_14.rst
 sign-off build 14 first sign-off,0633780,2,ECO rounds and signed off (FAIL: a loop through scan_out[10]),,,,0,0,,signoff_build_14.rst
+sign-off build 14 A,0633780,2,two ECO rounds and signed off (PASS at 87a6546),0.501,0.000,0.0326,0,0,872676,signoff_build_14.rst
+sign-off build 14 B,0633780 with eco/,2,metal-only ECO and signed off (PASS at 87a6546),0.493,0.000,0.0326,0,0,872676,signoff_build_14.rst

@@ -34,14 +34,16 @@ once more on the same build at that commit.
   3d05daa the only failing item was the stale pending row.
 - Stepping B: `SIGNOFF PASS` at 87a6546, 30 checks passing, among them equivalence with the
   patched RTL, the frozen placement and base layers, and B's bench.
-- Own checks: all pass on A's final layout (clock slew 152.7 ps worst). The clock-slew check
+- Own checks: all pass on A's final layout (clock slew 152.7 ps worst), and B's scan shift,
+  four-state check and base-layer XOR pass on B's. The clock-slew check
   of A's routed layout before the ECO stage fails at 382.3 ps, at the routing stage's halfway
   buffer on the west column's `clk_core` branch.
 - The pre-ECO clock miss stands in signoff/pending. It is in the west edge column, where the
   `ftw_data` port nets use up the vertical tracks and the clock branch detours past the SRAM
   stack (runs/long_wires.rst). Three attempts moved it along the branch. Edge pins one row apart
-  (f6d76b4) read 148.7 ps before any ECO in a scratch build (runs/pin_pitch.rst); that change
-  moves the west and east pins, and no clean build of it has been made yet.
+  (f6d76b4) read 148.7 ps before any ECO in a scratch build (runs/pin_pitch.rst). That change
+  moves the west and east pins, and it is the one difference in build inputs between build 14
+  and HEAD; no clean build of it has been made yet.
 - Release 1.0 is not declared. The pin change alters the interface, so the release waits for
   one clean build of it.
 
