@@ -152,8 +152,9 @@ The test command is
 which runs `make ci`: the testbench with coverage and mutants under `signoff run --only`, the
 testbench on stepping B's patched RTL, the four-state reset check and the counter-end run on
 the RTL, the flow through global placement with its checks, and `signoff run --early` on the
-placed database. From a clean clone with an empty HOME it passed in 17 min 21 s on 5 cores at
-8a50a1a (19 min 24 s on 3 cores at 228a56f). The proofs (`tests/formal/run.sh`, three tasks, about 20 minutes on the RTL of
+placed database. From a clean clone with an empty HOME it passed in 26 min 43 s on 4 cores at
+b6ec295, with the last stages of sign-off build 14 running beside it (17 min 21 s on 5 cores at
+8a50a1a, with the machine free). The commits after b6ec295 change only records and documents. The proofs (`tests/formal/run.sh`, three tasks, about 20 minutes on the RTL of
 fee3d65, runs/formal_counters.rst) run outside CI.
 
 `make signoff` builds stepping A from its sources to GDS in build/pyr_top, runs the ECO stage
