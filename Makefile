@@ -377,7 +377,7 @@ stepping-b-synth: stepping-b-rtl
 
 $(B_WORK_DIR)/stamps/eco: $(STAMPS)/eco FORCE
 	@mkdir -p $(@D)
-	$(call stamp,flow/scripts/eco_b.tcl,Routing,$<)
+	$(call stamp,flow/scripts/eco_b.tcl flow/scripts/eco_b_route.tcl flow/scripts/eco_b_wires.tcl,Routing,$<)
 
 $(B_FINAL)/6_final.gds: $(B_WORK_DIR)/stamps/eco $(ECO_DIR)/6_final.gds
 	rm -rf $(B_FINAL)

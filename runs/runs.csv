@@ -48,3 +48,5 @@ antenna rounds on build 15's B,0633780 with eco/,2,metal-only ECO at 9facd36 (th
 held-net route of build 15's B,0633780 with eco/,2,metal-only ECO trial (1 spacing marker; router stopped with DRT-0300),,,,0,1,,signoff_build_15.rst
 sign-off build 16 A,0633780,2,two ECO rounds and signed off (PASS; --release PASS at c8d1926),0.445,0.000,0.0344,0,0,870832,signoff_build_16.rst
 sign-off build 16 B,0633780 with eco/,2,metal-only ECO and signed off (FAIL: one net over the antenna rule),0.447,0.000,0.0344,0,0,870832,signoff_build_16.rst
+held route of build 16's B (trial 1),0633780 with eco/,2,metal-only ECO trial (2 held nets released; sign-off drc failed on 2 Metal2 spacings to held patches that the hold had left out),0.445,0.000,0.0344,0,0,870832,stepping_b_held_route.rst
+held route of build 16's B (trial 2),0633780 with eco/,2,metal-only ECO trial (patches held; sign-off PASS without the locked limits; 16 nets rerouted),0.445,0.000,0.0344,0,0,870832,stepping_b_held_route.rst

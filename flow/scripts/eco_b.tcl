@@ -17,6 +17,10 @@ proc cell_snapshot {} {
 }
 set start_cells [cell_snapshot]
 
+# Every net's wires, so that the end can prove that only the changed nets' wires changed
+source $::env(FLOW_DIR)/scripts/eco_b_wires.tcl
+set start_wires [wire_snapshot]
+
 # Names without the escapes that odb keeps before brackets
 proc plain {name} {
   return [string map {\\ ""} $name]
@@ -255,9 +259,6 @@ proc term_net {change term inverted x y} {
   return [spare_gate $change sg13g2_inv [dict create A [lindex $term 0]] $x $y]
 }
 
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-
 # Half-to-even rounding
 # The tie-high input of each lane's rounding OR moves to the tie-low net of the nearest spare cluster. The
 # tie-high cell keeps its net with no load: without a net, the netlist would lose the cell, and sign-off would
@@ -455,52 +456,93 @@ foreach change {rounding overrun} {
   }
 }
 
-# Wires of every changed net are routed again
-set rerouted 0
+# Routing
+# On this database the router reroutes neighbours of the nets that it routes: in sign-off build 16, where 14
+# nets changed, sign-off counted 204 nets rerouted, clock trunks among them, and one of them, a 580 um net
+# that no change touched, had an antenna ratio of 351 on Metal2, which no diode can mend in a metal-only
+# change. So the changed nets lose their wires here and are routed in a session of their own
+# (flow/scripts/eco_b_route.tcl), which reads this layout as DEF and holds every other net, with its patch
+# rectangles, as fixed special wires. The new wires are copied back opcode by opcode, and the end proves
+# that no other net's wires changed.
 foreach name [dict keys $changed] {
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  incr rerouted
 }
-puts "ECO B: $rerouted nets to route again"
-puts $report "nets routed again: $rerouted"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_b_congestion.rpt
+puts "ECO B: [dict size $changed] nets to route again"
+puts $report "nets routed again: [dict size $changed]: [join [lsort -dictionary [lmap name [dict keys $changed] {plain $name}]] {, }]"
 
-# Detailed routing and antennas
-# No diode can be placed. The router also reroutes neighbours of the changed nets, and in sign-off build 15 it
-# gave one of them, a 580 um net that no change touched, a Metal2 run at an antenna ratio of 351. Each net
-# over the rule has its wires routed again from a new global route, with layer jumpers where the global
-# router finds one needed, for up to three rounds.
-source $::env(FLOW_DIR)/scripts/route_layers.tcl
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_b_route_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-set antenna_report $::env(REPORTS_DIR)/eco_b_antennas.log
-set antennas [check_antennas -report_file $antenna_report]
-for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
+set route_dir $::env(OBJECTS_DIR)/eco_b_route
+file delete -force $route_dir
+file mkdir $route_dir
+write_def $route_dir/patched.def
+set ::env(ECO_ROUTE_DEF) $route_dir/patched.def
+set ::env(ECO_ROUTE_NETS) $route_dir/nets.txt
+set ::env(ECO_ROUTE_WIRES) $route_dir/wires.txt
+set ::env(ECO_ROUTE_DRC) $::env(REPORTS_DIR)/eco_b_route_drc.rpt
+set ::env(ECO_ROUTE_ITERATIONS) 20
+
+# Nets named at the router's markers
+proc marker_nets {report_file} {
   set names {}
-  set log [open $antenna_report]
+  set log [open $report_file]
   foreach line [split [read $log] "\n"] {
-    if {[regexp {^Net: (\S+)} $line -> name]} { lappend names $name }
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} { continue }
+    foreach source [regexp -all -inline {net:\S+} $sources] {
+      dict set names [string range $source 4 end] 1
+    }
   }
   close $log
-  if {[llength $names] != $antennas} {
-    utl::error FLW 956 "the antenna report names [llength $names] nets, the check counted $antennas"
-  }
-  puts "ECO B: antenna round $round routes again: [join $names {, }]"
-  puts $report "antenna round $round, nets routed again: [join $names {, }]"
-  global_route -start_incremental
-  foreach name $names {
-    odb::dbWire_destroy [[$block findNet $name] getWire]
-  }
-  global_route -end_incremental
-  if {[catch {repair_antennas -jumper_only} message]} {
-    puts "ECO B: jumper repair stopped: $message"
-  }
-  detailed_route {*}$route_args
-  set antennas [check_antennas -report_file $antenna_report]
+  return [dict keys $names]
 }
+
+# A marker between a changed net and a held one can leave the router no way out, since the held net cannot
+# move: in the first trial the new route of the STATUS write strobe met a held net at the next pin of the same
+# cell. Such a held net is released, loses its wires too, and the route runs again, for up to three rounds.
+set released {}
+for {set round 1} {1} {incr round} {
+  set names [open $route_dir/nets.txt w]
+  puts $names [join [concat [dict keys $changed] $released] "\n"]
+  close $names
+  set route_log $::env(LOG_DIR)/6_0_eco_b_route_$round.log
+  puts "ECO B: route $round of the changed nets and [llength $released] released nets, log $route_log"
+  if {[catch {exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit \
+        $::env(FLOW_DIR)/scripts/eco_b_route.tcl >& $route_log} message]} {
+    utl::error FLW 957 "The route of the changed nets failed ($message); see $route_log"
+  }
+  set held_at_markers {}
+  foreach name [marker_nets $::env(ECO_ROUTE_DRC)] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [dict exists $changed $name] || $name in $released} { continue }
+    lappend held_at_markers $name
+  }
+  if {[llength $held_at_markers] == 0 || $round == 3} { break }
+  puts "ECO B: held nets at markers, released: [join $held_at_markers {, }]"
+  puts $report "route $round: held nets at markers, released: [join [lmap name $held_at_markers {plain $name}] {, }]"
+  lappend released {*}$held_at_markers
+}
+foreach name $released {
+  odb::dbWire_destroy [[$block findNet $name] getWire]
+}
+puts $report "held nets released and routed again: [llength $released]"
+
+lassign [copy_wires $::env(ECO_ROUTE_WIRES)] copied markers
+puts "ECO B: copied the wires of $copied routed nets; the router left $markers markers"
+puts $report "nets given wires: $copied; router markers: $markers"
+if {$markers > 0} {
+  utl::warn FLW 958 "The route of the changed nets left $markers router markers"
+}
+
+# Every other net keeps its wires
+set other_wires [nets_with_other_wires $start_wires [concat [dict keys $changed] $released]]
+set wires_differ [llength $other_wires]
+puts $report "other nets whose wires differ from stepping A's: $wires_differ"
+if {$wires_differ != 0} {
+  utl::error FLW 972 "$wires_differ nets that were not routed again have other wires than in stepping A's layout: [join [lrange $other_wires 0 9] {, }]"
+}
+
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_b_antennas.log]
 puts $report "antenna violations after routing: $antennas"
 if {$antennas > 0} {
   utl::warn FLW 952 "$antennas nets break the antenna rule after routing"
