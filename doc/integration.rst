@@ -297,10 +297,12 @@ horizontal lanes round half to even, and ``STATUS.INPUT_OVERRUN`` (bit 5) is set
 input is held off with data pending, and cleared by writing 1. Software that reads
 ``STATUS`` on stepping A sees bit 5 at 0.
 
-Stepping B's views of release 1.0 come from a layout that is not signed off. One net
-(``net17503``, inside the block, on no port) is over the antenna rule at a ratio of 351 against
-200 on Metal2, after B's ECO route moved it. Every other check of B passes, and its pins,
-outline and base layers equal A's.
+Stepping B's views of release 1.1 come from its signed-off layout of sign-off build 17. Its
+ECO routes only the changed nets, and the two neighbours that their route released, while every
+other wire stays as in A (*Pyramid engine specification*, Stepping B). Its pins, outline and base
+layers equal A's. The views of release 1.0 came from a layout of B that was not signed off.
+One net there (``net17503``, inside the block, on no port) broke the antenna rule at a ratio
+of 351 against 200, after B's ECO route of that release had moved it.
 
 B has its own views, built from its own final layout and sign-off run. B's sign-off holds
 its ports, pins, pin order and outline to those of A, so its LEF abstract is expected to

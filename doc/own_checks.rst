@@ -351,6 +351,18 @@ because ``pyr_top`` is one flat level with no hardened partition. Sign-off times
 block flat from its own layout, so there is no second level whose Liberty view could hide a
 path, and the whole IR-drop limit belongs to this one level.
 
+Stepping B's wire checks
+------------------------
+
+Stepping B's ECO stage routes its changed nets in a second OpenROAD session, with every
+other net held, and copies the new wires back (*Pyramid engine specification*, Stepping B).
+Two checks in ``flow/scripts/eco_b_wires.tcl`` stop the stage. One refuses a copied wire whose opcodes and
+data differ from the routed wire (FLW-0969). The other compares the wires of every net that
+was not routed again with the stage's start, and stops on any difference (FLW-0972).
+``scripts/checks/faults/eco_b_wires.tcl`` ran once on B's trial layout and its wires
+(runs/stepping_b_held_route.rst). The good copy was taken. A copy with one point moved by
+10 nm was refused. One other net that lost its wires was found, and no second net.
+
 Stepping B's own benches
 ------------------------
 

@@ -671,6 +671,9 @@ Stepping B
 
 Stepping B makes two changes with spare cells and metal only. No cell is placed or moved,
 each change is at most 30 gates, and a GDS XOR of B against A shows no change below Metal1.
+Only the changed nets are routed again. A second router session holds every other net as
+fixed wiring, and where a held net blocks the route at a pin, that net alone is released and
+routed with them.
 
 1. Half-to-even rounding in the horizontal lanes. A already forms guard, last and sticky,
    and B moves the ``halfup`` input of each lane from its tie-high net to a tie-low net. A

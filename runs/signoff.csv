@@ -19,11 +19,11 @@ pyr_top_b,core_area_um2,3.43475e+06
 pyr_top_b,die_area_um2,3.48297e+06
 pyr_top_b,excepted_endpoints,10524
 pyr_top_b,exceptions,16
-pyr_top_b,hold_slack_ns,0.034422
+pyr_top_b,hold_slack_ns,0.03437
 pyr_top_b,max_delays_ns,8
 pyr_top_b,period_ns,8.333
-pyr_top_b,power_mw,67.1158
-pyr_top_b,setup_slack_ns,0.446769
+pyr_top_b,power_mw,67.1163
+pyr_top_b,setup_slack_ns,0.445087
 pyr_top_b,synth_cells,48710
 pyr_top_b,timed_endpoints,30905
-pyr_top_b,wire_length_um,3.25165e+06
+pyr_top_b,wire_length_um,3.2517e+06

@@ -19,39 +19,25 @@ runs/pyr_top_placed.png.
 
 ## Status
 
-Release 1.0 is commit c8d1926. Stepping A is signed off and passes `signoff run --release`
-there. Stepping B is released from its best routed layout but is not signed off, because its
-metal-only ECO leaves one net over the antenna rule, a miss that three attempts did not clear
-(signoff/pending).
+Release 1.1 is the commit named in runs/signoff_build_17.rst. Both steppings are signed off
+there: `make signoff` from an empty build folder on a clean clone gave `SIGNOFF PASS` for
+stepping A and for stepping B, and `signoff run --release` passes on both. Release 1.0
+(c8d1926, tag v1.0) signed off A alone. Its B missed the antenna rule on one net.
 
-Sign-off build 16 is one `make signoff` from an empty build folder on a clean clone of 9facd36
-(runs/signoff_build_16.rst). It built stepping A from its sources to GDS with its ECO stage,
+Sign-off build 17 is one `make signoff` from an empty build folder on a clean clone of f057ef5
+(runs/signoff_build_17.rst). It built stepping A from its sources to GDS with its ECO stage,
 stepping B's metal-only ECO, both sign-off runs, every own check and the hand-off views of
 both steppings:
 
-- Stepping A: `SIGNOFF PASS`, 29 checks, and every own check passes. The clock tree meets
-  the clock-path slew limit on the routed layout before the ECO stage (148.7 ps against
-  250 ps), and the ECO stage added no clock cell. A's stages gave exactly the figures of
-  build 15, a clean build with the same inputs for A.
-- Stepping B: `SIGNOFF FAIL`, 29 checks passing and one failing, antennas. B's detailed route
-  reroutes neighbours of its 14 changed nets, and it leaves `net17503`, a 580 um net that no
-  change touches, with a Metal2 run at an antenna ratio of about 351 against 200. No diode
-  can be added in a metal-only change. Routing the net again, from a new global route, in
-  another net order or from a global route above Metal2, gave the same run each time, and
-  routing the changed nets with every other net held stopped in the router
-  (runs/signoff_build_15.rst). The miss stands in signoff/pending.
-- `signoff run --release` on build 16's folder at c8d1926: A `SIGNOFF PASS`, 30 checks with
-  the recorded figures; B `SIGNOFF FAIL`, 30 checks passing and the antenna check failing on
-  the open item.
-- The rest of B passes: equivalence with the patched RTL, the frozen placement and base
-  layers, B's bench, and the own checks on B (scan shift and four-state check of its netlist,
-  and the XOR of its base layers against A's, 0 shapes differing).
-
-What changed since build 14: the west and east pins stand one row apart (3.78 um), so the
-feedthrough's port cells sit beside their pins and the west column keeps vertical tracks for
-its clock branch (runs/pin_pitch.rst). The LEF abstract carries the antenna areas of its
-signal pins, and B's two changes have benches of their own, written from the interface
-(runs/stepping_b_bench.rst).
+- Stepping A: `SIGNOFF PASS`, and every own check passes. A's inputs have not changed since
+  build 15, and A gave build 15's and 16's figures again.
+- Stepping B: `SIGNOFF PASS`, and every own check passes. B's ECO now routes only its changed
+  nets. A second router session holds every other net, with its patch rectangles, as fixed
+  wiring, and B's wires are copied back from it. Where a held net blocks the route at a pin,
+  that net is released and routed with them (runs/stepping_b_held_route.rst). Sign-off counts
+  16 nets rerouted: the 14 changed nets and 2 released neighbours. Build 16 rerouted 204 nets
+  for the same 14 changes and left `net17503` over the antenna rule.
+- signoff/pending is empty.
 
 ## Stepping A: targets and results
 
@@ -83,24 +69,44 @@ signal pins, and B's two changes have benches of their own, written from the int
 
 Stepping B is A's final layout with two metal-only changes from spare cells: the lanes round
 half to even, and `STATUS.INPUT_OVERRUN` is a sticky bit set while the input is held off with
-data pending and cleared by writing 1 (doc/plan.rst, Stepping B). Stepping B is not signed
-off. It misses one target, the antenna rule on one net that its route disturbed, and meets the
-others of A (setup +0.447 ns, hold +0.0344 ns, IR drop 0.25%, the bench at 1,054,665 frame
-cycles, 29 of 30 and 20 of 20 mutants, all in sign-off build 16).
+data pending and cleared by writing 1 (*Pyramid engine specification*, section Stepping B).
+Stepping B is signed off in sign-off build 17. It meets every target of A (setup +0.445 ns,
+hold +0.0344 ns, IR drop 0.25%, the bench at 1,054,665 frame cycles, 29 of 30 and 20 of 20
+mutants) and its own:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Antennas | every net within the rule | `net17503` at a ratio of 351 on Metal2 against 200 (listed in signoff/pending) | sign-off build 16 |
+| Antennas | every net within the rule | clean; ECO's own check finds 0 violations | sign-off build 17 |
 | Gates for each change, from spares | <= 30 | rounding 0 gates (two spare tie-low nets), overrun 5 (four gates and one spare scan flop) | sign-off build 16 |
 | Cells placed, moved or removed | none | none moved; the reused flop is counted once removed and once added for its rename (goals bound 1 each) | sign-off build 16, `frozen` and `goals` |
 | Base layers against A | no change below Metal1 | sign-off's `frozen` passes; the own XOR finds 0 shapes differing on 256 layers | sign-off build 16, `scripts/checks/base_xor` |
-| Routing limited to the changed nets | only the changed nets | 171 nets differ from A's wires, where 14 nets changed (a weakness) | sign-off build 15, runs/signoff_build_15.rst |
+| Routing limited to the changed nets | only the changed nets | 16 nets rerouted (`frozen`): the 14 changed nets and 2 neighbours released at router markers; the ECO stage proves every other net's wires equal to A's | sign-off build 17, runs/stepping_b_held_route.rst |
 | Equivalence with the patched RTL | proved | `equiv` passes against the netlist synthesized from the patched RTL | sign-off build 16 |
 | Bench with B's expected data | passes | every run passes on the RTL and both netlists | sign-off build 16 |
 | B's two changes on their own benches | pass | 9,000 lane results and 53 overrun checks pass on B's and A's RTL | `tests/stepping_b/run.sh` |
 | Slew, capacitance, fanout | Liberty and SDC limits | none over | sign-off build 16 |
 | Spare cells | exempt | 3.61%, worst 108.2 um, 4 spares counted in use (reported, not judged) | sign-off build 16, `scripts/checks/spares --stepping b` |
 | Scan shift, four-state check and base-layer XOR on B (own checks) | pass | 12 chains of 6,092 flops shift intact; no unknown control output; 0 shapes differ below Metal1 | sign-off build 16 |
+
+## Open items and weaknesses
+
+Nothing stands in signoff/pending. These are written down as left open or not done:
+
+- The kit's extra DRC rules, its density rules and metal fill were not run in sign-off, which
+  leaves the extra rules out of a release of over 10,000 cells.
+- The proof of the input writer's frame start assumes that the arbiter is idle when the output
+  packer raises `frame_done` (runs/formal_counters.rst). A one-off bench build saw it hold on
+  46 pulses, and it is not proved.
+- The input that a narrow frame takes with the output stalled is given in the interface as a
+  lower bound of 4 rows plus the skid buffer. The counts for 32- and 64-pixel frames (54 and
+  78 beats) are measured, not derived (runs/stepping_b_bench.rst).
+- B's held route released 2 neighbours of the changed nets and routed them again, so 16 nets
+  differ from A's wiring where 14 changed.
+- In A's first ECO round, the legalizer moved one split buffer (`eco1_buffer_1`, on `net17623`)
+  243 um. Its net runs up the west SRAM stack from y = 480 to 1002 um. The halfway point
+  (y = 741 um) falls in the 20 um gap between two SRAMs, which has no rows. The nearest rows lie
+  about 240 um away, beside the load, so the buffer went there. Timing and the capacitance
+  limits pass on the final layout, and round 2 had nothing to mend.
 
 ## Cell count and outline
 
@@ -134,7 +140,7 @@ routed layout (runs/clock_branches.rst). The flow keeps the RTL-freeze core sinc
 | eco/ | Stepping B's RTL and bench changes, as patches that `make stepping-b-rtl` applies to a copy |
 | model/ | The bit-exact reference model and the cycle-level scheduling model |
 | doc/ | The specification (`plan.rst`), the interface, the integration notes and the design review |
-| flow/ | Constraints by mode, the ORFS configuration, the project's Tcl hooks, A's ECO stage (`flow/scripts/eco.tcl`), B's metal-only ECO (`flow/scripts/eco_b.tcl`), the hand-off scripts, and the pin order, supply pins and spare maps that the flow writes |
+| flow/ | Constraints by mode, the ORFS configuration, the project's Tcl hooks, A's ECO stage (`flow/scripts/eco.tcl`), B's metal-only ECO (`flow/scripts/eco_b.tcl`, with its held route in `flow/scripts/eco_b_route.tcl`), the hand-off scripts, and the pin order, supply pins and spare maps that the flow writes |
 | scripts/ | The floorplan check and the project's own layout checks |
 | signoff/ | The sign-off configurations of A (`pyr_top.toml`) and B (`pyr_top_b.toml`), the specification's limits, the IR feed points and the open items (`pending`) |
 | runs/ | The runs table, one record for each run that decided something, the layout pictures, and `signoff.csv`, which `signoff run --record` writes |
