@@ -50,3 +50,5 @@ sign-off build 16 A,0633780,2,two ECO rounds and signed off (PASS; --release PAS
 sign-off build 16 B,0633780 with eco/,2,metal-only ECO and signed off (FAIL: one net over the antenna rule),0.447,0.000,0.0344,0,0,870832,signoff_build_16.rst
 held route of build 16's B (trial 1),0633780 with eco/,2,metal-only ECO trial (2 held nets released; sign-off drc failed on 2 Metal2 spacings to held patches that the hold had left out),0.445,0.000,0.0344,0,0,870832,stepping_b_held_route.rst
 held route of build 16's B (trial 2),0633780 with eco/,2,metal-only ECO trial (patches held; sign-off PASS without the locked limits; 16 nets rerouted),0.445,0.000,0.0344,0,0,870832,stepping_b_held_route.rst
+sign-off build 17 A,0633780,2,two ECO rounds and signed off (PASS; --release at d997271 in signoff_build_17.rst),0.445,0.000,0.0344,0,0,870832,signoff_build_17.rst
+sign-off build 17 B,0633780 with eco/,2,metal-only ECO with the held route and signed off (PASS; 16 nets rerouted),0.445,0.000,0.0344,0,0,870832,signoff_build_17.rst

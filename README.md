@@ -11,18 +11,19 @@ to its east edge through two register stages on its own clock.
 
 ![Routed layout](runs/pyr_top_routed.png)
 
-The picture is the final layout of stepping A from sign-off build 16 (runs/runs.csv), drawn from
-its GDS: the two SRAM stacks (grey) at the west and east, the engine between them, and the wiring
-by layer, with Metal5 (red) carrying the line-buffer buses and the feedthrough over the SRAMs and
-TopMetal1 (violet) the supply straps. The placed layout with the spare grid is in
-runs/pyr_top_placed.png.
+The picture is the final layout of stepping A from sign-off build 16 (runs/runs.csv), whose
+database build 17 repeats byte for byte, drawn from its GDS: the two SRAM stacks (grey) at the
+west and east, the engine between them, and the wiring by layer, with Metal5 (red) carrying the
+line-buffer buses and the feedthrough over the SRAMs and TopMetal1 (violet) the supply straps.
+The placed layout with the spare grid is in runs/pyr_top_placed.png.
 
 ## Status
 
-Release 1.1 is the commit named in runs/signoff_build_17.rst. Both steppings are signed off
-there: `make signoff` from an empty build folder on a clean clone gave `SIGNOFF PASS` for
-stepping A and for stepping B, and `signoff run --release` passes on both. Release 1.0
-(c8d1926, tag v1.0) signed off A alone. Its B missed the antenna rule on one net.
+Release 1.1 is commit d997271 (tag v1.1), and both steppings are signed off there. `make
+signoff` from an empty build folder on a clean clone of f057ef5 (sign-off build 17) gave
+`SIGNOFF PASS` for stepping A and for stepping B. `signoff run --release` at d997271, which
+adds only build 17's recorded figures and documents, passes on both. Release 1.0 (c8d1926,
+tag v1.0) signed off A alone. Its B missed the antenna rule on one net.
 
 Sign-off build 17 is one `make signoff` from an empty build folder on a clean clone of f057ef5
 (runs/signoff_build_17.rst). It built stepping A from its sources to GDS with its ECO stage,
@@ -43,27 +44,27 @@ both steppings:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, func, slow corner, 5% OCV | >= 0 ns | +0.445 ns | sign-off build 16 |
-| Setup, shift, slow corner | >= 0 ns | +0.946 ns | sign-off build 16 |
-| Setup on the routed layout before the ECO stage | >= 0 ns | +0.448 ns (sign-off's parasitics, first ECO round's start) | sign-off build 16 |
-| Hold, every corner, both modes | >= 0 ns | +0.0344 ns (fast); +0.006 ns before the ECO stage | sign-off build 16 |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | none over | sign-off build 16 |
-| Clock slew at register pins, typical corner | <= 150 ps | 58.1 ps | sign-off build 16 |
-| Clock slew at every tree pin, every corner (own check) | <= 250 ps | 148.6 ps on the final layout, 148.7 ps on the routed layout before the ECO stage | sign-off build 16, `scripts/checks/clock_slew` |
-| SRAM clock lead over register leaves | 0.3 to 0.6 ns | 0.404 to 0.501 ns | sign-off build 16, `scripts/checks/clock_report` |
-| Insertion delay and skew at the registers, slow / fast | for the top's balancing | clk_core 2.358 ns, 0.407 ns / 1.051 ns, 0.166 ns; clk_fab 2.088, 0.040 / 0.928, 0.023; pclk 0.486, 0.027 / 0.209, 0.026 | sign-off build 16, `scripts/checks/clock_report` |
-| Static IR drop | <= 3% | 0.25% VDD, 0.13% VSS | sign-off build 16 |
-| DRC, LVS, antennas, routing | clean | clean on the kit's main DRC deck; its extra rules and the density rules were not run (sign-off leaves them out above 10,000 cells) | sign-off build 16 |
-| Frame of 1024 x 1024, all six levels, two lanes | <= 1,200,000 cycles | 1,054,665 cycles | sign-off build 16, bench run `workload` |
+| Setup, func, slow corner, 5% OCV | >= 0 ns | +0.445 ns | sign-off build 17 |
+| Setup, shift, slow corner | >= 0 ns | +0.946 ns | sign-off build 17 |
+| Setup on the routed layout before the ECO stage | >= 0 ns | +0.448 ns (sign-off's parasitics, first ECO round's start) | sign-off build 17 |
+| Hold, every corner, both modes | >= 0 ns | +0.0344 ns (fast); +0.006 ns before the ECO stage | sign-off build 17 |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | none over | sign-off build 17 |
+| Clock slew at register pins, typical corner | <= 150 ps | 58.1 ps | sign-off build 17 |
+| Clock slew at every tree pin, every corner (own check) | <= 250 ps | 148.6 ps on the final layout, 148.7 ps on the routed layout before the ECO stage | sign-off build 17, `scripts/checks/clock_slew` |
+| SRAM clock lead over register leaves | 0.3 to 0.6 ns | 0.404 to 0.501 ns | sign-off build 17, `scripts/checks/clock_report` |
+| Insertion delay and skew at the registers, slow / fast | for the top's balancing | clk_core 2.358 ns, 0.407 ns / 1.051 ns, 0.166 ns; clk_fab 2.088, 0.040 / 0.928, 0.023; pclk 0.486, 0.027 / 0.209, 0.026 | sign-off build 17, `scripts/checks/clock_report` |
+| Static IR drop | <= 3% | 0.25% VDD, 0.13% VSS | sign-off build 17 |
+| DRC, LVS, antennas, routing | clean | clean on the kit's main DRC deck; its extra rules and the density rules were not run (sign-off leaves them out above 10,000 cells) | sign-off build 17 |
+| Frame of 1024 x 1024, all six levels, two lanes | <= 1,200,000 cycles | 1,054,665 cycles | sign-off build 17, bench run `workload` |
 | Input wait at one pixel a cycle, two lanes | none | 0 cycles | bench runs `workload` and `sizes`; `python3 model/schedule.py` |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 (one survivor, shown unreachable by `tests/formal`) | sign-off build 16 |
-| Line and branch coverage | 90% each | 99.58% and 99.39% | sign-off build 16 |
-| Size | at most 1.5 times 38,500 logic cells | 38,126 logic cells, 48,507 cells with synthesis buffers (`synth_cells`) | sign-off build 16 |
-| Die area | <= 3,483,000 um2 | 3,482,966 um2 (2350.56 x 1481.76 um, 1.59:1) | sign-off build 16 |
-| Starting utilization | 52% | 52.1% (60.4% at sign-off, 870,832 um2 of cells) | sign-off build 16 |
-| Spare cells | >= 2% of cell area, each kind within 100 um | 3.62%, worst 85.4 um | sign-off build 16, `scripts/checks/spares` |
-| Other own checks | pass | rounding hook +2.782 ns with the tie cut; 12 scan chains of 6,092 flops shift intact; no unknown control output in the four-state netlist run; nothing on TopMetal2 | sign-off build 16 |
-| Power, typical corner, workload run | | 67.1 mW, an estimate (typical corner only, activity from a run without cell delays) | sign-off build 16 |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 (one survivor, shown unreachable by `tests/formal`) | sign-off build 17 |
+| Line and branch coverage | 90% each | 99.58% and 99.39% | sign-off build 17 |
+| Size | at most 1.5 times 38,500 logic cells | 38,126 logic cells, 48,507 cells with synthesis buffers (`synth_cells`) | sign-off build 17 |
+| Die area | <= 3,483,000 um2 | 3,482,966 um2 (2350.56 x 1481.76 um, 1.59:1) | sign-off build 17 |
+| Starting utilization | 52% | 52.1% (60.4% at sign-off, 870,832 um2 of cells) | sign-off build 17 |
+| Spare cells | >= 2% of cell area, each kind within 100 um | 3.62%, worst 85.4 um | sign-off build 17, `scripts/checks/spares` |
+| Other own checks | pass | rounding hook +2.782 ns with the tie cut; 12 scan chains of 6,092 flops shift intact; no unknown control output in the four-state netlist run; nothing on TopMetal2 | sign-off build 17 |
+| Power, typical corner, workload run | | 67.1 mW, an estimate (typical corner only, activity from a run without cell delays) | sign-off build 17 |
 
 ## Stepping B: targets and results
 
@@ -77,23 +78,25 @@ mutants) and its own:
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Antennas | every net within the rule | clean; ECO's own check finds 0 violations | sign-off build 17 |
-| Gates for each change, from spares | <= 30 | rounding 0 gates (two spare tie-low nets), overrun 5 (four gates and one spare scan flop) | sign-off build 16 |
-| Cells placed, moved or removed | none | none moved; the reused flop is counted once removed and once added for its rename (goals bound 1 each) | sign-off build 16, `frozen` and `goals` |
-| Base layers against A | no change below Metal1 | sign-off's `frozen` passes; the own XOR finds 0 shapes differing on 256 layers | sign-off build 16, `scripts/checks/base_xor` |
+| Gates for each change, from spares | <= 30 | rounding 0 gates (two spare tie-low nets), overrun 5 (four gates and one spare scan flop) | sign-off build 17 |
+| Cells placed, moved or removed | none | none moved; the reused flop is counted once removed and once added for its rename (goals bound 1 each) | sign-off build 17, `frozen` and `goals` |
+| Base layers against A | no change below Metal1 | sign-off's `frozen` passes; the own XOR finds 0 shapes differing on 256 layers | sign-off build 17, `scripts/checks/base_xor` |
 | Routing limited to the changed nets | only the changed nets | 16 nets rerouted (`frozen`): the 14 changed nets and 2 neighbours released at router markers; the ECO stage proves every other net's wires equal to A's | sign-off build 17, runs/stepping_b_held_route.rst |
-| Equivalence with the patched RTL | proved | `equiv` passes against the netlist synthesized from the patched RTL | sign-off build 16 |
-| Bench with B's expected data | passes | every run passes on the RTL and both netlists | sign-off build 16 |
+| Equivalence with the patched RTL | proved | `equiv` passes against the netlist synthesized from the patched RTL | sign-off build 17 |
+| Bench with B's expected data | passes | every run passes on the RTL and both netlists | sign-off build 17 |
 | B's two changes on their own benches | pass | 9,000 lane results and 53 overrun checks pass on B's and A's RTL | `tests/stepping_b/run.sh` |
-| Slew, capacitance, fanout | Liberty and SDC limits | none over | sign-off build 16 |
-| Spare cells | exempt | 3.61%, worst 108.2 um, 4 spares counted in use (reported, not judged) | sign-off build 16, `scripts/checks/spares --stepping b` |
-| Scan shift, four-state check and base-layer XOR on B (own checks) | pass | 12 chains of 6,092 flops shift intact; no unknown control output; 0 shapes differ below Metal1 | sign-off build 16 |
+| Slew, capacitance, fanout | Liberty and SDC limits | none over | sign-off build 17 |
+| Spare cells | exempt | 3.61%, worst 108.2 um, 4 spares counted in use (reported, not judged) | sign-off build 17, `scripts/checks/spares --stepping b` |
+| Scan shift, four-state check and base-layer XOR on B (own checks) | pass | 12 chains of 6,092 flops shift intact; no unknown control output; 0 shapes differ below Metal1 | sign-off build 17 |
 
 ## Open items and weaknesses
 
 Nothing stands in signoff/pending. These are written down as left open or not done:
 
 - The kit's extra DRC rules, its density rules and metal fill were not run in sign-off, which
-  leaves the extra rules out of a release of over 10,000 cells.
+  leaves the extra rules out of a release of over 10,000 cells. One trial run of the extra
+  rules on A's final GDS was stopped by its 3-hour time-out. By then five of their six decks
+  had finished with no marker, and the latch-up deck had not finished (runs/signoff_build_17.rst).
 - The proof of the input writer's frame start assumes that the arbiter is idle when the output
   packer raises `frame_done` (runs/formal_counters.rst). A one-off bench build saw it hold on
   46 pulses, and it is not proved.
@@ -112,7 +115,7 @@ Nothing stands in signoff/pending. These are written down as left open or not do
 
 The cell count at the first synthesis was 38,478 logic cells at two lanes, against the
 earlier estimate of 31,000, and the specification's planned size is now 38,500 cells. Sign-off
-counts 38,126 logic cells in the netlist of sign-off build 16, and 48,507 with the synthesis
+counts 38,126 logic cells in the netlist of sign-off build 17, and 48,507 with the synthesis
 buffers (`synth_cells`), which the floorplan step removes. One lane (29,976 cells) would take
 1.68 million cycles a frame and could not take one pixel a cycle, so the design stays at two
 lanes (runs/synthesis_lanes.rst).
@@ -162,15 +165,15 @@ which runs `make ci`: the testbench with coverage and mutants under `signoff run
 testbench on stepping B's patched RTL, the four-state reset check, the counter-end run and the
 benches of B's two changes (`tests/stepping_b/run.sh`, runs/stepping_b_bench.rst) on the RTL,
 the flow through global placement with its checks, and `signoff run --early` on the placed
-database. From a clean clone with an empty HOME it passed in 20 min 38 s on 6 cores at c0293db,
-with the machine otherwise free (20 min 32 s on 3 cores at f8aac23, with sign-off build 15
-beside it). The proofs (`tests/formal/run.sh`, three
+database. From a clean clone with an empty HOME it passed in 24 min 27 s on 6 cores at f057ef5,
+with sign-off build 17 beside it (20 min 38 s on 6 cores at c0293db, with the machine otherwise
+free). The proofs (`tests/formal/run.sh`, three
 tasks, about 20 minutes on the RTL of fee3d65, runs/formal_counters.rst) run outside CI.
 
 `make signoff` builds stepping A from its sources to GDS in build/pyr_top, runs the ECO stage
 on the routed layout (build/pyr_top/eco), then stepping B's metal-only ECO (build/pyr_top_b)
 beside A's sign-off run, B's sign-off run, the project's own checks (`make own-checks`) and
 the hand-off views of both steppings (`make handoff`, into build/handoff). It took 2 h 49 min
-on 8 cores for sign-off build 15, and 3 h 20 min for build 16 with trials of B's ECO running
-beside it. `make place` stops at the placed design. Every stage reruns when
+on 8 cores for sign-off build 15, and 3 h 36 min for build 17, with CI and a trial of the
+kit's extra DRC rules beside it. `make place` stops at the placed design. Every stage reruns when
 the content of its inputs changes.
