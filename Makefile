@@ -318,12 +318,13 @@ handoff:
 
 handoff-stepping: $(HANDOFF_BUILT:%=$(HANDOFF_DIR)/%) $(RECORDS)/handoff_$(HANDOFF_ONE).rst
 
-# The flow streams the GDS after it writes the database, so an older GDS is of an earlier layout.
-$(HANDOFF_DIR)/pyr_top.gds: $(HANDOFF_ODB)
+# The flow streams the GDS after it writes the database, so an older GDS is of an earlier layout. The stream
+# writer puts the time of writing into every library and structure header, so the hand-off copy gets fixed
+# times there, and a rebuild from the same layout gives the same checksum.
+$(HANDOFF_DIR)/pyr_top.gds: $(HANDOFF_ODB) scripts/gds_fixed_time.py
 	$(handoff_fresh)
 	test $(<:.odb=.gds) -nt $<
-	mkdir -p $(@D)
-	cp $(<:.odb=.gds) $@
+	python3 scripts/gds_fixed_time.py $(<:.odb=.gds) $@
 
 $(HANDOFF_DIR)/pyr_top_%.spef: $(HANDOFF_RUN)/parasitics/%.spef $(HANDOFF_ODB)
 	$(handoff_fresh)
@@ -355,9 +356,11 @@ $(HANDOFF_DIR)/pyr_top_%.sdc: flow/constraints/pyr_top_%.sdc $(HANDOFF_ODB) $(HA
 	$(call handoff_timing,sdc,$(HANDOFF_CORNERS),$<,$@) > sdc_$*.log
 
 # Worst paths and IR drop, from the sign-off run's own reports
-$(RECORDS)/handoff_$(HANDOFF_ONE).rst: $(HANDOFF_RUN)/report.json $(HANDOFF_ODB) scripts/handoff_excerpts.py
+$(RECORDS)/handoff_$(HANDOFF_ONE).rst: $(HANDOFF_RUN)/report.json $(HANDOFF_ODB) $(HANDOFF_DIR)/pyr_top.gds \
+  scripts/handoff_excerpts.py
 	$(handoff_fresh)
-	python3 scripts/handoff_excerpts.py --run $(HANDOFF_RUN) --stepping $(HANDOFF_ONE) --out $@
+	python3 scripts/handoff_excerpts.py --run $(HANDOFF_RUN) --stepping $(HANDOFF_ONE) --gds $(HANDOFF_DIR)/pyr_top.gds \
+	  --out $@
 
 # Stepping B: metal-only ECO
 # B's patched RTL is synthesized on its own for sign-off's equivalence check, and B's layout is A's final layout

@@ -322,7 +322,7 @@ the layout nor the run. The views go to ``build/handoff/a`` and ``build/handoff/
 =================================  ==========================================================
 File                               Content
 =================================  ==========================================================
-``pyr_top.gds``                    the final GDS
+``pyr_top.gds``                    the final GDS, with fixed header times (below)
 ``pyr_top.lef``                    abstract with the signal pins on their edges and layers
                                    and their antenna areas, the TopMetal1 supply pins, and
                                    Metal1 to Metal5 and TopMetal1 blocked outside the pins
@@ -335,6 +335,17 @@ File                               Content
                                    timer reads them, with every port budget tied to its
                                    reference register
 =================================  ==========================================================
+
+The stream writer puts the time of writing into the library header and into the header of
+every structure, so two GDS files streamed from the same database differ in those bytes
+alone. The hand-off copy is written by ``scripts/gds_fixed_time.py``, which sets every one of
+those times to 2000-01-01 00:00:00 and changes no other byte. The SHA-256 of the hand-off copy
+therefore covers the whole stream, every shape, cell, library name and unit included, and a
+rebuild from the same final database gives the same checksum. The run records
+*Hand-off of stepping A* and *Hand-off of stepping B* give it beside the checksums of the
+database and of the GDS that sign-off read, and the chip checks a rebuilt GDS against the
+hand-off copy's figure. The record *Hand-off GDS checksum* shows two streams of each
+stepping giving the same figure.
 
 Each model is written in an OpenROAD session that has only its own corner loaded, because
 with several corners every model gets the slow corner's clock-to-output. The hand-off trial
