@@ -6,6 +6,15 @@ LANES     ?= 2
 WORK      ?= build/pyr_top
 TIMEOUT   ?= 4h
 
+# The level that the flow rules build: pyr_top (stepping A) or pyr_top_133 (the speed grade). The grade reads
+# A's settings and then its own, and has its own constraints folder.
+LEVEL         ?= pyr_top
+LEVEL_SUFFIX  := $(patsubst pyr_top%,%,$(LEVEL))
+CONFIG_FILES  := flow/config.mk $(if $(LEVEL_SUFFIX),flow/config$(LEVEL_SUFFIX).mk)
+CONFIG        := $(lastword $(CONFIG_FILES))
+SDC_DIR       := flow/constraints$(if $(LEVEL_SUFFIX),/$(LEVEL))
+LEVEL_SIGNOFF := signoff/$(LEVEL).toml
+
 WORK_DIR := $(abspath $(WORK))
 RESULTS  := $(WORK_DIR)/results
 STAMPS   := $(WORK_DIR)/stamps
@@ -14,7 +23,7 @@ SHELL    := /bin/bash
 RTL := design.json $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 ORFS = timeout $(TIMEOUT) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_DIR) \
+  DESIGN_CONFIG=$(CURDIR)/$(CONFIG) WORK_HOME=$(WORK_DIR) \
   RESULTS_DIR=$(RESULTS) LOG_DIR=$(WORK_DIR)/logs REPORTS_DIR=$(WORK_DIR)/reports OBJECTS_DIR=$(WORK_DIR)/objects \
   NUM_CORES=$(NUM_CORES) VERILOG_TOP_PARAMS="LANES $(LANES)" \
   $(if $(VERILOG_FILES),VERILOG_FILES="$(VERILOG_FILES)") $(FLOW_ARGS)
@@ -22,7 +31,7 @@ ORFS = timeout $(TIMEOUT) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 OPENROAD = timeout $(TIMEOUT) openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 # The lines of flow/config.mk that belong to one stage
-settings = awk '/^\# (Design|Synthesis|Floorplan|Placement|Clock|Routing|Final)$$/ {keep = ($$2 == "$(1)")} keep' flow/config.mk
+settings = awk '/^\# (Design|Synthesis|Floorplan|Placement|Clock|Routing|Final)$$/ {keep = ($$2 == "$(1)")} keep' $(CONFIG_FILES)
 
 # A stage's stamp holds the hash of its inputs, and of the stage before it, and is rewritten only when that hash
 # changes, so a stage reruns on new content and never on a new date alone.
@@ -34,11 +43,11 @@ define stamp
 endef
 
 .PHONY: all synth floorplan global-place detail-place place cts global-route detail-route final eco feed-points signoff own-checks \
-  ci ci-place early timing image routed-image clean FORCE
+  ci ci-a ci-place early timing image routed-image clean FORCE
 all: eco
 
 # Synthesis
-SYNTH_INPUTS := $(if $(VERILOG_FILES),$(VERILOG_FILES),$(RTL)) flow/scripts/synth_keep.tcl flow/constraints/pyr_top_func.sdc
+SYNTH_INPUTS := $(if $(VERILOG_FILES),$(VERILOG_FILES),$(RTL)) flow/scripts/synth_keep.tcl $(SDC_DIR)/pyr_top_func.sdc
 
 $(STAMPS)/synth: FORCE
 	$(call stamp,$(SYNTH_INPUTS),Synthesis,,LANES=$(LANES))
@@ -51,7 +60,7 @@ $(RESULTS)/1_synth.v: $(STAMPS)/synth
 synth: $(RESULTS)/1_synth.v
 
 # Floorplan, scan flops, macros, keep-outs, power grid, pins and spares
-FLOORPLAN_INPUTS := flow/constraints/pyr_top_func.sdc flow/constraints/pyr_top_shift.sdc \
+FLOORPLAN_INPUTS := $(SDC_DIR)/pyr_top_func.sdc $(SDC_DIR)/pyr_top_shift.sdc \
   flow/scripts/make_tracks.tcl flow/scripts/fastroute.tcl flow/scripts/scan_replace.tcl flow/scripts/macro_place.tcl \
   flow/scripts/outline.tcl flow/scripts/floorplan_util.tcl flow/scripts/parasitics.tcl flow/scripts/pins.tcl \
   flow/scripts/keepouts.tcl flow/scripts/rows.tcl flow/scripts/pdn.tcl flow/scripts/pdn_done.tcl flow/scripts/spares.tcl
@@ -86,7 +95,7 @@ detail-place: $(RESULTS)/3_place.odb
 place: detail-place timing early
 
 # Clock trees, the SRAM clocks and repair at both corners
-CTS_INPUTS := flow/scripts/pre_cts.tcl flow/scripts/clock_branches.tcl flow/scripts/post_cts.tcl flow/scripts/tree_repair.tcl flow/scripts/sram_clock.tcl \
+CTS_INPUTS := $(if $(LEVEL_SUFFIX),flow/scripts/post_cts_133.tcl flow/scripts/sram_lead_133.tcl) flow/scripts/pre_cts.tcl flow/scripts/clock_branches.tcl flow/scripts/post_cts.tcl flow/scripts/tree_repair.tcl flow/scripts/sram_clock.tcl \
   flow/scripts/report_tree.tcl
 
 $(STAMPS)/cts: $(STAMPS)/place FORCE
@@ -130,8 +139,9 @@ final: $(RESULTS)/6_final.gds
 # The last round writes to build/pyr_top/eco.
 ECO_DIR    := $(WORK_DIR)/eco
 ECO_ROUNDS ?= 2
+ECO_SIGNOFF := build/signoff/$(if $(LEVEL_SUFFIX),$(LEVEL)_)eco_start
 ORFS_ECO = timeout $(TIMEOUT) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_DIR) \
+  DESIGN_CONFIG=$(CURDIR)/$(CONFIG) WORK_HOME=$(WORK_DIR) \
   RESULTS_DIR=$$folder LOG_DIR=$$folder/logs REPORTS_DIR=$$folder/reports OBJECTS_DIR=$(WORK_DIR)/objects \
   NUM_CORES=$(NUM_CORES) VERILOG_TOP_PARAMS="LANES $(LANES)"
 
@@ -139,13 +149,13 @@ $(STAMPS)/eco: $(STAMPS)/final FORCE
 	$(call stamp,flow/scripts/eco.tcl flow/scripts/long_wires.tcl,Routing,$<,ECO_ROUNDS=$(ECO_ROUNDS))
 
 $(ECO_DIR)/6_final.gds: $(STAMPS)/eco $(RESULTS)/6_final.gds
-	rm -rf $(WORK_DIR)/eco* build/signoff/eco_start*
+	rm -rf $(WORK_DIR)/eco* $(ECO_SIGNOFF)*
 	start=$(RESULTS); \
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	  folder=$(WORK_DIR)/eco_round$$round; \
 	  if [ $$round = $(ECO_ROUNDS) ]; then folder=$(ECO_DIR); fi; \
-	  parasitics=build/signoff/eco_start$$round; \
-	  timeout 1h signoff run signoff/pyr_top.toml --only parasitics -D layout=$$start --out $$parasitics \
+	  parasitics=$(ECO_SIGNOFF)$$round; \
+	  timeout 1h signoff run $(LEVEL_SIGNOFF) --only parasitics -D layout=$$start --out $$parasitics \
 	    -j $(NUM_CORES) || exit 1; \
 	  mkdir -p $$folder && cp $(RESULTS)/6_1_fill.sdc $$folder/ || exit 1; \
 	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_ROUND=$$round \
@@ -160,7 +170,7 @@ eco: $(ECO_DIR)/6_final.gds
 
 # Slow-corner timing of the placed design, by path class
 timing: $(RESULTS)/3_place.odb
-	cd $(WORK_DIR) && env -u PYR_TEST_FREE ODB=$< SDC=$(CURDIR)/flow/constraints/pyr_top_func.sdc \
+	cd $(WORK_DIR) && env -u PYR_TEST_FREE ODB=$< SDC=$(CURDIR)/$(SDC_DIR)/pyr_top_func.sdc \
 	  SRAM_LIB=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
 	  $(OPENROAD) $(CURDIR)/flow/scripts/report_place.tcl | tee $(WORK_DIR)/reports/place_timing.rpt
 
@@ -176,20 +186,29 @@ routed-image: $(ECO_DIR)/6_final.gds
 # Constraints and taps at every mode and corner, on the placed layout
 EARLY_ODB ?= $(RESULTS)/3_place.odb
 early: $(EARLY_ODB)
-	timeout 1h signoff run signoff/pyr_top.toml --early $< --out build/signoff_early -j $(NUM_CORES)
+	timeout 1h signoff run $(LEVEL_SIGNOFF) --early $< --out build/signoff_early$(LEVEL_SUFFIX) -j $(NUM_CORES)
 
 # What CI runs: the flow through global placement, held to its constraints in both modes, its SRAMs, its supplies
 # and its floorplan
 ci-place: $(RESULTS)/3_3_place_gp.odb
 	for mode in func shift; do \
-	  (cd $(WORK_DIR) && ODB=$< SDC=$(CURDIR)/flow/constraints/pyr_top_$$mode.sdc \
+	  (cd $(WORK_DIR) && ODB=$< SDC=$(CURDIR)/$(SDC_DIR)/pyr_top_$$mode.sdc \
 	    $(OPENROAD) $(CURDIR)/flow/scripts/ci_checks.tcl) || exit 1; \
 	done
 	cd $(WORK_DIR) && ODB=$< LEGALIZE=1 SYNTH_ODB=$(RESULTS)/1_synth.odb FLOW_CONFIG=$(CURDIR)/flow/config.mk \
 	  PIN_ORDER=$(CURDIR)/flow/pin_order.csv $(OPENROAD) $(CURDIR)/scripts/check_floorplan.tcl
 
-# Everything CI runs on a landing
+# Everything CI runs on a landing. The speed grade's flow through global placement runs beside A's checks on four
+# cores of its own.
 ci:
+	mkdir -p build
+	$(MAKE) --no-print-directory grade-ci NUM_CORES=4 > build/grade_ci.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory ci-a; status=$$?; \
+	wait $$grade || { cat build/grade_ci.log; status=1; }; \
+	tail -n 3 build/grade_ci.log; \
+	exit $$status
+
+ci-a:
 	timeout 1h signoff run signoff/pyr_top.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES)
 	$(MAKE) stepping-b-rtl
 	timeout 30m signoff run signoff/pyr_top_b.toml --only lock,design,bench -j $(NUM_CORES)
@@ -247,7 +266,7 @@ FORCE:
 # built for stepping B. The patches apply with no fuzz, so that a change to one of A's files stops the build.
 B_SOURCE := build/pyr_top_b/src
 B_STAMP  := build/pyr_top_b/stamps/rtl
-B_INPUTS := design.json $(sort $(wildcard rtl/*.sv tb/*.sv eco/*.patch))
+B_INPUTS := design.json scripts/design_copy.py $(sort $(wildcard rtl/*.sv tb/*.sv eco/*.patch))
 
 .PHONY: stepping-b-rtl
 
@@ -256,21 +275,20 @@ $(B_STAMP): FORCE
 	@sha256sum $(B_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 
-$(B_SOURCE)/design.json: $(B_STAMP)
-	rm -rf $(B_SOURCE)
-	mkdir -p $(B_SOURCE)
-	cp -r rtl tb $(B_SOURCE)/
-	for patch in $(sort $(wildcard eco/*.patch)); do \
-	  patch -d $(B_SOURCE) -p1 --fuzz=0 --no-backup-if-mismatch -i $(CURDIR)/$$patch || exit 1; \
+# $(call patched_copy,FOLDER,PATCH FOLDER,DESIGN_COPY ARGUMENTS)
+define patched_copy
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r rtl tb $(1)/
+	for patch in $(sort $(wildcard $(2)/*.patch)); do \
+	  patch -d $(1) -p1 --fuzz=0 --no-backup-if-mismatch -i $(CURDIR)/$$patch || exit 1; \
 	done
-	python3 -c 'import json, sys; \
-	  design = json.load(open("design.json")); \
-	  copy = lambda files: [sys.argv[1] + "/" + name if name.startswith(("rtl/", "tb/")) else name for name in files]; \
-	  design["files"] = copy(design["files"]); \
-	  design["bench"]["files"] = copy(design["bench"]["files"]); \
-	  design["bench"]["defines"] = design["bench"].get("defines", []) + ["PYR_STEPPING_B"]; \
-	  json.dump(design, open(sys.argv[1] + "/design.json.new", "w"), indent=2)' $(B_SOURCE)
-	mv $@.new $@
+	python3 scripts/design_copy.py $(1) $(3)
+	mv $(1)/design.json.new $(1)/design.json
+endef
+
+$(B_SOURCE)/design.json: $(B_STAMP)
+	$(call patched_copy,$(B_SOURCE),eco,--define PYR_STEPPING_B)
 
 stepping-b-rtl: $(B_SOURCE)/design.json
 
@@ -285,8 +303,13 @@ RECORDS  ?= runs
 HANDOFF_CORNERS   := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_LAYOUT_a  := $(ECO_DIR)
 HANDOFF_LAYOUT_b  := build/pyr_top_b/final
+HANDOFF_LAYOUT_133 := build/pyr_top_133/eco
 HANDOFF_SIGNOFF_a := build/signoff/pyr_top
 HANDOFF_SIGNOFF_b := build/signoff/pyr_top_b
+HANDOFF_SIGNOFF_133 := build/signoff/pyr_top_133
+HANDOFF_SDC_DIR_a := flow/constraints
+HANDOFF_SDC_DIR_b := flow/constraints
+HANDOFF_SDC_DIR_133 := flow/constraints/pyr_top_133
 
 # The rules below serve one stepping. make handoff runs itself once for each, and a list of steppings
 # defines only the first one's rules, since a name with a space in it would break every rule.
@@ -294,6 +317,7 @@ HANDOFF_ONE   = $(firstword $(STEPPING))
 HANDOFF_DIR   = $(HANDOFF)/$(HANDOFF_ONE)
 HANDOFF_ODB   = $(abspath $(HANDOFF_LAYOUT_$(HANDOFF_ONE)))/6_final.odb
 HANDOFF_RUN   = $(HANDOFF_SIGNOFF_$(HANDOFF_ONE))
+HANDOFF_SDC   = $(HANDOFF_SDC_DIR_$(HANDOFF_ONE))
 HANDOFF_SPEF  = $(HANDOFF_CORNERS:%=$(HANDOFF_RUN)/parasitics/%.spef)
 HANDOFF_VIEWS = pyr_top.lef $(HANDOFF_CORNERS:%=pyr_top_%.lib) pyr_top_func.sdc pyr_top_shift.sdc
 HANDOFF_BUILT = $(HANDOFF_VIEWS) pyr_top.gds pyr_top.v pyr_top_power.v $(HANDOFF_CORNERS:%=pyr_top_%.spef)
@@ -338,7 +362,7 @@ $(HANDOFF_DIR)/pyr_top.lef $(HANDOFF_DIR)/pyr_top.v $(HANDOFF_DIR)/pyr_top_power
 	  $(OPENROAD) $(CURDIR)/flow/scripts/handoff_views.tcl > views.log
 
 # write_timing_model counts a port's driving cell into every arc, so the models come from an SDC without one.
-$(HANDOFF_DIR)/logs/pyr_top_func_model.sdc: flow/constraints/pyr_top_func.sdc
+$(HANDOFF_DIR)/logs/pyr_top_func_model.sdc: $(HANDOFF_SDC)/pyr_top_func.sdc
 	mkdir -p $(@D)
 	sed '/set_driving_cell/d' $< > $@
 	! grep -q set_driving_cell $@
@@ -350,7 +374,7 @@ $(HANDOFF_DIR)/pyr_top_%.lib: $(HANDOFF_DIR)/logs/pyr_top_func_model.sdc $(HANDO
 	$(call handoff_timing,liberty,$*,$<,$@) > liberty_$*.log
 
 # Each mode's SDC as the timer reads it, every port budget tied to its reference register at all three corners
-$(HANDOFF_DIR)/pyr_top_%.sdc: flow/constraints/pyr_top_%.sdc $(HANDOFF_ODB) $(HANDOFF_SPEF) flow/scripts/handoff_timing.tcl
+$(HANDOFF_DIR)/pyr_top_%.sdc: $(HANDOFF_SDC)/pyr_top_%.sdc $(HANDOFF_ODB) $(HANDOFF_SPEF) flow/scripts/handoff_timing.tcl
 	$(handoff_fresh)
 	mkdir -p $(HANDOFF_DIR)/logs
 	$(call handoff_timing,sdc,$(HANDOFF_CORNERS),$<,$@) > sdc_$*.log
@@ -394,3 +418,71 @@ $(B_FINAL)/6_final.gds: $(B_WORK_DIR)/stamps/eco $(ECO_DIR)/6_final.gds
 	cp $(B_FINAL)/spare_map_b.csv flow/spare_map_b.csv
 
 stepping-b: $(B_FINAL)/6_final.gds stepping-b-synth
+
+# Speed grade pyr_top_133
+# A's RTL and testbench with every patch of grade/ applied, and design.json pointed at the copy with the grade's
+# clk_core period, flow configuration and constraints. The grade's flow is the set of rules above, run with
+# LEVEL=pyr_top_133 in build/pyr_top_133.
+G_WORK   := build/pyr_top_133
+G_SOURCE := $(G_WORK)/src
+G_STAMP  := $(G_WORK)/stamps/rtl
+G_INPUTS := design.json scripts/design_copy.py $(sort $(wildcard rtl/*.sv tb/*.sv grade/*.patch))
+G_FLOW    = $(MAKE) --no-print-directory LEVEL=pyr_top_133 WORK=$(G_WORK) \
+  VERILOG_FILES="$$(python3 -c 'import json, os; \
+  print(" ".join(os.path.abspath(name) for name in json.load(open("$(G_SOURCE)/design.json"))["files"]))')"
+
+.PHONY: grade-rtl grade-place grade-classes grade-ci grade own-checks-133
+
+$(G_STAMP): FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $(G_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+
+$(G_SOURCE)/design.json: $(G_STAMP)
+	$(call patched_copy,$(G_SOURCE),grade,--period clk_core=7.5 --flow-config flow/config_133.mk \
+	  --flow-sdc flow/constraints/pyr_top_133/pyr_top_func.sdc)
+
+grade-rtl: $(G_SOURCE)/design.json
+
+# Placed layout and its worst path of each class
+grade-place: grade-rtl
+	$(G_FLOW) detail-place
+	$(G_FLOW) grade-classes
+
+grade-classes: $(G_WORK)/results/3_place.odb
+	cd $(G_WORK) && env -u PYR_TEST_FREE ODB=$(abspath $<) SDC=$(CURDIR)/flow/constraints/pyr_top_133/pyr_top_func.sdc \
+	  SRAM_LIB=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+	  $(OPENROAD) $(CURDIR)/flow/scripts/report_classes.tcl | tee $(abspath $(G_WORK))/reports/place_classes.rpt
+
+# What CI runs of the grade
+grade-ci: grade-rtl
+	$(G_FLOW) ci-place
+	$(G_FLOW) early EARLY_ODB=$(abspath $(G_WORK))/results/3_3_place_gp.odb
+
+# The grade's final layout
+grade: grade-rtl
+	$(G_FLOW) eco
+
+# The grade's own checks, on its final layout and its sign-off run's parasitics. The SRAM lead is judged against
+# each SRAM's own capture registers by sram_lead, so clock_report gives the grade's tree figures with no window.
+G_FINAL   := $(G_WORK)/eco
+G_CHECKS  := build/checks/pyr_top_133
+G_LAYOUT  := --odb $(G_FINAL)/6_final.odb --parasitics build/signoff/pyr_top_133/parasitics \
+  --constraints flow/constraints/pyr_top_133
+
+own-checks-133:
+	status=0; \
+	timeout 2h scripts/checks/clock_slew $(G_LAYOUT) --out $(G_CHECKS)/clock_slew || status=1; \
+	timeout 2h scripts/checks/clock_slew --odb $(G_WORK)/results/6_final.odb \
+	  --parasitics build/signoff/pyr_top_133_eco_start1/parasitics --constraints flow/constraints/pyr_top_133 \
+	  --out $(G_CHECKS)/clock_slew_routed || status=1; \
+	timeout 2h scripts/checks/sram_lead $(G_LAYOUT) --out $(G_CHECKS)/sram_lead || status=1; \
+	timeout 2h scripts/checks/clock_report $(G_LAYOUT) --lead-window report --out $(G_CHECKS)/clock_report || status=1; \
+	timeout 1h scripts/checks/spares --odb $(G_FINAL)/6_final.odb --out $(G_CHECKS)/spares || status=1; \
+	timeout 1h scripts/checks/rounding_hook $(G_LAYOUT) --out $(G_CHECKS)/rounding_hook || status=1; \
+	timeout 1h scripts/checks/gds_layers --gds $(G_FINAL)/6_final.gds --odb $(G_FINAL)/6_final.odb \
+	  --out $(G_CHECKS)/gds_layers || status=1; \
+	timeout 2h scripts/checks/scan_shift --netlist $(G_FINAL)/6_final.v --chains $(G_WORK)/results/scan_chains.csv \
+	  --out $(G_CHECKS)/scan_shift || status=1; \
+	timeout 2h scripts/checks/xcheck_netlist --netlist $(G_FINAL)/6_final.v --out $(G_CHECKS)/xcheck_netlist || status=1; \
+	exit $$status

@@ -381,3 +381,180 @@ run. The run record *Stepping B's two changes on their own benches* gives its re
 bad inputs it failed on, and the one miss of its first run. On a 32-pixel frame the input
 took 54 beats with the output stalled, where the interface's section "Pixel input" gave
 exactly 40. That section now gives the four rows and the skid buffer as a lower bound.
+
+SRAM lead of the speed grade
+----------------------------
+
+At 7.5 ns the SRAM read (``B_CLK`` to ``B_DOUT`` and on to the line buffer's capture
+registers) needs about 7.8 ns at the slow corner, so every SRAM clock must lead its own
+capture registers by at least 0.5 ns there, with the derates on the unshared clock branches
+counted (the specification, section Speed grade at 133 MHz, and the design review, finding
+G1). ``clock_report`` measures the lead against the mean of all ``clk_core`` leaves, which
+hides a capture register that sits early of the mean and cancels the derates. We therefore
+time each SRAM against its own capture registers in ``scripts/checks/sram_lead``::
+
+    scripts/checks/sram_lead
+
+Its defaults are the grade's final layout (``build/pyr_top_133/eco/6_final.odb``), the
+parasitics that sign-off extracts into ``build/signoff/pyr_top_133/parasitics`` and the
+grade's constraints in ``flow/constraints/pyr_top_133`` (``--odb``, ``--parasitics`` and
+``--constraints``). One session runs at the slow corner and one at the fast corner, with the
+functional SDC, its 5% derates, propagated clocks and clock reconvergence pessimism removal
+(CRPR) on. The table goes to ``build/checks/sram_lead/sram_lead.txt`` (``--out``).
+
+For each of the eight SRAMs, OpenSTA reports the worst setup path from the SRAM's clock pins
+to every endpoint. Those endpoints are the SRAM's own capture registers. They must be exactly
+the register inputs in the fanout of its 32 ``B_DOUT`` pins, each reached from a different
+bit, and each register must be named ``u_engine.u_line_buffer.capture[*]``. Between them the
+eight SRAMs must reach every register of that name once. The figures per SRAM are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Taken as
+   * - slack
+     - the worst setup slack of the read over the SRAM's own capture registers
+   * - lead
+     - per capture register, the early arrival at its clock pin plus the path's CRPR, less the
+       late arrival at the ``B_CLK`` that launches the read, and the smallest of these. This
+       is the lead that the setup check sees.
+   * - plain lead
+     - the same without derates (each arrival midway between early and late, as
+       ``clock_report`` takes it), to the earliest capture register and to their mean
+
+The check fails when a slack is negative or a lead is under 0.5 ns at the slow corner. The
+fast corner is reported. It cannot run when the layout does not hold eight SRAMs, when an
+SRAM starts no timed path, when the SDC sets no early and late derate, when a corner's SPEF
+is missing or a net of a read path has no parasitics, or when a line that it reads is
+missing from a report.
+
+The check confirms its own figures with the timer. It reads each path from OpenSTA's JSON
+report, compares the clock arrivals with those at the pins, and reprints the worst path of
+every SRAM with ``report_checks -format full_clock_expanded``. The launch and capture clock
+times, CRPR, slack and lead read from that report must agree with the JSON within 1.5 ps,
+which is the JSON's rounding, or the check cannot run. On stepping A's final layout of
+sign-off build 17 with the grade's constraints, the worst path of ``g_sram[0]`` reads:
+
+.. code-block:: text
+
+   0.0007    2.0277 ^ u_engine.u_line_buffer.g_sram[0].g_group_a.u_sram.u_macro/B_CLK (RM_IHPSG13_2P_512x32_c2_bm_bist)
+   0.0008    9.6632 ^ u_engine.u_line_buffer.capture[241]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+  -0.2500    9.4132   clock uncertainty
+   0.0401    9.4532   clock reconvergence pessimism
+  -0.3505    9.1027   library setup time
+            -0.0951   slack (VIOLATED)
+
+The lead on that path is 9.6632 - 7.5 + 0.0401 - 2.0277 = 0.1756 ns. The smallest lead of
+that SRAM is at another register (``capture[224]``). A separate ``report_checks`` session
+to that register on the same inputs gave 9.6058 - 7.5 + 0.0627 - 2.0277 = 0.1408 ns, as the
+check has it, and with CRPR off the slack of that path fell by exactly the 0.0627 ns.
+
+Results on stepping A's layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade has no final layout yet. We ran the check twice on stepping A's final layout of
+sign-off build 17 with that build's sign-off parasitics, once with the grade's constraints
+(7.5 ns) and once with A's own (8.333 ns). The leads do not depend on the period and are the
+same in both runs. Figures are at the slow corner, in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Slack at 7.5 ns
+     - Slack at 8.333 ns
+     - Lead
+     - CRPR
+     - Plain lead, earliest
+     - Plain lead, mean
+   * - ``g_sram[0]``
+     - -0.095
+     - 0.738
+     - 0.141
+     - 0.063
+     - 0.324
+     - 0.409
+   * - ``g_sram[1]``
+     - -0.091
+     - 0.742
+     - 0.164
+     - 0.040
+     - 0.376
+     - 0.413
+   * - ``g_sram[2]``
+     - 0.150
+     - 0.983
+     - 0.169
+     - 0.040
+     - 0.379
+     - 0.417
+   * - ``g_sram[3]``
+     - 0.307
+     - 1.140
+     - 0.375
+     - 0.211
+     - 0.417
+     - 0.419
+   * - ``g_sram[4]``
+     - 0.149
+     - 0.982
+     - 0.150
+     - 0.040
+     - 0.319
+     - 0.326
+   * - ``g_sram[5]``
+     - 0.129
+     - 0.962
+     - 0.150
+     - 0.040
+     - 0.317
+     - 0.325
+   * - ``g_sram[6]``
+     - 0.234
+     - 1.066
+     - 0.259
+     - 0.040
+     - 0.380
+     - 0.417
+   * - ``g_sram[7]``
+     - 0.350
+     - 1.183
+     - 0.370
+     - 0.207
+     - 0.412
+     - 0.417
+
+Both runs fail. With the grade's constraints the reads of ``g_sram[0]`` and ``g_sram[1]``
+miss setup and all eight leads are under 0.5 ns. With A's own constraints every read keeps
+at least 0.738 ns and the leads still fail, which is expected, because A is held to the
+0.3 to 0.6 ns window of ``clock_report`` (0.404 to 0.501 ns against the register mean in
+sign-off build 17). The slacks differ by exactly the 0.833 ns of the period. Against its
+own capture registers A's lead is 0.32 to 0.42 ns without derates and 0.14 to 0.38 ns as
+the setup check sees it, so the derates on the unshared branches take up to 0.21 ns. At the
+fast corner the reads keep at least 4.574 ns at 7.5 ns, with leads of 0.056 to 0.169 ns.
+Each run took about 50 s with two threads.
+
+The check was also seen to fail on bad inputs, all with A's layout and parasitics as above.
+``scripts/checks/faults/sram_lead_constraints.py`` writes the bad constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Result
+   * - the grade's constraints, as above
+     - FAIL on two slacks and eight leads
+   * - the grade's constraints with ``set_false_path`` to the ``D`` pin of
+       ``capture[241]$_DFF_P_``, the register of the worst read (``false_path``)
+     - FAIL, ``g_sram[0]`` reaches the register untimed and has 31 timed capture registers,
+       and the register is left without an SRAM. The false path hides the worst read of
+       ``g_sram[0]`` (0.136 ns is left), and ``g_sram[1]`` still misses by 0.091 ns.
+   * - the grade's constraints without ``set_timing_derate`` (``no_derate``)
+     - cannot run, no early and late derate
+   * - a parasitics folder without the fast SPEF
+     - cannot run
+   * - the defaults, before the grade has a final layout
+     - cannot run, no layout
+
+The check has not yet run on the grade's own layout, and it has not been seen to pass.
