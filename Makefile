@@ -431,7 +431,7 @@ G_FLOW    = $(MAKE) --no-print-directory LEVEL=pyr_top_133 WORK=$(G_WORK) \
   VERILOG_FILES="$$(python3 -c 'import json, os; \
   print(" ".join(os.path.abspath(name) for name in json.load(open("$(G_SOURCE)/design.json"))["files"]))')"
 
-.PHONY: grade-rtl grade-place grade-classes grade-ci grade own-checks-133
+.PHONY: grade-rtl grade-place grade-classes grade-stage grade-ci grade own-checks-133
 
 $(G_STAMP): FORCE
 	@mkdir -p $(dir $@)
@@ -453,6 +453,10 @@ grade-classes: $(G_WORK)/results/3_place.odb
 	cd $(G_WORK) && env -u PYR_TEST_FREE ODB=$(abspath $<) SDC=$(CURDIR)/flow/constraints/pyr_top_133/pyr_top_func.sdc \
 	  SRAM_LIB=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
 	  $(OPENROAD) $(CURDIR)/flow/scripts/report_classes.tcl | tee $(abspath $(G_WORK))/reports/place_classes.rpt
+
+# One stage of the grade's flow and the stages before it, for example make grade-stage STAGE=global-route
+grade-stage: grade-rtl
+	$(G_FLOW) $(STAGE)
 
 # What CI runs of the grade
 grade-ci: grade-rtl

@@ -110,3 +110,7 @@ built = "build/pyr_top_133/results/pin_order.csv"
 [[rebuilt]]
 committed = "flow/supply_pins.csv"
 built = "build/pyr_top_133/results/supply_pins.csv"
+
+[[rebuilt]]
+committed = "flow/spare_map.csv"
+built = "build/pyr_top_133/results/spare_map.csv"

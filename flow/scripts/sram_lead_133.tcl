@@ -5,16 +5,29 @@
 set ::sram_lead_own_target 0.75
 set ::sram_lead_own_minimum 0.6
 
-# Clock pins of the registers that an SRAM's read data reaches, as the timer traces them
+# Clock pins of the registers that an SRAM's read data reaches, through buffers and inverters
 proc capture_clock_pins {inst} {
-  set paths [find_timing_paths -path_delay max -from [get_cells [$inst getName]] -group_path_count 1000 \
-    -endpoint_path_count 1]
+  set pending {}
+  foreach iterm [$inst getITerms] {
+    if {[string match B_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend pending [$iterm getNet]
+    }
+  }
   set pins {}
-  foreach path $paths {
-    set end [get_property $path endpoint]
-    if {[$end is_top_level_port]} { continue }
-    set clock [[sta::sta_to_db_inst [get_cells -of_objects $end]] findITerm CLK]
-    if {$clock ne "NULL"} { lappend pins $clock }
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} { continue }
+      set cell [$load getInst]
+      set clock [$cell findITerm CLK]
+      set master [[$cell getMaster] getName]
+      if {$clock ne "NULL"} {
+        lappend pins $clock
+      } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+        set output [$cell getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+      }
+    }
   }
   if {[llength $pins] == 0} {
     utl::error FLW 982 "no register captures the read data of [$inst getName]"
