@@ -75,7 +75,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.odb
 
 # Global placement, scan stitching, repair and detailed placement
-PLACE_INPUTS := flow/scripts/global_place_done.tcl flow/scripts/feedthrough_place.tcl flow/scripts/scan_stitch.tcl \
+PLACE_INPUTS := $(if $(LEVEL_SUFFIX),flow/scripts/detail_place_133.tcl) flow/scripts/global_place_done.tcl flow/scripts/feedthrough_place.tcl flow/scripts/scan_stitch.tcl \
   flow/scripts/supplies.tcl flow/scripts/resize_start.tcl
 
 $(STAMPS)/place: $(STAMPS)/floorplan FORCE
@@ -241,18 +241,30 @@ own-checks:
 	if [ $$spares -gt 1 ]; then status=1; else echo "Stepping B is exempt from the spare-cell figures above"; fi; \
 	exit $$status
 
-# Sign-off: the level from its sources to GDS, every check of the sign-off command in both modes and at every
-# corner, then the project's own checks. Both parts run before the verdict, so that one report holds every miss.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
-# Stepping B's metal-only ECO needs only A's final layout, so it runs beside A's sign-off run, on a few cores.
-# The hand-off views of both steppings come last, from the two sign-off runs' parasitics.
-signoff: eco feed-points
+# Sign-off: every level from its sources to GDS, every check of the sign-off command in both modes and at every
+# corner, then the project's own checks. Every part runs before the verdict, so that one report holds every miss.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures; the sign-off runs
+# go one after the other, since each renews its level's rows of that file.
+# The speed grade's flow runs beside A's from the start, on its own seven threads. Stepping B's metal-only ECO
+# needs only A's final layout, so it runs beside the sign-off runs of A and the grade, on a few cores, and the
+# grade's own checks run beside B's sign-off run. The hand-off views of every level come last, from the sign-off
+# runs' parasitics.
+signoff:
+	mkdir -p build
 	status=0; \
+	$(MAKE) --no-print-directory grade > build/grade.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory eco feed-points || status=1; \
 	$(MAKE) --no-print-directory stepping-b NUM_CORES=4 > build/stepping_b.log 2>&1 & b_build=$$!; \
 	timeout 12h signoff run signoff/pyr_top.toml --out build/signoff/pyr_top -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	wait $$grade || { tail -n 60 build/grade.log; status=1; }; \
+	timeout 12h signoff run signoff/pyr_top_133.toml --out build/signoff/pyr_top_133 -j $(GRADE_CORES) $(SIGNOFF_ARGS) \
+	  || status=1; \
 	wait $$b_build || { cat build/stepping_b.log; status=1; }; \
+	$(MAKE) --no-print-directory own-checks-133 > build/own_checks_133.log 2>&1 & grade_checks=$$!; \
 	timeout 12h signoff run signoff/pyr_top_b.toml --out build/signoff/pyr_top_b -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	wait $$grade_checks || status=1; \
+	cat build/own_checks_133.log; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
@@ -293,11 +305,11 @@ $(B_SOURCE)/design.json: $(B_STAMP)
 stepping-b-rtl: $(B_SOURCE)/design.json
 
 # Hand-off views
-# Each stepping's views are written from its final layout and the parasitics of its own sign-off run into
-# build/handoff/STEPPING: GDS, LEF abstract, Liberty at the three corners of functional mode, netlists with and
+# The views of each stepping and of the speed grade (133) are written from its final layout and the parasitics of
+# its own sign-off run into build/handoff/STEPPING: GDS, LEF abstract, Liberty at the three corners of functional mode, netlists with and
 # without supply pins, SPEF at each corner and the SDC of each mode. None of them is committed: they are built
 # again from the final layouts for each hand-off. Nothing here rebuilds a layout or reruns sign-off.
-STEPPING ?= a b
+STEPPING ?= a b 133
 HANDOFF  ?= build/handoff
 RECORDS  ?= runs
 HANDOFF_CORNERS   := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -423,11 +435,13 @@ stepping-b: $(B_FINAL)/6_final.gds stepping-b-synth
 # A's RTL and testbench with every patch of grade/ applied, and design.json pointed at the copy with the grade's
 # clk_core period, flow configuration and constraints. The grade's flow is the set of rules above, run with
 # LEVEL=pyr_top_133 in build/pyr_top_133.
+# The grade's flow runs on seven threads, beside A's eight, and its results repeat exactly only at that count.
+GRADE_CORES ?= 7
 G_WORK   := build/pyr_top_133
 G_SOURCE := $(G_WORK)/src
 G_STAMP  := $(G_WORK)/stamps/rtl
 G_INPUTS := design.json scripts/design_copy.py $(sort $(wildcard rtl/*.sv tb/*.sv grade/*.patch))
-G_FLOW    = $(MAKE) --no-print-directory LEVEL=pyr_top_133 WORK=$(G_WORK) \
+G_FLOW    = $(MAKE) --no-print-directory LEVEL=pyr_top_133 WORK=$(G_WORK) NUM_CORES=$(GRADE_CORES) \
   VERILOG_FILES="$$(python3 -c 'import json, os; \
   print(" ".join(os.path.abspath(name) for name in json.load(open("$(G_SOURCE)/design.json"))["files"]))')"
 

@@ -704,6 +704,62 @@ becomes a tie-low cell, and ``u_round_any`` and ``u_increment`` stay as they are
 A third patch adds the bench's checks of the overrun bit. B is proved equivalent to the
 patched RTL and meets every target of A except the spare-cell figures.
 
+Speed grade at 133 MHz
+----------------------
+
+The speed grade ``pyr_top_133`` is stepping A closed at a ``clk_core`` period of 7.5 ns
+(133.3 MHz), so that the chip can take it in A's place without a change to the floorplan.
+It has A's function, outline, core, pins, pin order, SRAM places, power grid and spare
+clusters, and B's two hooks (the lanes' rounding tie and the reserved status bit) stay as
+in A. ``clk_fab`` and ``pclk`` keep their periods, and every clock shifts at 40 ns as in A.
+The port budgets are A's, because the neighbours' wires and pins do not get shorter with
+the clock. A frame still takes at most 1.2 million cycles at two lanes, which is 9.0 ms at
+133 MHz.
+
+==============  ==========================  ============================================
+Clock           Functional period           Setup / hold uncertainty
+==============  ==========================  ============================================
+``clk_core``    7.5 ns (133.3 MHz)          250 / 50 ps
+``clk_fab``     10.0 ns                     300 / 50 ps
+``pclk``        20.0 ns                     600 / 50 ps
+==============  ==========================  ============================================
+
+Uncertainty and the 5% derates do not scale with the period, so every ``clk_core`` path
+loses exactly 0.833 ns against A. In A's sign-off setup report at the slow corner, 21
+``clk_core`` endpoints had less than 0.9 ns of slack, and those make the grade's first work
+list: the arbiter's fit and blocking terms (+0.445 to +0.657 ns, all from a level's row
+count), the vertical filter's column sums (+0.663 to +0.862 ns), the line buffer's capture
+registers behind SRAMs 0 and 1 (+0.774 to +0.784 ns) and the arbiter's advanced row position
+(+0.859 and +0.890 ns).
+
+The grade's sources are A's RTL with the patches in ``grade/`` applied to a copy (``make
+grade-rtl`` writes it to ``build/pyr_top_133/src``). A patch changes the logic for timing
+only. It keeps every register and its value in every cycle, and so every behaviour that the
+interface gives at the ports and registers, and the arbiter loop stays within two cycles.
+
+1. The arbiter's room term. In A, a level's row count decides the chain head, the chain head
+   selects a cost that is taken off the room, and the room is compared with each level's
+   cost, all in one cycle. The deadline, the backlog and the costs are registers that no row
+   count feeds, so the patch compares each level's cost with the room for every possible
+   chain head beside the slot terms, and the chain head only selects the result.
+   ``tests/grade/run.sh`` proves the patched arbiter equal to A's register for register at
+   one, two and three lanes.
+
+The SRAM read needs about 7.8 ns with uncertainty (6.93 ns from ``B_CLK`` to ``B_DOUT`` at
+the slow corner with the late derate, then wire and the capture register's setup). At
+7.5 ns the SRAM clock must therefore lead its own capture registers by at least 0.5 ns at the
+slow corner, with the derates on the two unshared clock branches counted. The grade's clock
+step hangs every SRAM on the tree as in A and then moves it to an earlier tree net until its
+lead against its earliest own capture register, early derate against late, is at least
+0.6 ns (target 0.75 ns). The lead only helps the SRAM's inputs, whose setup is negative and
+whose address and data keep more than 5 ns.
+
+The constraints are A's with every figure that comes from the core period derived again.
+The reset wire and the register handshake are bounded to one core period less its setup
+uncertainty, rounded down to the half nanosecond, which is 7.0 ns (A has 8.0 ns from
+8.333 ns). The handshake's held data are read at least two synchronizer cycles after they
+settle, so the bound keeps them well ahead of their qualifier at either period.
+
 Timing budgets
 --------------
 
