@@ -35,10 +35,13 @@ proc capture_clock_pins {inst} {
   return [lsort -unique $pins]
 }
 
+# With both corners loaded, a pin's early arrival is the fast corner's. The late one is the slow corner's, and
+# every cell and wire delay of the tree carries the SDC's 0.95 and 1.05 derates, so the slow corner's early
+# arrival is taken as the late one scaled by 0.95 / 1.05.
 proc capture_reference {iterms} {
   set earliest 1e30
   foreach iterm $iterms {
-    set earliest [expr {min($earliest, [get_property [sta::find_pin [$iterm getName]] arrival_min_rise])}]
+    set earliest [expr {min($earliest, [pin_arrival $iterm] * 0.95 / 1.05)}]
   }
   return $earliest
 }

@@ -1,0 +1,58 @@
+Speed grade: first placed runs at 7.5 ns
+========================================
+
+The grade was synthesized, placed and repaired at 7.5 ns from its first run, with A's
+floorplan, settings and scripts. Synthesis with the flow's area script gave the same netlist
+size as A's at 8.333 ns (48,515 cells, 1,871,763 um2 before buffering), so the shorter period
+had to be met by the patches, the SRAM clocks and repair. The built pin order, supply pins
+and spare map equalled A's committed files.
+
+The work list came from A's sign-off setup report at the slow corner (sign-off build 17),
+where 21 ``clk_core`` endpoints had less than 0.9 ns of slack. The worst, +0.445 ns, ran from
+``g_level[2].row_count[4]`` through about 40 gates to ``blocking_q[3]``, so the arbiter loop
+was about -0.39 ns at 7.5 ns before any change. The run ``grade place 1`` placed A's RTL at
+7.5 ns, and ``grade place 3`` placed the RTL with the arbiter patch (``grade/``), after the
+detailed-placement hook had set one ``clk_fab`` flop back into the east column. Both were
+timed by ``flow/scripts/report_classes.tcl`` at the slow corner with the SDC's 5% derates,
+placement parasitics and ideal clocks, so the figures are estimates:
+
+======================  ===============  ===============  ==============================================
+Class                   grade place 1    grade place 3    Worst path in grade place 3
+======================  ===============  ===============  ==============================================
+Arbiter loop            +0.127           +0.750           ``grant_level[1]`` to ``staged_last``
+SRAM read               -0.223           -0.015           ``g_sram[5]`` ``B_DOUT[31]`` to ``capture[95]``
+SRAM write              +5.365           +5.290           read enable register to ``B_MEN``
+Capture to filter       +3.790           +3.412           ``captured[3]`` to ``operand_held[99]``
+Vertical filter         +0.772           +1.062           ``pixel_index[2]`` to ``plan[9]``
+Horizontal lane         +1.298           +1.340           ``tap_value[25]`` to ``partial_sum[9]``
+Clock gate enables      +2.414           +2.105           ``write_row[0]`` to a line-buffer write gate
+Output packer           +3.484           +3.833           reset synchronizer to ``frame_done``
+m_axis_tready to gate   +2.450           +1.900           ``m_axis_tready`` to ``u_out_gate``
+Input ports             +2.929           +2.917           ``rst_fab_n`` to the feedthrough credit
+Output ports            +2.614           +2.598           TKEEP register to ``m_axis_tkeep[2]``
+Feedthrough             +3.612           +3.586           east credit stage to ``scan_out[10]``
+clk_core, all           -0.223, 29 fail  -0.015, 21 fail
+======================  ===============  ===============  ==============================================
+
+With the patch, the row counts no longer reach the fit terms through the chain head's cost,
+and the arbiter's worst path at placement moved to the grant register's phase select, at
++0.750 ns. Every failing endpoint of ``grade place 3`` is an SRAM read to a capture register.
+With ideal clocks that path has no lead. The SRAM's clock-to-output is 6.93 ns at the slow
+corner with the late derate, and the capture register's setup and the uncertainty bring it to
+about 7.5 ns, so it is met by the SRAM clock's lead once the tree is built.
+
+The first clock-tree trial (``grade cts 1``, on the placement of ``grade place 1``) was
+meant to move each SRAM clock to an earlier tree net until it led its own capture registers
+by 0.6 ns, and moved every one of them to the tree's entry net instead, with 1.08 ns on the
+SRAM's own buffer. Two faults of the step read the capture registers' arrivals too early.
+The timer-path lookup gave other clock pins than the capture registers' (a glob on names
+with brackets), and with the slow and fast corners both loaded, a pin's early arrival is
+the fast corner's. The second fault showed only in the flow (``grade cts 2``, on ``grade
+place 3``), since a trial session had loaded the slow corner alone. The registers are now
+found in the database, from the ``B_DOUT`` nets through buffers and inverters, and the slow
+corner's early arrival is taken as its late arrival scaled by the SDC's 0.95 / 1.05. In a
+session with both corners on the tree of ``grade cts 1``, the step then moved all eight SRAMs
+to tree nets near them with 0.69 to 0.80 ns of lead against their earliest own capture
+register, in 181 s.
+
+Not checked at placement: hold, the fast corner and the shift mode.
