@@ -198,8 +198,8 @@ ci-place: $(RESULTS)/3_3_place_gp.odb
 	cd $(WORK_DIR) && ODB=$< LEGALIZE=1 SYNTH_ODB=$(RESULTS)/1_synth.odb FLOW_CONFIG=$(CURDIR)/flow/config.mk \
 	  PIN_ORDER=$(CURDIR)/flow/pin_order.csv $(OPENROAD) $(CURDIR)/scripts/check_floorplan.tcl
 
-# Everything CI runs on a landing. The speed grade's flow through global placement runs beside A's checks on four
-# cores of its own.
+# Everything CI runs on a landing. The speed grade's bench and its flow through global placement run beside A's
+# checks on four cores of their own.
 ci:
 	mkdir -p build
 	$(MAKE) --no-print-directory grade-ci NUM_CORES=4 > build/grade_ci.log 2>&1 & grade=$$!; \
@@ -215,6 +215,7 @@ ci-a:
 	timeout 20m tests/xcheck/run.sh
 	timeout 20m tests/counters/run.sh
 	timeout 10m tests/stepping_b/run.sh
+	timeout 10m tests/grade/run.sh
 	$(MAKE) ci-place
 	$(MAKE) early EARLY_ODB=$(RESULTS)/3_3_place_gp.odb
 
@@ -474,6 +475,8 @@ grade-stage: grade-rtl
 
 # What CI runs of the grade
 grade-ci: grade-rtl
+	timeout 30m signoff run signoff/pyr_top_133.toml --only lock,design,bench --out build/signoff/pyr_top_133_bench \
+	  -j $(NUM_CORES)
 	$(G_FLOW) ci-place
 	$(G_FLOW) early EARLY_ODB=$(abspath $(G_WORK))/results/3_3_place_gp.odb
 

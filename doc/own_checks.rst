@@ -2,7 +2,7 @@ Own checks
 ==========
 
 Sign-off judges timing, layout, DRC, LVS and the bench, but a few of the block's targets
-are outside what it measures. Eight scripts in ``scripts/checks`` cover them on the final
+are outside what it measures. Nine scripts in ``scripts/checks`` cover them on the final
 layout. Each one runs from the project's root, prints one line ``CHECK <name> PASS|FAIL
 <figure>`` at the end, and exits with 0 on a pass, 1 on a miss and 2 when it cannot run. A
 missing file, an unread report line, a tool error or a time-out is never a pass.
@@ -42,6 +42,10 @@ committed SDC of one mode, and propagates the built tree.
    * - ``base_xor``
      - stepping B's GDS against stepping A's, flattened, on every layer below Metal1
      - any shape differs
+   * - ``sram_lead``
+     - the speed grade's SRAM read slack and clock lead against each SRAM's own capture
+       registers, derated, at slow and fast
+     - a read slack is negative or a lead is under 0.5 ns at slow
 
 The command lines, with the defaults that point at ``build/pyr_top/results`` and at
 sign-off's parasitics, are these::
@@ -57,6 +61,7 @@ sign-off's parasitics, are these::
     scripts/checks/spares --stepping b
     scripts/checks/scan_shift --netlist build/pyr_top_b/final/6_final.v --chains build/pyr_top_b/final/scan_chains.csv
     scripts/checks/xcheck_netlist --netlist build/pyr_top_b/final/6_final.v
+    make own-checks-133
 
 Each takes ``--odb``, ``--gds``, ``--netlist``, ``--chains``, ``--parasitics`` or
 ``--constraints`` as its inputs need, and ``--out`` for its scratch folder under
@@ -65,6 +70,13 @@ Each takes ``--odb``, ``--gds``, ``--netlist``, ``--chains``, ``--parasitics`` o
 with ``build/pyr_top/eco/6_final.gds`` (``--gds`` and ``--reference``). ``clock_slew`` runs
 four sessions at a time, and ``scan_shift`` builds with four jobs. ``xcheck_netlist`` reads
 ``build/pyr_top/eco/6_final.v`` and gives up after 900 s (``--timeout``).
+
+``make own-checks-133`` runs every check but ``base_xor`` on the speed grade's final layout
+(``build/pyr_top_133/eco``), with the parasitics of the grade's sign-off run and its
+constraints in ``flow/constraints/pyr_top_133``. ``clock_slew`` runs there twice, on the final
+layout and on the routed layout before the grade's ECO stage. ``clock_report`` gives the
+grade's tree figures with ``--lead-window report``, which judges no lead window, because the
+grade's lead is judged by ``sram_lead`` against each SRAM's own capture registers.
 
 The last two lines run the shift and the four-state check on stepping B's final netlist (their
 scratch folders are ``build/checks/scan_shift_b`` and ``build/checks/xcheck_netlist_b``). B's
@@ -327,6 +339,12 @@ Every check was run once on a bad input. The generators are in ``scripts/checks/
      - ``move_cell.py`` (one ``sg13g2_inv_2`` of stepping A's GDS moved by one site), and no
        GDS of stepping B
      - FAIL on Activ, GatPoly, Cont and pSD; cannot run
+   * - ``sram_lead``
+     - stepping A's final layout with the grade's 7.5 ns constraints;
+       ``sram_lead_constraints.py`` with a false path on ``capture[241]``, then without the
+       derates; a parasitics folder without the fast SPEF; no grade layout
+     - FAIL, two slacks negative and every lead under 0.5 ns; FAIL, one capture register
+       untimed; cannot run; cannot run; cannot run
    * - all six
      - no ``build/pyr_top/results``
      - cannot run
