@@ -108,7 +108,7 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 
 # Global routing with repair and antenna diodes, detailed routing with antenna repair, filler cells
-ROUTE_INPUTS := flow/scripts/fastroute.tcl flow/scripts/route_layers.tcl flow/scripts/grt_repair.tcl flow/scripts/long_wires.tcl
+ROUTE_INPUTS := $(if $(LEVEL_SUFFIX),flow/scripts/grt_repair_133.tcl) flow/scripts/fastroute.tcl flow/scripts/route_layers.tcl flow/scripts/grt_repair.tcl flow/scripts/long_wires.tcl
 
 $(STAMPS)/route: $(STAMPS)/cts FORCE
 	$(call stamp,$(ROUTE_INPUTS),Routing,$<)

@@ -10,3 +10,6 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/detail_place_133.tcl
 
 # Clock
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts_133.tcl
+
+# Routing
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_repair_133.tcl
