@@ -95,7 +95,7 @@ detail-place: $(RESULTS)/3_place.odb
 place: detail-place timing early
 
 # Clock trees, the SRAM clocks and repair at both corners
-CTS_INPUTS := $(if $(LEVEL_SUFFIX),flow/scripts/post_cts_133.tcl flow/scripts/sram_lead_133.tcl) flow/scripts/pre_cts.tcl flow/scripts/clock_branches.tcl flow/scripts/post_cts.tcl flow/scripts/tree_repair.tcl flow/scripts/sram_clock.tcl \
+CTS_INPUTS := $(if $(LEVEL_SUFFIX),flow/scripts/post_cts_133.tcl flow/scripts/clock_halfway_133.tcl flow/scripts/sram_lead_133.tcl) flow/scripts/pre_cts.tcl flow/scripts/clock_branches.tcl flow/scripts/post_cts.tcl flow/scripts/tree_repair.tcl flow/scripts/sram_clock.tcl \
   flow/scripts/report_tree.tcl
 
 $(STAMPS)/cts: $(STAMPS)/place FORCE

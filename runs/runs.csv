@@ -52,3 +52,7 @@ held route of build 16's B (trial 1),0633780 with eco/,2,metal-only ECO trial (2
 held route of build 16's B (trial 2),0633780 with eco/,2,metal-only ECO trial (patches held; sign-off PASS without the locked limits; 16 nets rerouted),0.445,0.000,0.0344,0,0,870832,stepping_b_held_route.rst
 sign-off build 17 A,0633780,2,two ECO rounds and signed off (PASS; --release at d997271 in signoff_build_17.rst),0.445,0.000,0.0344,0,0,870832,signoff_build_17.rst
 sign-off build 17 B,0633780 with eco/,2,metal-only ECO with the held route and signed off (PASS; 16 nets rerouted),0.445,0.000,0.0344,0,0,870832,signoff_build_17.rst
+grade place 1,0633780 at 7.5 ns,2,detailed placement (ideal clocks; 29 SRAM-read endpoints fail),-0.223,-0.530,,,,,grade_first_placement.rst
+grade place 3,0633780 with grade/,2,detailed placement (ideal clocks; 21 SRAM-read endpoints fail),-0.015,-0.141,,,,,grade_first_placement.rst
+grade cts 1,0633780 at 7.5 ns,2,clock tree trial (every SRAM moved to the tree's entry net by a wrong lead),,,,,,,grade_first_placement.rst
+grade cts 3,0633780 with grade/,2,global route (stopped in the long-wire repair on to_dbu; clock slew 335 ps at tree buffers fed beside SRAM taps),-0.085,,0.051,0,,,grade_first_placement.rst

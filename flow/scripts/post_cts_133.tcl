@@ -1,7 +1,8 @@
-# After the tree, for the speed grade: fanout, SRAM clocks with their lead to their own capture registers,
-# constraints again, repair
+# After the tree, for the speed grade: fanout, long tree wires, SRAM clocks with their lead to their own
+# capture registers, constraints again, repair
 
 source $::env(FLOW_DIR)/scripts/tree_repair.tcl
+source $::env(FLOW_DIR)/scripts/clock_halfway_133.tcl
 source $::env(FLOW_DIR)/scripts/sram_clock.tcl
 source $::env(FLOW_DIR)/scripts/sram_lead_133.tcl
 
