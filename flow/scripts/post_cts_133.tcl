@@ -1,5 +1,5 @@
-# After the tree, for the speed grade: fanout, long tree wires, SRAM clocks with their lead to their own
-# capture registers, constraints again, repair
+# After the tree, for the speed grade: fanout, long tree wires, SRAM clocks with their lead to their own capture registers,
+# constraints again, repair
 
 source $::env(FLOW_DIR)/scripts/tree_repair.tcl
 source $::env(FLOW_DIR)/scripts/clock_halfway_133.tcl

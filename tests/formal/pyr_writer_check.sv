@@ -138,8 +138,9 @@ module pyr_writer_check (
   assign arbiter_idle = !arbiter.frame_active && !arbiter.grant_valid && !arbiter.staged_valid;
 
   // The output packer raises frame_done one cycle after the last level-6 beat of a frame is
-  // sent. That row was granted after every other row of the frame, so by then the arbiter has
-  // closed the frame. This is assumed here and not proved.
+  // sent, and by then the arbiter has closed the frame. The done_after_grants task proves this
+  // as an assertion on the register file and the whole engine from reset. That task assumes
+  // nothing that this one proves, so using it here as an assumption is not circular.
   always_comb begin
     if (frame_done)
       done_after_grants : assume (arbiter_idle && !frame_start);

@@ -1,7 +1,7 @@
 #!/bin/sh
 # Proofs on the RTL: exits 1 when a task has a counterexample, 2 when a task does not finish or cannot run
 #
-#   tests/formal/run.sh                          every task: row_middle, counters and writer
+#   tests/formal/run.sh                          every task: row_middle, counters, writer and done_after_grants
 #   FORMAL_OUT=DIR                               build folder, build/formal by default
 #   FORMAL_SBY="FILE ..."                        task files to run instead, for one task or a changed copy
 set -u
@@ -9,7 +9,7 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/formal
 out=${FORMAL_OUT:-$root/build/formal}
-tasks=${FORMAL_SBY:-"$here/row_middle.sby $here/counters.sby $here/writer.sby"}
+tasks=${FORMAL_SBY:-"$here/row_middle.sby $here/counters.sby $here/writer.sby $here/done_after_grants.sby"}
 
 cannot_run() {
   echo "FORMAL FAIL cannot run: $*"
@@ -18,14 +18,16 @@ cannot_run() {
 
 command -v sby > /dev/null || cannot_run "sby is not installed"
 command -v z3 > /dev/null || cannot_run "z3 is not installed"
+command -v yices-smt2 > /dev/null || cannot_run "yices-smt2 is not installed"
 for task in $tasks; do
   [ -f "$task" ] || cannot_run "no task file $task"
 done
 mkdir -p "$out" || cannot_run "$out is not writable"
 out=$(cd "$out" && pwd)
 
-# k-induction on z3, two steps to a clk_core cycle. sby takes the task's file paths from the
-# folder it runs in, so each task runs in its own folder.
+# k-induction, two steps to a clk_core cycle, on z3 except for done_after_grants, which runs on
+# Yices (see its task file). sby takes the task's file paths from the folder it runs in, so each
+# task runs in its own folder.
 counterexample=0
 undecided=0
 for task in $tasks; do
