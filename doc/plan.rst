@@ -1018,7 +1018,10 @@ Script                                      Checks
                                             output is unknown after reset
 ``tests/counters/run.sh``                   run counters of the bench, on the RTL
 ``tests/formal/run.sh``                     the proof that no row of the arbiter has middle
-                                            source row 4 where the top limit's compare is used
+                                            source row 4 where the top limit's compare is used,
+                                            the counter proofs, and the input writer's frame
+                                            start with the engine's proof that ``frame_done``
+                                            comes only with the arbiter idle
 ``scripts/check_floorplan.tcl``             utilization, halos, pin sides and order, macro
                                             orientation, chains and routing layers of the
                                             placed design

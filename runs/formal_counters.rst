@@ -44,16 +44,50 @@ inductive: ``FRAME_SIZE`` holds a height of 32 to 1024, the writer's ``frame_hei
 that range, ``frame_start`` comes with ``busy``, and the arbiter is idle whenever ``busy`` is 0.
 
 One assumption is not about the ports. The writer clears ``busy`` on ``frame_done``, which the
-output packer raises after the last level-6 beat of a frame. We assume that the arbiter is idle
-(no frame active, no grant, no staged row) and that ``frame_start`` is low whenever
-``frame_done`` is high. The last level-6 row is granted after every other row of its frame, so
-this should hold, but it rests on the whole filter pipeline and is not proved. A one-off bench
-build with a checker for it bound into ``pyr_engine`` saw 46 ``frame_done`` pulses in smoke,
-back_to_back, sizes, core_reset, backpressure, markers, workload, registers, coefficients,
-apb_reset and reset_minimum, all with the arbiter idle. That build was not kept.
+output packer raises after the last level-6 beat of a frame. The writer task assumes that the
+arbiter is idle (no frame active, no grant, no staged row) and that ``frame_start`` is low
+whenever ``frame_done`` is high. A one-off bench build with a checker for it bound into
+``pyr_engine`` saw 46 ``frame_done`` pulses in smoke, back_to_back, sizes, core_reset,
+backpressure, markers, workload, registers, coefficients, apb_reset and reset_minimum, all with
+the arbiter idle. That build was not kept.
 
-Note that the arbiter proof still states the two as assumptions. They are discharged by
-composing the two proofs, not by one run over the arbiter and the writer together.
+Frame done after the last grant
+-------------------------------
+
+The ``done_after_grants`` task now proves that assumption on the engine. It takes
+``pyr_core_regs`` and ``pyr_engine`` at two lanes, wired as in ``pyr_top``, with ``scan_en`` at 0
+and both resets free after the first step. The lanes and the SRAMs are read as port lists only,
+and their outputs are cut free, which lets them do more than the real units and so can hide no
+failure. The property is asserted, and so are the arbiter proof's two assumptions
+(``frame_start_idle`` and ``frame_height_range``). It closes by induction at three steps with
+these invariants:
+
+- No row is granted during the seven sizing cycles, and the level sizes follow the 1.26 step.
+- A level's last row has its source's last row as its bottom source row (checked for every
+  source height from 1 to 1024), so in the arbiter's registered terms, at the grant and at the
+  staged row, level L's last row goes ahead only once level L - 1, or the input for level 1,
+  has finished.
+- The packer's credits, its queue count and the beats in flight always add up to 4, so the
+  output queue never overflows. Without this, one frame-end beat could be read out twice and
+  give a second ``frame_done``.
+- The last level-6 row is followed through its 15 stages from the grant to ``frame_done``. It is
+  in at most one stage at a time, and while it exists ``busy`` is high, ``frame_start`` is low,
+  the input is done and every level has finished.
+
+The writer task keeps ``done_after_grants`` as an assumption, with a comment naming the task
+that proves it. That is sound because the engine task uses nothing that the writer or arbiter
+proofs establish, and the writer proof leaves ``frame_done`` free, which allows more than the
+engine does. The task runs on Yices, since z3 had not finished after 15 minutes on an earlier,
+slightly larger checker. It was also run on a copy with stepping B's ``eco/input_overrun.patch``
+and passed in 343 s.
+
+It was seen to fail on two RTL mutations in temporary copies, run through ``run.sh`` with
+``FORMAL_SBY``. With ``active_last &&`` taken out of the vertical filter's ``issue_frame_end``,
+the induction step failed on ``g_token[5].token_busy``. With the packer's ``frame_done`` raised
+on every taken beat, ``done_after_grants`` itself failed. Both are failed induction steps, not
+traces from reset, because reaching ``frame_done`` from reset takes a whole frame. Liveness is
+not proved: nothing shows that ``frame_done`` ever comes, and no reachability check shows that
+the engine can reach it within the proof.
 
 Results
 -------
@@ -66,6 +100,10 @@ other on one core each, with other proofs running on the machine:
    FORMAL PASS row_middle: proved by induction in 1138 s
    FORMAL PASS counters: proved by induction in 54 s
    FORMAL PASS writer: proved by induction in 3 s
+
+With the fourth task, ``tests/formal/run.sh`` on the RTL of release 1.1 passed all four in
+33 min 47 s, with flow runs beside it: row_middle in 1599 s, counters in 64 s, writer in 3 s
+and done_after_grants in 361 s.
 
 Both new tasks closed at the first induction step:
 

@@ -97,9 +97,9 @@ Nothing stands in signoff/pending. These are written down as left open or not do
   leaves the extra rules out of a release of over 10,000 cells. One trial run of the extra
   rules on A's final GDS was stopped by its 3-hour time-out. By then five of their six decks
   had finished with no marker, and the latch-up deck had not finished (runs/signoff_build_17.rst).
-- The proof of the input writer's frame start assumes that the arbiter is idle when the output
-  packer raises `frame_done` (runs/formal_counters.rst). A one-off bench build saw it hold on
-  46 pulses, and it is not proved.
+- The proof that `frame_done` comes only with the arbiter idle (`tests/formal`, task
+  `done_after_grants`) is an induction proof of safety at two lanes with `scan_en` at 0. It
+  does not show that `frame_done` is ever reached (runs/formal_counters.rst).
 - The input that a narrow frame takes with the output stalled is given in the interface as a
   lower bound of 4 rows plus the skid buffer. The counts for 32- and 64-pixel frames (54 and
   78 beats) are measured, not derived (runs/stepping_b_bench.rst).
