@@ -177,11 +177,11 @@ timing: $(RESULTS)/3_place.odb
 # Picture of the placed layout for runs/
 image: $(RESULTS)/3_place.odb
 	cd $(WORK_DIR) && ODB=$< BOXES=$(WORK_DIR)/reports/placed_boxes.txt $(OPENROAD) $(CURDIR)/flow/scripts/layout_dump.tcl
-	timeout 10m $(PYTHON_EXE) flow/scripts/layout_image.py $(WORK_DIR)/reports/placed_boxes.txt runs/pyr_top_placed.png
+	timeout 10m $(PYTHON_EXE) flow/scripts/layout_image.py $(WORK_DIR)/reports/placed_boxes.txt runs/$(LEVEL)_placed.png
 
 # Picture of the routed layout for runs/
 routed-image: $(ECO_DIR)/6_final.gds
-	timeout 20m $(PYTHON_EXE) flow/scripts/routed_image.py $< runs/pyr_top_routed.png
+	timeout 20m $(PYTHON_EXE) flow/scripts/routed_image.py $< runs/$(LEVEL)_routed.png
 
 # Constraints and taps at every mode and corner, on the placed layout
 EARLY_ODB ?= $(RESULTS)/3_place.odb
@@ -446,7 +446,7 @@ G_FLOW    = $(MAKE) --no-print-directory LEVEL=pyr_top_133 WORK=$(G_WORK) NUM_CO
   VERILOG_FILES="$$(python3 -c 'import json, os; \
   print(" ".join(os.path.abspath(name) for name in json.load(open("$(G_SOURCE)/design.json"))["files"]))')"
 
-.PHONY: grade-rtl grade-place grade-classes grade-stage grade-ci grade own-checks-133
+.PHONY: grade-rtl grade-place grade-classes grade-stage grade-ci grade grade-image own-checks-133
 
 $(G_STAMP): FORCE
 	@mkdir -p $(dir $@)
@@ -480,9 +480,12 @@ grade-ci: grade-rtl
 	$(G_FLOW) ci-place
 	$(G_FLOW) early EARLY_ODB=$(abspath $(G_WORK))/results/3_3_place_gp.odb
 
-# The grade's final layout
+# The grade's final layout, and its picture for runs/
 grade: grade-rtl
 	$(G_FLOW) eco
+
+grade-image:
+	$(G_FLOW) routed-image
 
 # The grade's own checks, on its final layout and its sign-off run's parasitics. The SRAM lead is judged against
 # each SRAM's own capture registers by sram_lead, so clock_report gives the grade's tree figures with no window.
