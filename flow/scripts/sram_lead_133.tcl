@@ -62,14 +62,15 @@ set ::feed_master [[ord::get_db] findMaster sg13g2_buf_16]
 
 proc remove_feed {label} {
   set block [ord::get_db_block]
-  for {set index 0} {[set inst [$block findInst sram_clock_feed_${label}_$index]] ne "NULL"} {incr index} {
+  for {set index 0} {[set inst [$block findInst sram_clock_feed_buffer_${label}_$index]] ne "NULL"} {incr index} {
     set net [[$inst findITerm X] getNet]
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
   }
 }
 
-# Chain from the tree net's driver at (x0, y0) to the SRAM's buffer input at (x1, y1), in dbu
+# Chain from the tree net's driver at (x0, y0) to the SRAM's buffer input at (x1, y1), in dbu. A net must not
+# share its name with a cell, or the SPEF reader takes the net's nodes for pins of the cell.
 proc build_feed {label net x0 y0 x1 y1 input} {
   set block [ord::get_db_block]
   remove_feed $label
@@ -77,7 +78,7 @@ proc build_feed {label net x0 y0 x1 y1 input} {
   set count [expr {max(1, int(ceil($distance / $::sram_feed_step)))}]
   if {[$input getNet] ne "NULL"} { $input disconnect }
   for {set index 0} {$index < $count} {incr index} {
-    set inst [odb::dbInst_create $block $::feed_master sram_clock_feed_${label}_$index]
+    set inst [odb::dbInst_create $block $::feed_master sram_clock_feed_buffer_${label}_$index]
     set output [odb::dbNet_create $block sram_clock_feed_${label}_$index]
     $output setSigType CLOCK
     [$inst findITerm A] connect $net
@@ -157,7 +158,7 @@ foreach sram $srams {
   set pins [capture_clock_pins $inst]
   set lead [own_lead $inst $pins]
   set net [[$buffer findITerm A] getNet]
-  set feed [$block findInst sram_clock_feed_${label}_0]
+  set feed [$block findInst sram_clock_feed_buffer_${label}_0]
   if {$feed ne "NULL"} { set net [[$feed findITerm A] getNet] }
   puts [format "%-4s %-36s %9.3f %9d %9.3f" $label [$net getName] \
     [sram_arrival $inst] [llength $pins] $lead]
