@@ -5,7 +5,8 @@ The architecture was worked through concrete cases before design work started, c
 area and pins against the floorplan, budgets across boundaries and corners, the clock and
 power plans, and the design's own hazards. Every fault below was shown with its failing
 case, and the specification carries each fix. R1 to R10 came from the first review, R11
-to R14 from a later reading of the architecture, and R15 from the first routed layout.
+to R14 from a later reading of the architecture, R15 from the first routed layout, and G1 to
+G3 from the plan of the speed grade at 133 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -197,3 +198,47 @@ to R14 from a later reading of the architecture, and R15 from the first routed l
        the routed layout before any ECO with +0.448 ns at sign-off's parasitics, and the class
        is gone from the worst paths since build 13 (runs/clock_branches.rst,
        runs/signoff_build_16.rst).
+   * - G1
+     - A's placement with ideal clocks had +0.542 ns on the SRAM read to its capture register
+       at 8.333 ns, so the read needs about 7.8 ns. At 7.5 ns and a 0.3 ns lead it is at about
+       zero, and below once the 5% derates on the unshared SRAM and capture clock branches and
+       a capture register early of the mean are counted. A lead check against the register
+       mean cannot see that.
+     - high
+     - The SRAM clock leads its own capture registers by at least 0.5 ns at the slow corner.
+       The grade's clock step moves each SRAM to an earlier tree net, through a buffer chain
+       of its own, until its lead against its earliest own capture register is 0.6 ns or
+       more, early derate against late (*Pyramid engine specification*, Speed grade at
+       133 MHz). The grade's own check ``sram_lead`` fails on the read slack to each SRAM's
+       own capture registers and on a derated lead under 0.5 ns.
+     - ``sram_lead`` failed on stepping A's final layout of sign-off build 17 read with the
+       grade's constraints (two slacks at -0.095 and -0.091 ns, leads 0.141 to 0.375 ns) and
+       on the other bad inputs of *Own checks*. On the grade's tree the clock step gave leads
+       of 0.653 to 0.785 ns (runs/grade_first_placement.rst). The check on the grade's final
+       layout and sign-off's setup at the slow corner follow with the grade's sign-off build.
+   * - G2
+     - The plan said every stage loses about 0.4 ns at 7.5 ns. Uncertainty and derates do
+       not scale, so every ``clk_core`` path loses exactly 0.833 ns. A's arbiter loop goes from
+       +0.445 to about -0.39 ns.
+     - high
+     - 0.833 ns throughout. The work list is every ``clk_core`` endpoint under about 0.9 ns in
+       A's sign-off setup report (21 endpoints), and the grade is synthesized and placed at
+       7.5 ns from its first run. The arbiter's fit terms are computed for every chain head
+       beside the slot terms (``grade/arbiter_room.patch``, proved equal to A's arbiter
+       register for register by ``tests/grade/run.sh``).
+     - Runs grade place 1 and grade place 3 record the worst path of each class at placement
+       (runs/grade_first_placement.rst). The arbiter class went from +0.127 to +0.750 ns, and
+       the only misses left were SRAM reads with ideal clocks. Sign-off's setup at the slow
+       corner follows with the grade's sign-off build.
+   * - G3
+     - The first limits scaled the ``clk_core`` port budgets with the period, to 2.97 and
+       3.375 ns. The grade keeps A's floorplan and pins, so the neighbours' wires do not get
+       shorter, and an input stage signed off with 4.28 ns inside would get 3.95 ns on the
+       chip.
+     - medium
+     - The limits keep 3.3 ns for the pixel input and 3.75 ns for the pyramid output. The path
+       from ``m_axis_tready`` to the packer's clock gate is timed at the slow corner too.
+     - The grade's SDC sets A's budgets, and its placed runs time ``m_axis_tready`` to
+       ``u_out_gate`` at the slow corner (+1.900 ns in grade place 3). Sign-off's slack check
+       with the port budgets follows with the grade's sign-off build, and the integration
+       notes give the grade's budgets.

@@ -309,15 +309,47 @@ its ports, pins, pin order and outline to those of A, so its LEF abstract is exp
 equal A's. Its timing models, SDC, netlists and SPEF are its own, and the chip must take
 those of the stepping that it builds.
 
+Speed grade pyr_top_133
+-----------------------
+
+The speed grade ``pyr_top_133`` is stepping A closed with ``clk_core`` at 7.5 ns (133.3 MHz).
+It is a drop-in for A's place on the chip. Its outline, pins, pin order, supply pins, SRAM
+places, power grid and spare clusters are A's, its sign-off holds its ports, pins, pin order
+and outline to A's final layout, and the pin order, supply pins and spare map that its flow
+writes equal A's committed files. Its function and registers are A's, so software and the
+chip's test programs need no change, and B's metal-only ECO could be applied to it later.
+
+The port budgets are A's, because the neighbours' wires and pins are A's:
+
+=======================================  ============  ==========================  ==============
+Interface                                Clock         External delay, in and out  Left inside
+=======================================  ============  ==========================  ==============
+Pixel input (``s_axis_*``)               ``clk_core``  3.3 ns                      3.95 ns
+Pyramid output (``m_axis_*``)            ``clk_core``  3.75 ns                     3.5 ns
+APB3 (``apb_*``)                         ``pclk``      7.0 ns                      12.4 ns
+Feedthrough (``ftw_*``, ``fte_*``)       ``clk_fab``   5.0 ns                      4.7 ns
+=======================================  ============  ==========================  ==============
+
+``rst_core_n`` and ``presetn`` are bounded to 7.0 ns from the pin inside the block (A has
+8.0 ns). In scan shift every clock runs at 40 ns and every port has 10 ns, as in A.
+
+What differs from A is inside the clock tree. The grade's SRAM clocks are taken from earlier
+tree nets through buffer chains of their own, so that each SRAM leads its own capture
+registers by at least 0.5 ns at the slow corner with the derates counted, where A's SRAMs led
+the register mean by 0.3 to 0.6 ns. The insertion delay, skew, lead, IR drop and worst paths of
+the grade come from its sign-off build and are given with its hand-off views.
+
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both steppings, and ``make handoff STEPPING=a`` (or
-``b``) one of them. It reads each stepping's final layout (``build/pyr_top/eco`` for A,
-``build/pyr_top_b/final`` for B) and the parasitics of that layout's own sign-off run
-(``build/signoff/pyr_top`` and ``build/signoff/pyr_top_b``). It stops unless the run's
+``make handoff`` writes the views of both steppings and of the speed grade, and ``make
+handoff STEPPING=a`` (or ``b``, or ``133``) one of them. It reads each level's final layout
+(``build/pyr_top/eco`` for A, ``build/pyr_top_b/final`` for B, ``build/pyr_top_133/eco`` for
+the grade) and the parasitics of that layout's own sign-off run (``build/signoff/pyr_top``,
+``build/signoff/pyr_top_b`` and ``build/signoff/pyr_top_133``). It stops unless the run's
 report gives the layout database with the SHA-256 that it has now, and it rebuilds neither
-the layout nor the run. The views go to ``build/handoff/a`` and ``build/handoff/b``:
+the layout nor the run. The views go to ``build/handoff/a``, ``build/handoff/b`` and
+``build/handoff/133``, the grade's SDC from its own constraints:
 
 =================================  ==========================================================
 File                               Content
