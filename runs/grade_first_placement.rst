@@ -55,4 +55,36 @@ session with both corners on the tree of ``grade cts 1``, the step then moved al
 to tree nets near them with 0.69 to 0.80 ns of lead against their earliest own capture
 register, in 181 s.
 
+Clock tree and first route
+--------------------------
+
+Run ``grade cts 3`` hung each moved SRAM buffer straight onto its earlier tree net. Its
+300 to 600 um of wire loaded that net, and the tree buffers below read up to 335 ps of clock
+slew at the slow corner, against the SDC's 250 ps. Its global route then stopped in the
+long-wire repair, in a branch of ``long_wires.tcl`` that A's layout never reaches and that
+calls ``to_dbu`` without its helpers loaded. Each moved SRAM buffer is now fed by a chain of
+``sg13g2_buf_16`` of its own, one at the tree net's driver and one for every further 450 um,
+and the grade's routing hook loads the helpers first.
+
+Run ``grade route 1`` built the tree with the feed chains. The clock step gave every SRAM
+0.660 to 0.785 ns of lead against its earliest own capture register, and the tree step's repair
+ended at +0.184 ns of setup and +0.072 ns of hold at the slow corner and +0.050 ns of hold at
+the fast one, at placement parasitics. Global routing had no overflow. Before its repair, the
+worst setup path was the arbiter's ``advanced_position[26]`` at -0.106 ns on the global
+routes, and repair ended at +0.037 ns with the flow's 0.1 ns margin, with 141 hold buffers
+mostly on SRAM data inputs at the fast corner. The long-wire repair left 2 clock nets with loads
+over the slew that the tree is built for. Detailed routing ended with no violation.
+
+Two faults then stopped that layout:
+
+- Sign-off's extraction for the first ECO round found 15 of 51,047 loaded nets without
+  parasitics, all SRAM feed nets. Each had the name of its buffer, and the SPEF reader took the
+  net's nodes (``sram_clock_feed_B3_1:22``) for pins of that cell. The buffers are now named
+  ``sram_clock_feed_buffer_*``.
+- One pin broke the antenna rule after all five rounds of diode repair: the clock pin of spare
+  flop ``g_spare[179]`` in the east column, on a 343 um Metal2 wire from its leaf buffer, at a
+  ratio of 268 against 200. Five diodes stood beside it, joined to the net above Metal2, so
+  none of them counted. After global routing, every register clock pin more than 250 um from
+  its net's driver now gets an ``sg13g2_buf_8`` beside it, whose input takes the long wire.
+
 Not checked at placement: hold, the fast corner and the shift mode.

@@ -40,6 +40,34 @@ both steppings:
   for the same 14 changes and left `net17503` over the antenna rule.
 - signoff/pending is empty.
 
+## Speed grade pyr_top_133
+
+The speed grade `pyr_top_133` is stepping A closed with `clk_core` at 7.5 ns (133.3 MHz) in A's
+outline and pins, so that the chip can take it in A's place (*Pyramid engine specification*,
+section Speed grade at 133 MHz). Its sources are A's RTL with the timing patches of `grade/`
+applied to a copy, its constraints are in `flow/constraints/pyr_top_133`, its flow is A's with
+`flow/config_133.mk`, and `signoff/pyr_top_133.toml` includes the specification's locked
+limits for it. `make signoff` builds it beside A from the start.
+
+The grade is not signed off and release 1.2 is not declared. No routed layout of the grade has
+yet passed sign-off, and one `make signoff` from an empty build folder on a clean clone, which
+builds A, B and the grade, has not been run. What stands so far:
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Bench, every run of the bench list, on the grade's RTL | passes | 17 of 17 items pass; 1,054,665 frame cycles | grade rtl checks (`signoff run --only lock,design,bench,mutants,coverage`) |
+| Frame at two lanes, input wait | <= 1,200,000 cycles, none | 1,054,665 cycles (9.0 ms at 133 MHz); 0 cycles of input wait in `python3 model/schedule.py`, whose policy the patch does not change | grade rtl checks |
+| Mutants caught | 85% and 70% | 29 of 30, 20 of 20 (A's survivor, which `tests/formal` shows unreachable) | grade rtl checks |
+| Line and branch coverage | 90% each | 99.58% and 99.39% | grade rtl checks |
+| Arbiter patch keeps every register | proved | proved register for register against A's arbiter at one, two and three lanes | `tests/grade/run.sh` |
+| Worst path of each class at placement | recorded | arbiter loop +0.750 ns, SRAM read -0.015 ns with ideal clocks (the lead comes with the tree), vertical filter +1.062 ns, `m_axis_tready` to the packer's gate +1.900 ns (estimates) | grade place 3, runs/grade_first_placement.rst |
+| SRAM lead against its own capture registers, slow | >= 0.5 ns with derates | 0.660 to 0.785 ns at the clock step, early derate against late (estimate, placement parasitics) | grade route 1 |
+
+The grade's routing runs found three faults of its own steps, now fixed in the flow: tree buffers
+fed beside the SRAM taps read up to 335 ps of clock slew, the SRAM feed nets shared their names
+with their buffers and lost their parasitics in sign-off's SPEF, and one spare flop's 343 um
+Metal2 clock wire kept an antenna ratio of 268 against 200 (runs/grade_first_placement.rst).
+
 ## Stepping A: targets and results
 
 | Target | Specification | Measured | Run |
