@@ -83,8 +83,8 @@ Two faults then stopped that layout:
   ``sram_clock_feed_buffer_*``.
 - One pin broke the antenna rule after all five rounds of diode repair: the clock pin of spare
   flop ``g_spare[179]`` in the east column, on a 343 um Metal2 wire from its leaf buffer, at a
-  ratio of 268 against 200. Five diodes stood beside it, joined to the net above Metal2, so
-  none of them counted. After global routing, every register clock pin more than 250 um from
+  ratio of 268 against 200. Five diodes stood beside it by then and the ratio did not move,
+  so they most likely join the net above Metal2, which was not looked at further. After global routing, every register clock pin more than 250 um from
   its net's driver now gets an ``sg13g2_buf_8`` beside it, whose input takes the long wire.
 
 Not checked at placement: hold, the fast corner and the shift mode.
