@@ -191,18 +191,25 @@ The test command is
     bash .ci/run
 
 which runs `make ci`: the testbench with coverage and mutants under `signoff run --only`, the
-testbench on stepping B's patched RTL, the four-state reset check, the counter-end run and the
-benches of B's two changes (`tests/stepping_b/run.sh`, runs/stepping_b_bench.rst) on the RTL,
-the flow through global placement with its checks, and `signoff run --early` on the placed
-database. From a clean clone with an empty HOME it passed in 24 min 27 s on 6 cores at f057ef5,
-with sign-off build 17 beside it (20 min 38 s on 6 cores at c0293db, with the machine otherwise
-free). The proofs (`tests/formal/run.sh`, three
-tasks, about 20 minutes on the RTL of fee3d65, runs/formal_counters.rst) run outside CI.
+testbench on stepping B's patched RTL, the four-state reset check, the counter-end run, the
+benches of B's two changes (`tests/stepping_b/run.sh`, runs/stepping_b_bench.rst) and the proof
+of the grade's arbiter patch (`tests/grade/run.sh`) on the RTL, A's flow through global
+placement with its checks, and `signoff run --early` on the placed database. Beside them, on
+four cores of its own, it runs the speed grade's bench and its flow through global placement
+with the same checks and its own `--early` run. From a clean clone with an empty HOME it passed
+in 24 min 27 s on 6 cores at f057ef5, with sign-off build 17 beside it, before the grade was
+added. The grade's part alone, without its bench, passed in a clean clone of 00f2efa. The
+proofs (`tests/formal/run.sh`, four tasks, 33 min 47 s with flow runs beside them,
+runs/formal_counters.rst) run outside CI.
 
-`make signoff` builds stepping A from its sources to GDS in build/pyr_top, runs the ECO stage
-on the routed layout (build/pyr_top/eco), then stepping B's metal-only ECO (build/pyr_top_b)
-beside A's sign-off run, B's sign-off run, the project's own checks (`make own-checks`) and
-the hand-off views of both steppings (`make handoff`, into build/handoff). It took 2 h 49 min
-on 8 cores for sign-off build 15, and 3 h 36 min for build 17, with CI and a trial of the
-kit's extra DRC rules beside it. `make place` stops at the placed design. Every stage reruns when
-the content of its inputs changes.
+`make signoff` builds stepping A from its sources to GDS in build/pyr_top and runs the ECO stage
+on the routed layout (build/pyr_top/eco), with the speed grade's flow beside it from the start
+on seven threads (build/pyr_top_133, `make grade`). Then come A's sign-off run, the grade's
+sign-off run, stepping B's metal-only ECO (build/pyr_top_b) beside those two, B's sign-off run
+with the grade's own checks (`make own-checks-133`) beside it, A's and B's own checks (`make
+own-checks`) and the hand-off views of all three levels (`make handoff`, into build/handoff).
+Without the grade it took 2 h 49 min on 8 cores for sign-off build 15, and 3 h 36 min for build
+17, with CI and a trial of the kit's extra DRC rules beside it. With the grade it has not been
+run yet. `make place` stops at the placed design, and `make grade-place` and `make grade-stage
+STAGE=global-route` stop the grade at placement and global routing. Every stage reruns when the
+content of its inputs changes.
