@@ -40,6 +40,13 @@ both steppings:
   for the same 14 changes and left `net17503` over the antenna rule.
 - signoff/pending is empty.
 
+Since release 1.1, the hand-off copy of each GDS is written with fixed header times, so that a
+rebuild from the same database repeats its SHA-256, and the hand-off records give that checksum
+beside the database's (runs/handoff_gds_checksum.rst; A e1a5032c1f376417, B fcdf4baf2dec1123).
+The engine's proof that `frame_done` comes only with the arbiter idle now discharges the
+assumption of the input writer's proof (runs/formal_counters.rst). The speed grade
+`pyr_top_133` is in progress and not signed off (below).
+
 ## Speed grade pyr_top_133
 
 The speed grade `pyr_top_133` is stepping A closed with `clk_core` at 7.5 ns (133.3 MHz) in A's
@@ -120,6 +127,9 @@ mutants) and its own:
 ## Open items and weaknesses
 
 Nothing stands in signoff/pending. These are written down as left open or not done:
+
+- The speed grade `pyr_top_133` has no signed-off layout and no `make signoff` of all three
+  levels from a clean clone, so release 1.2 is not declared (section Speed grade pyr_top_133).
 
 - The kit's extra DRC rules, its density rules and metal fill were not run in sign-off, which
   leaves the extra rules out of a release of over 10,000 cells. One trial run of the extra
