@@ -207,8 +207,9 @@ of the grade's arbiter patch (`tests/grade/run.sh`) on the RTL, A's flow through
 placement with its checks, and `signoff run --early` on the placed database. Beside them, on
 four cores of its own, it runs the speed grade's bench and its flow through global placement
 with the same checks and its own `--early` run. From a clean clone with an empty HOME it passed
-in 24 min 27 s on 6 cores at f057ef5, with sign-off build 17 beside it, before the grade was
-added. The grade's part alone, without its bench, passed in a clean clone of 00f2efa. The
+at 68bc86c in 35 min 42 s, on 6 cores for A's part and 4 for the grade's, with a seven-thread
+flow run of the grade beside it. The grade's part ended after 19 min. Before the grade was
+added it passed in 24 min 27 s on 6 cores at f057ef5, with sign-off build 17 beside it. The
 proofs (`tests/formal/run.sh`, four tasks, 33 min 47 s with flow runs beside them,
 runs/formal_counters.rst) run outside CI.
 
