@@ -87,4 +87,11 @@ Two faults then stopped that layout:
   so they most likely join the net above Metal2, which was not looked at further. After global routing, every register clock pin more than 250 um from
   its net's driver now gets an ``sg13g2_buf_8`` beside it, whose input takes the long wire.
 
+Run ``grade route 2`` repeated the tree of ``grade route 1`` exactly (the same leads and the
+same repair figures) with both fixes in. Its far-clock step, which then ran ahead of A's
+long-wire repair and took every register pin more than 250 um from its clock driver, buffered
+31 pins, and ``repair_design`` in A's repair then stopped on EST-0104, because cells made in
+the database ahead of it leave the estimator inconsistent, as ``grt_repair.tcl`` warns. The
+step now runs after A's repair and takes only spare flops more than 300 um from their driver.
+
 Not checked at placement: hold, the fast corner and the shift mode.

@@ -57,3 +57,4 @@ grade place 3,0633780 with grade/,2,detailed placement (ideal clocks; 21 SRAM-re
 grade cts 1,0633780 at 7.5 ns,2,clock tree trial (every SRAM moved to the tree's entry net by a wrong lead),,,,,,,grade_first_placement.rst
 grade cts 3,0633780 with grade/,2,global route (stopped in the long-wire repair on to_dbu; clock slew 335 ps at tree buffers fed beside SRAM taps),-0.085,,0.051,0,,,grade_first_placement.rst
 grade route 1,0633780 with grade/,2,routed and final (sign-off parasitics failed on 15 SRAM feed nets named as their buffers; 1 antenna violation at g_spare[179]),0.037,,0.050,0,0,,grade_first_placement.rst
+grade route 2,0633780 with grade/,2,global route (stopped by EST-0104 in A's long-wire repair after 31 far clock pins were buffered ahead of it),,,,0,,,grade_first_placement.rst
