@@ -97,9 +97,8 @@ step now runs after A's repair and takes only spare flops more than 300 um from 
 Run ``grade route 3`` has the step in its new place. A's long-wire repair left 2 clock nets
 with loads over the slew that the tree is built for, as in grade route 1, and the step then
 buffered 23 spare-flop clock pins. Global routing had no overflow, and detailed routing ended
-with no violation. After the first round of diode repair, 1 net still broke the antenna rule
-(10 before it). The run was still in its diode rounds when this record was written, so its
-final layout, its ECO stage and its sign-off are not part of it, and the net was not
-identified.
+with no violation. The first round of diode repair took the antenna violations from 10 to 1, and the second
+to 0. The run went on to its final layout, and its ECO stage and sign-off are not part of this
+record.
 
 Not checked at placement: hold, the fast corner and the shift mode.

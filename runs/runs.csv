@@ -58,4 +58,4 @@ grade cts 1,0633780 at 7.5 ns,2,clock tree trial (every SRAM moved to the tree's
 grade cts 3,0633780 with grade/,2,global route (stopped in the long-wire repair on to_dbu; clock slew 335 ps at tree buffers fed beside SRAM taps),-0.085,,0.051,0,,,grade_first_placement.rst
 grade route 1,0633780 with grade/,2,routed and final (sign-off parasitics failed on 15 SRAM feed nets named as their buffers; 1 antenna violation at g_spare[179]),0.037,,0.050,0,0,,grade_first_placement.rst
 grade route 2,0633780 with grade/,2,global route (stopped by EST-0104 in A's long-wire repair after 31 far clock pins were buffered ahead of it),,,,0,,,grade_first_placement.rst
-grade route 3,0633780 with grade/,2,detailed route in progress at the session's end (0 routing violations; 23 far spare-flop clock pins buffered; 1 antenna violation left after the first diode round),,,,0,0,,grade_first_placement.rst
+grade route 3,0633780 with grade/,2,detailed route (0 routing violations; 23 far spare-flop clock pins buffered; antenna violations 10 then 1 then 0 over two diode rounds; ECO stage and sign-off not run),,,,0,0,,grade_first_placement.rst

@@ -74,9 +74,9 @@ The grade's routing runs found three faults of its own steps, now fixed in the f
 fed beside the SRAM taps read up to 335 ps of clock slew, the SRAM feed nets shared their names
 with their buffers and lost their parasitics in sign-off's SPEF, and one spare flop's 343 um
 Metal2 clock wire kept an antenna ratio of 268 against 200 (runs/grade_first_placement.rst).
-The third routing run (grade route 3) routed with no violation and still had 1 net over the
-antenna rule after its first round of diode repair, and had not reached its ECO stage or
-sign-off when this was written.
+The third routing run (grade route 3) routed with no violation and no antenna violation
+after two rounds of diode repair, and had not reached its ECO stage or sign-off when this was
+written.
 
 ## Stepping A: targets and results
 
