@@ -98,7 +98,29 @@ Run ``grade route 3`` has the step in its new place. A's long-wire repair left 2
 with loads over the slew that the tree is built for, as in grade route 1, and the step then
 buffered 23 spare-flop clock pins. Global routing had no overflow, and detailed routing ended
 with no violation. The first round of diode repair took the antenna violations from 10 to 1, and the second
-to 0. The run went on to its final layout, and its ECO stage and sign-off are not part of this
-record.
+to 0. The run went on to its final layout, and its ECO stage is not part of this record.
+
+Sign-off then judged that routed layout, before any ECO, with ``signoff run
+signoff/pyr_top_133.toml --only parasitics,slack,antenna -D layout=build/pyr_top_133/results``
+(run ``grade route 3 sign-off trial``). Extraction and the antenna check passed. Slack failed on
+one hold endpoint, and setup met at every corner in both modes:
+
+.. code-block:: text
+
+   FAIL  slack        40 of 42 items passed, 121 s
+           fail hold/func/slow_1p08V_125C: -0.006153 ns (at least 0), u_engine.u_line_buffer.g_write[7].data[21]$_DFF_P_/Q to u_engine.u_line_buffer.g_sram[7].g_group_b.u_sram.u_macro/A_DIN[21]; 1 of 12465 endpoints miss, by 0.006153 ns in all
+   figures: period_ns=7.5 setup_slack_ns=0.26421 hold_slack_ns=-0.006185
+
+=====================================================  ==========  ==========================================
+Path at the slow corner, functional mode               Slack (ns)  Worst path
+=====================================================  ==========  ==========================================
+Register handshake, 7.0 ns bound                       +0.264      ``request_address[2]`` to ``response_rdata[5]``
+``clk_core``, arbiter loop (second cycle)              +0.630      ``grant_level[1]`` to ``advanced_position[26]``
+``clk_core``, SRAM read                                +0.642      ``g_sram[3]`` to ``capture[142]``
+Hold, SRAM write data                                  -0.006      ``g_write[7].data[21]`` to ``g_sram[7]`` ``A_DIN[21]``
+=====================================================  ==========  ==========================================
+
+The hold miss is the kind that the ECO stage mends on the routed layout. The rest of sign-off
+(DRC, LVS, IR drop, equivalence, the frozen pins and the own checks) was not run on it.
 
 Not checked at placement: hold, the fast corner and the shift mode.

@@ -59,3 +59,4 @@ grade cts 3,0633780 with grade/,2,global route (stopped in the long-wire repair 
 grade route 1,0633780 with grade/,2,routed and final (sign-off parasitics failed on 15 SRAM feed nets named as their buffers; 1 antenna violation at g_spare[179]),0.037,,0.050,0,0,,grade_first_placement.rst
 grade route 2,0633780 with grade/,2,global route (stopped by EST-0104 in A's long-wire repair after 31 far clock pins were buffered ahead of it),,,,0,,,grade_first_placement.rst
 grade route 3,0633780 with grade/,2,detailed route (0 routing violations; 23 far spare-flop clock pins buffered; antenna violations 10 then 1 then 0 over two diode rounds; ECO stage and sign-off not run),,,,0,0,,grade_first_placement.rst
+grade route 3 sign-off trial,0633780 with grade/,2,routed layout before the ECO stage under signoff --only parasitics slack antenna (slack FAIL on one hold endpoint; antenna and parasitics PASS),0.264,0.000,-0.006,0,0,,grade_first_placement.rst

@@ -68,6 +68,7 @@ builds A, B and the grade, has not been run. What stands so far:
 | Line and branch coverage | 90% each | 99.58% and 99.39% | grade rtl checks |
 | Arbiter patch keeps every register | proved | proved register for register against A's arbiter at one, two and three lanes | `tests/grade/run.sh` |
 | Worst path of each class at placement | recorded | arbiter loop +0.750 ns, SRAM read -0.015 ns with ideal clocks (the lead comes with the tree), vertical filter +1.062 ns, `m_axis_tready` to the packer's gate +1.900 ns (estimates) | grade place 3, runs/grade_first_placement.rst |
+| Setup and hold on the routed layout before the ECO stage, sign-off's parasitics | >= 0 ns | setup +0.264 ns (the 7.0 ns handshake bound), clk_core +0.630 ns; hold -0.006 ns at one SRAM data input, left to the ECO stage; antenna clean | grade route 3 sign-off trial (`--only parasitics,slack,antenna`) |
 | SRAM lead against its own capture registers, slow | >= 0.5 ns with derates | 0.660 to 0.785 ns at the clock step, early derate against late (estimate, placement parasitics) | grade route 1 |
 
 The grade's routing runs found three faults of its own steps, now fixed in the flow: tree buffers
@@ -75,8 +76,9 @@ fed beside the SRAM taps read up to 335 ps of clock slew, the SRAM feed nets sha
 with their buffers and lost their parasitics in sign-off's SPEF, and one spare flop's 343 um
 Metal2 clock wire kept an antenna ratio of 268 against 200 (runs/grade_first_placement.rst).
 The third routing run (grade route 3) routed with no violation and no antenna violation
-after two rounds of diode repair, and had not reached its ECO stage or sign-off when this was
-written.
+after two rounds of diode repair. Sign-off's parasitics, slack and antenna checks on that layout,
+before any ECO, met setup at every corner and missed hold by 6 ps at one endpoint. Its ECO stage
+and full sign-off have not been run.
 
 ## Stepping A: targets and results
 
