@@ -148,9 +148,12 @@ G3 from the plan of the speed grade at 133 MHz.
      - A new arbiter policy, settled in the scheduling model and built in
        ``pyr_row_arbiter``. The rows that level 1 waits for go first whatever they cost, and
        other rows must fit before the writer's deadline with 10 cycles of slack.
-     - ``python3 model/schedule.py``, with zero input wait at all 249 widths from 32 to 1024
-       (the first rule waits 133,837 cycles at 640 wide). Bench run sizes, which fails on any
-       input wait at one pixel a cycle, and passes.
+     - ``python3 model/schedule.py``, whose model of the policy gives zero input wait at all
+       249 widths from 32 to 1024 (the first rule waits 133,837 cycles at 640 wide). Bench run
+       sizes, which fails on any input wait in its three frames sent at one pixel a cycle, and
+       passes. On the RTL, frames 32 and 36 pixels wide are still held off for up to 7 cycles
+       a frame, which the interface allows (*Pyramid engine specification*, section
+       Scheduling model results).
    * - R12
      - Nothing defined how a new frame enters while the previous one is still being
        filtered. Its first rows would overwrite slots that the previous frame's bottom rows
@@ -180,10 +183,13 @@ G3 from the plan of the speed grade at 133 MHz.
        write-back, and a word is readable from the cycle after it reaches the SRAM's write
        register. This changes the architecture, so it was worked through the same way as
        the rows above: in the scheduling model first, then in the RTL.
-     - ``python3 model/schedule.py`` (no input wait at any width) and bench runs sizes and
-       workload, which compare every pixel or every row with the model. The SRAM wrapper's
-       assertion against a read and a write of one word in one cycle is part of the
-       simulated RTL in every run, outside the core reset.
+     - ``python3 model/schedule.py`` (no input wait at any width in the model) and bench runs
+       sizes and workload, which compare every pixel or every row with the model. On the RTL,
+       frames 32 and 36 pixels wide are held off for a few cycles, because a level-6 row's
+       reads wait behind the write-back of its bottom source row and delay the next level-1
+       row (*Pyramid engine specification*, section Scheduling model results). The SRAM
+       wrapper's assertion against a read and a write of one word in one cycle is part of
+       the simulated RTL in every run, outside the core reset.
    * - R15
      - On the routed layout of the frozen RTL, a line-buffer capture register in an SRAM
        channel drove about 250 fF of wire into the vertical filter's column sums, with the

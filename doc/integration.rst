@@ -21,8 +21,10 @@ Clock            Nominal                 Relation
 
 No phase or frequency relation between the clocks is assumed, and the only data crossing is
 the register handshake between ``pclk`` and ``clk_core``. Every clock must run while its
-reset is held, because the resets are cleared by counted clock edges. In scan shift every
-clock runs at 25 MHz with ``scan_en`` and ``scan_mode`` at 1.
+reset is held, because the resets are cleared by counted clock edges. Between accesses
+``pclk`` may stop, and ``clk_fab`` may stop at any time, but every clock that a reset's
+minimum length counts must run while that reset is held. In scan shift every clock runs at
+25 MHz with ``scan_en`` and ``scan_mode`` at 1.
 
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -88,7 +90,10 @@ Port budgets
 Each budget is the external delay that the chip may use on its side of the port, with the
 clock's own setup margin on top. It counts from the mean clock arrival at the block's
 registers, at every corner. The block registers every functional input and output right at
-the port, and its timing assumes a drive of sg13g2_buf_4 and a load of 10 fF on every port.
+the port, except ``m_axis_tready``. That input passes through the output packer's take and
+load terms into ``m_axis_tvalid``, the skid flag and the enables of the packer's output and
+skid clock gates, within the pyramid output's budget. The block's timing assumes a drive of
+sg13g2_buf_4 and a load of 10 fF on every port.
 
 =======================================  =====  ============  ======================
 Interface                                Edge   Clock         External delay, in and out
@@ -127,6 +132,11 @@ tails:
      - 6,088 (about 51 us at 120 MHz)
    * - Widths from 32 to 1024, height 1024
      - from 299 at 32 wide to 6,088 at 1024 wide
+
+These tails are the model's estimates and not limits. Measured on the RTL in simulation,
+from the end of the last input row to the last level-6 beat, the tail is 6,093 cycles at
+1024 x 1024, 319 at 32 x 1024 and 338 at 40 x 1024, where the model gives 6,088 and 299 for
+the first two.
 
 A source that sends 1024 x 1024 frames back to back at one pixel a cycle is therefore held
 off for about 6,100 cycles at each frame start. The bench's run ``workload`` measures a whole

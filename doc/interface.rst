@@ -86,8 +86,10 @@ What a reset of one domain alone does:
   address and data have no reset and stay stable for the whole minimum reset length. It is
   never carried out again after the reset. An access that starts in the first cycle after
   ``presetn`` rises is held in wait states until the front end leaves reset, two ``pclk``
-  edges later, and is then carried out normally. The core's registers and the engine keep
-  running. The core drops its acknowledge synchronously once it sees the APB reset.
+  edges later. It is then treated as an access that starts at that edge, which completes
+  with PSLVERR if the APB side still sees the core reset and is carried out normally
+  otherwise. The core's registers and the engine keep running. The core drops its
+  acknowledge synchronously once it sees the APB reset.
 
   A master that keeps its access on the bus through ``presetn``, against the protocol, has
   it carried out again after the reset, because the front end cannot tell it from a new one.
@@ -130,8 +132,9 @@ the leftmost in ``s_axis_tdata[7:0]``.
 The frame's width and height are those of ``FRAME_SIZE`` when the frame starts, which is
 when its TUSER beat leaves the input skid buffer with ``CTRL.ENABLE`` set and the previous
 frame finished. They hold for the whole frame in every level. A row is W/4 beats. The
-input writer takes exactly W x H pixels by count, whatever TUSER and TLAST say, and checks
-the markers against the count:
+input writer takes exactly W x H pixels by count, whatever TUSER and TLAST say. A frame
+ends at the input once its W x H pixels are taken, so a later beat is outside a frame even
+while the frame is still being filtered. The writer checks the markers against the count:
 
 - A beat with TUSER outside a frame starts a frame, when ``CTRL.ENABLE`` is 1 and the
   previous frame has finished in every level (its last level-6 beat has been sent). Until
@@ -147,9 +150,10 @@ the markers against the count:
 
 So a frame that is too short takes beats of the next frame, and the rest of that frame is
 then dropped up to its next TUSER. The engine accepts a sustained input rate of one pixel
-per ``clk_core`` cycle (one beat every four cycles) without holding it off, at two
-horizontal lanes. ``s_axis_tready`` may go low for a few cycles, which the source must allow
-for; ``STALL_COUNT`` counts those cycles.
+per ``clk_core`` cycle (one beat every four cycles) at two horizontal lanes.
+``s_axis_tready`` may go low for a few cycles. In frames 32 and 36 pixels wide it goes low
+for up to 7 cycles a frame (measured, not a guarantee), which the source must allow for.
+``STALL_COUNT`` counts those cycles.
 
 When the output is stalled, the input goes on until the store is full. With
 ``m_axis_tready`` low from a frame's start, the input takes at least four whole level-0 rows
@@ -277,8 +281,9 @@ seen in reset has 2 wait states. Addresses are byte addresses of 32-bit words;
      - RO and W1C
      - 0
      - Bit 0 ``BUSY`` (RO): set when a frame starts and cleared when its last level-6 beat
-       is sent. Bit 1 ``FRAME_DONE``: the last beat of level 6 of a frame was sent. Bit 2 ``TLAST_EARLY``. Bit 3
-       ``TLAST_MISSING``. Bit 4 ``TUSER_MID``. Bit 5 ``INPUT_OVERRUN``, in stepping B:
+       is sent. ``BUSY`` falls at the ``clk_core`` edge that sets ``FRAME_DONE``. Bit 1
+       ``FRAME_DONE``: the last beat of level 6 of a frame was sent. Bit 2 ``TLAST_EARLY``.
+       Bit 3 ``TLAST_MISSING``. Bit 4 ``TUSER_MID``. Bit 5 ``INPUT_OVERRUN``, in stepping B:
        the input was held off with data pending, in a cycle that ``STALL_COUNT`` counts.
        It reads 0 in stepping A. Bit 6 ``DISCARDED``. Writing 1 to a bit clears it; when
        the engine sets a bit in the same cycle as the write clears it, the bit stays set.
@@ -324,7 +329,9 @@ Other rules of the register file:
   time.
 - Accesses are carried out one at a time, in the order of the APB bus. Each one is carried
   out at a single ``clk_core`` edge, the same number of cycles after the bus for reads and
-  writes.
+  writes. A read returns the value that the register holds just before that edge. A
+  ``STALL_COUNT`` read at an edge that counts a held cycle, for example, returns the count
+  without it.
 - Register bits that the table does not name read 0, and bits 31:9 of a coefficient write
   are ignored.
 - ``apb_prdata`` is 0 except in the completing cycle of a read, and ``apb_pslverr`` is high

@@ -159,9 +159,11 @@ Reset           Minimum length                        Reason
 ``rst_fab_n``   2 ``clk_fab`` cycles                  both stages clear valid and credit
 ==============  ====================================  ==========================================
 
-The design itself needs less than these minimums. ``rst_core_n`` must be low for at least
-3 ``pclk`` cycles, about 45 ns at the nominal clocks, and the bench fails with a 42 ns core
-reset. ``presetn`` needs 4 ``clk_core`` cycles and ``rst_fab_n`` one ``clk_fab`` edge. The
+The design itself needs less than these minimums. ``rst_core_n`` must be low for more than
+3 ``pclk`` cycles less 2 ``clk_core`` cycles, which is 43.3 ns at the nominal clocks, and the
+bench fails with a 42 ns core reset. The APB side drops its request up to 3 ``pclk`` cycles
+after the pin falls, and the core can sample the request 2 ``clk_core`` cycles after the pin
+rises. ``presetn`` needs 4 ``clk_core`` cycles and ``rst_fab_n`` one ``clk_fab`` edge. The
 stated minimums of 160 ns and 2 ``clk_fab`` cycles therefore hold with margin, and the run
 ``reset_minimum`` tests the resets at exactly the stated lengths.
 
@@ -351,8 +353,10 @@ The first rule we had started a row of levels 2 to 6 only if it would finish bef
 level-0 row in progress ends, and granted level 1 first. That rule stalls the input at widths
 below 1024 (*Pyramid engine design review*, R11). In the scheduling model at two lanes it
 costs 133,837 cycles of input wait at 640 x 1024 and 77,242 at 1024 x 1024. The policy below
-was settled in the scheduling model ``model/schedule.py`` with zero input wait at two lanes
-for every width as its target, and ``pyr_row_arbiter`` builds the same policy.
+was settled in the scheduling model ``model/schedule.py``, where it gives zero input wait at
+two lanes for every width, and ``pyr_row_arbiter`` builds the same policy. On the RTL,
+frames 32 and 36 pixels wide are still held off for a few cycles a frame (see "Scheduling
+model results").
 
 Row arbiter policy
 ~~~~~~~~~~~~~~~~~~
@@ -411,8 +415,9 @@ Scheduling model results
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures below come from ``python3 model/schedule.py`` at commit f9777fd, which models
-the policy above with the RTL's pipeline timing (8-beat input skid buffer, 10 cycles of
-slack, 8-word column buffer). The source offers a beat every four cycles. Frame cycles run
+the policy above with the RTL's main pipeline figures (8-beat input skid buffer, 10 cycles
+of slack, 8-word column buffer). It does not reproduce the RTL cycle for cycle, as the
+narrow frames below show. The source offers a beat every four cycles. Frame cycles run
 from the first accepted pixel to the last level-6 beat, and the tail from the end of the last
 input row to that beat.
 
@@ -444,6 +449,22 @@ The tail grows with the width, from 299 cycles at 32 wide to 6,088 at 1024 wide.
 testbench measures the same frame in its run ``workload``, which prints ``FIGURE frame_cycles
 1054664``, one cycle more than the model, with zero refused input cycles and ``STALL_COUNT``
 at 0. That is 12% inside the specification's 1,200,000 cycles.
+
+Zero input wait at every width is the model's figure. The RTL of steppings A and B was
+simulated outside the bench's runs with the output always ready and a source that offers a
+beat every four cycles and, once it has fallen behind, offers each beat as soon as the one
+before is taken. At two lanes every width from 40 to 1024 at height 1024 is never held off.
+Width 32 is held off for up to 7 cycles a frame at heights 276 to 1024, and never below, and
+width 36 for at most 1 cycle a frame (36 x 1024). At three lanes a 32 x 512 frame is held
+off for 4 cycles. The model gives 0 for each of these frames.
+
+The 32 x 512 frame at two lanes shows the cause. It is held off for 7 cycles, in five runs
+of 1 to 3 cycles, one in input row 276 and four in input row 439. A level-6 row is granted
+when the writer's deadline is 4 cycles away. Its reads wait 13 cycles behind the write-back
+of its bottom source row, and the next level-1 row can only be granted behind it. That row
+starts reading 29 cycles after the writer first needs its slot, against the policy's 10
+cycles of slack, and the 8-beat skid buffer fills. Every pixel of every level is still
+right, and nothing is lost.
 
 Floorplan
 ---------
@@ -785,9 +806,12 @@ Feedthrough ports                  10.0 - 5.0 - 0.3 = 4.7 ns inside
 Feedthrough stage to stage         10.0 - 0.3 = 9.7 ns for about 2.3 mm of Metal5
 =================================  ==========================================================
 
-Every functional input goes straight into a flip-flop and every functional output comes
-straight from one. Every stage keeps about 1 ns of its period after synthesis for scan
-multiplexers, wire and OCV.
+Every functional input but ``m_axis_tready`` goes straight into a flip-flop, and every
+functional output comes straight from one. In the output packer ``m_axis_tready`` forms
+take (``m_axis_tvalid`` and ``m_axis_tready``) and load (not ``m_axis_tvalid``, or take),
+which drive ``m_axis_tvalid``, the skid flag and the enables of the output and skid clock
+gates. These paths are timed against the 3.75 ns budget. Every stage keeps about 1 ns of its
+period after synthesis for scan multiplexers, wire and OCV.
 
 Constraints
 ~~~~~~~~~~~
@@ -877,8 +901,8 @@ feedthrough      latency of exactly two ``clk_fab`` cycles for beats and credits
                  count across ``rst_fab_n`` alone in mid-traffic, and a beat in the first cycle
                  after release
 sizes            narrow and odd frames, widths that leave 1 to 7 pixels in a row's last beat,
-                 TKEEP and the pixel count at every row end, and no input wait at one pixel a
-                 cycle at any width
+                 TKEEP and the pixel count at every row end, and no input wait in the three
+                 frames sent at one pixel a cycle (32 x 32, 640 x 32 and 36 x 64)
 backpressure     the output stopped from a frame's start (the input must take four whole
                  level-0 rows before it waits), random and long ``m_axis_tready`` stalls, no
                  data lost
