@@ -1269,7 +1269,7 @@ module pyr_tb;
       refused = source_refused;
       send_frame(index, gap, MARK_NONE);
 
-      // One pixel a cycle is taken without wait at every width
+      // The frames sent here at one pixel a cycle are taken without wait
       if (gap == 3 && source_refused != refused)
         fail($sformatf("input held off for %0d cycles at one pixel a cycle, frame %0d x %0d",
                        source_refused - refused, frame_width(index), frame_height(index)));
