@@ -108,7 +108,7 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 
 # Global routing with repair and antenna diodes, detailed routing with antenna repair, filler cells
-ROUTE_INPUTS := $(if $(LEVEL_SUFFIX),flow/scripts/grt_repair_133.tcl) flow/scripts/fastroute.tcl flow/scripts/route_layers.tcl flow/scripts/grt_repair.tcl flow/scripts/long_wires.tcl
+ROUTE_INPUTS := $(if $(LEVEL_SUFFIX),flow/scripts/grt_repair_133.tcl) flow/scripts/fastroute.tcl flow/scripts/sram_diodes.tcl flow/scripts/route_layers.tcl flow/scripts/grt_repair.tcl flow/scripts/long_wires.tcl
 
 $(STAMPS)/route: $(STAMPS)/cts FORCE
 	$(call stamp,$(ROUTE_INPUTS),Routing,$<)
@@ -229,8 +229,13 @@ OWN_CHECKS := clock_slew clock_report spares rounding_hook gds_layers scan_shift
 # The tree must meet the clock-path slew limit by itself, so the clock-slew check also runs on the routed layout
 # before the ECO stage, with the parasitics that sign-off extracted from it for the first round. Stepping B's final
 # netlist gets the scan shift and the four-state check too, with the chain report that its ECO stage writes.
+# The antenna ratios of both steppings' GDS, which take the longest, are measured beside the other checks.
 own-checks:
+	mkdir -p build/checks
 	status=0; \
+	timeout 4h scripts/checks/antenna_gds > build/checks/antenna_gds.log 2>&1 & antenna_a=$$!; \
+	timeout 4h scripts/checks/antenna_gds --gds $(B_FINAL)/6_final.gds --odb $(B_FINAL)/6_final.odb \
+	  --out build/checks/antenna_gds_b > build/checks/antenna_gds_b.log 2>&1 & antenna_b=$$!; \
 	for check in $(OWN_CHECKS); do timeout 2h scripts/checks/$$check || status=1; done; \
 	timeout 2h scripts/checks/clock_slew --odb $(RESULTS)/6_final.odb --parasitics build/signoff/eco_start1/parasitics \
 	  --out build/checks/clock_slew_routed || status=1; \
@@ -240,6 +245,8 @@ own-checks:
 	timeout 2h scripts/checks/xcheck_netlist --netlist $(B_FINAL)/6_final.v --out build/checks/xcheck_netlist_b || status=1; \
 	timeout 1h scripts/checks/spares --stepping b; spares=$$?; \
 	if [ $$spares -gt 1 ]; then status=1; else echo "Stepping B is exempt from the spare-cell figures above"; fi; \
+	wait $$antenna_a || status=1; cat build/checks/antenna_gds.log; \
+	wait $$antenna_b || status=1; cat build/checks/antenna_gds_b.log; \
 	exit $$status
 
 # Sign-off: every level from its sources to GDS, every check of the sign-off command in both modes and at every
@@ -495,7 +502,10 @@ G_LAYOUT  := --odb $(G_FINAL)/6_final.odb --parasitics build/signoff/pyr_top_133
   --constraints flow/constraints/pyr_top_133
 
 own-checks-133:
+	mkdir -p $(G_CHECKS)
 	status=0; \
+	timeout 4h scripts/checks/antenna_gds --gds $(G_FINAL)/6_final.gds --odb $(G_FINAL)/6_final.odb \
+	  --out $(G_CHECKS)/antenna_gds > $(G_CHECKS)/antenna_gds.log 2>&1 & antenna=$$!; \
 	timeout 2h scripts/checks/clock_slew $(G_LAYOUT) --out $(G_CHECKS)/clock_slew || status=1; \
 	timeout 2h scripts/checks/clock_slew --odb $(G_WORK)/results/6_final.odb \
 	  --parasitics build/signoff/pyr_top_133_eco_start1/parasitics --constraints flow/constraints/pyr_top_133 \
@@ -509,4 +519,5 @@ own-checks-133:
 	timeout 2h scripts/checks/scan_shift --netlist $(G_FINAL)/6_final.v --chains $(G_WORK)/results/scan_chains.csv \
 	  --out $(G_CHECKS)/scan_shift || status=1; \
 	timeout 2h scripts/checks/xcheck_netlist --netlist $(G_FINAL)/6_final.v --out $(G_CHECKS)/xcheck_netlist || status=1; \
+	wait $$antenna || status=1; cat $(G_CHECKS)/antenna_gds.log; \
 	exit $$status

@@ -2,7 +2,7 @@ Own checks
 ==========
 
 Sign-off judges timing, layout, DRC, LVS and the bench, but a few of the block's targets
-are outside what it measures. Nine scripts in ``scripts/checks`` cover them on the final
+are outside what it measures. Ten scripts in ``scripts/checks`` cover them on the final
 layout. Each one runs from the project's root, prints one line ``CHECK <name> PASS|FAIL
 <figure>`` at the end, and exits with 0 on a pass, 1 on a miss and 2 when it cannot run. A
 missing file, an unread report line, a tool error or a time-out is never a pass.
@@ -46,6 +46,11 @@ committed SDC of one mode, and propagates the built tree.
      - the speed grade's SRAM read slack and clock lead against each SRAM's own capture
        registers, derated, at slow and fast
      - a read slack is negative or a lead is under 0.5 ns at slow
+   * - ``antenna_gds``
+     - cumulative antenna ratios of every gate on the GDS, the SRAMs' own metal and gates
+       included, a diode or driver counted only from the layer that joins it
+     - a ratio is over 220 against the technology LEF's 200, or another antenna rule of the
+       kit's deck has a marker
 
 The command lines, with the defaults that point at ``build/pyr_top/results`` and at
 sign-off's parasitics, are these::
@@ -61,6 +66,8 @@ sign-off's parasitics, are these::
     scripts/checks/spares --stepping b
     scripts/checks/scan_shift --netlist build/pyr_top_b/final/6_final.v --chains build/pyr_top_b/final/scan_chains.csv
     scripts/checks/xcheck_netlist --netlist build/pyr_top_b/final/6_final.v
+    scripts/checks/antenna_gds
+    scripts/checks/antenna_gds --gds build/pyr_top_b/final/6_final.gds --odb build/pyr_top_b/final/6_final.odb
     make own-checks-133
 
 Each takes ``--odb``, ``--gds``, ``--netlist``, ``--chains``, ``--parasitics`` or
@@ -70,6 +77,9 @@ Each takes ``--odb``, ``--gds``, ``--netlist``, ``--chains``, ``--parasitics`` o
 with ``build/pyr_top/eco/6_final.gds`` (``--gds`` and ``--reference``). ``clock_slew`` runs
 four sessions at a time, and ``scan_shift`` builds with four jobs. ``xcheck_netlist`` reads
 ``build/pyr_top/eco/6_final.v`` and gives up after 900 s (``--timeout``).
+
+``antenna_gds`` reads ``build/pyr_top/eco/6_final.gds`` and names its markers from the database
+beside it (``--odb``); ``make own-checks`` runs it on both steppings beside the other checks.
 
 ``make own-checks-133`` runs every check but ``base_xor`` on the speed grade's final layout
 (``build/pyr_top_133/eco``), with the parasitics of the grade's sign-off run and its
@@ -576,3 +586,52 @@ The check was also seen to fail on bad inputs, all with A's layout and parasitic
      - cannot run, no layout
 
 The check has not yet run on the grade's own layout, and it has not been seen to pass.
+
+Antenna ratios on the GDS
+-------------------------
+
+Sign-off's antenna check and the router's ``check_antennas`` read each SRAM through its LEF
+abstract. That gives each SRAM input its gate area and a cumulative ratio of 82.4 for the
+SRAM's own wire up to the pin, and each output the area of its driver, but not the layers
+inside the SRAM on which the wire joins its gate or driver. The kit's antenna deck measures
+the GDS with the SRAMs' own metal, but counts a gate as protected on every layer once any
+metal joins it to a diode or a driver. So a net into or out of an SRAM can break the rule in
+the GDS while both pass.
+
+``antenna_gds`` runs the kit's deck (``libs.tech/klayout/tech/drc/rule_decks/antenna.drc``) from a
+copy that it writes at run time into its output folder, with three changes: a driver's or
+diode's diffusion of over 0.16 um2 sets a layer's ratio to 0 only when the metal up to that
+layer joins it to the gate, the deck's flag for a protected gate is held at 0, and so the
+diode-protected ratio of 20,000 is never used. Each change must match the kit's deck exactly
+once, or the check cannot run. The cumulative metal ratio of a gate is the sum of its
+layers' ratios from Metal1 up; each one at or over 200 is a marker. The check takes each
+gate's worst step. A gate from 200 to 220 is listed and does not fail: the copy is stricter
+than the kit's rule, which takes a gate with a diode anywhere on its net as protected on every
+layer, and 10% is allowed for that. The technology LEF's limit itself is 200. Over 220 it
+fails, and so does any marker of the deck's other antenna rules (poly, contact and via
+ratios, diode size and wells). The markers are named from the database by the cell that holds
+them, and a marker inside an SRAM also by the SRAM's nearest signal pin and that pin's net,
+which is a guess by distance and not a trace.
+
+It was seen to fail on a small GDS that ``scripts/checks/faults/antenna_gates.py`` draws:
+one gate of 0.2 um2 with a 300 um Metal1 wire and no diode, and one whose diode joins the
+same wire only through Via1 and Metal2, which the kit's own deck passes. Exit status 1:
+
+.. code-block:: text
+
+   FAIL 300.0 on Metal1, against 200: unnamed at (1.00, 0.50)
+   FAIL 300.0 on Metal1, against 200: unnamed at (1.00, 20.50)
+   14 markers on 2 gates of b.gds
+   CHECK antenna_gds FAIL 2 gates over 220 or over another rule, 0 from 200 to 220; worst 300.0 on Metal1
+
+The kit's unchanged deck gives markers on the first gate only. On the drawing's good variant
+(the 300 um wire with its diode joined on Metal1, a 20 um wire, and a 210 um wire) the check
+passes and lists the 210:
+
+.. code-block:: text
+
+   STANDS 210.0 on Metal1, against 200: unnamed at (1.00, 40.50)
+   CHECK antenna_gds PASS 0 gates over 220 or over another rule, 1 from 200 to 220; worst 210.0 on Metal1
+
+Both ran with ``--odb none``, which leaves the markers unnamed, since the drawing has no
+database. A missing GDS stops it with exit status 2 (cannot run).

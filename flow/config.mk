@@ -109,7 +109,8 @@ export TNS_END_PERCENT        = 100
 # Routing
 export MIN_ROUTING_LAYER    = Metal2
 export MAX_ROUTING_LAYER    = Metal5
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl
+# Antenna diodes beside every SRAM input and every gate that an SRAM output drives, then the routing resources
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/sram_diodes.tcl
 # The last few overflowed edges in the channel mouths took more than the stock 30 rip-up iterations
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 # Clock loads and nets that the last incremental routes left over their limits are mended before detailed routing

@@ -100,7 +100,8 @@ set misses [dict create \
   slew [llength [limit_violators max_slew]] \
   capacitance [llength [limit_violators max_capacitance]] \
   scan_ports [llength [unbuffered_scan_ports]] \
-  clock_pins [dict size [slow_clock_loads]]]
+  clock_pins [dict size [slow_clock_loads]] \
+  antennas [check_antennas]]
 puts "ECO misses at the start: $misses"
 if {[lsearch -exact -not [dict values $misses] 0] < 0} {
   puts "ECO: nothing to mend, the layout is written unchanged"
@@ -252,10 +253,19 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_co
 source $::env(FLOW_DIR)/scripts/route_layers.tcl
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
-if {[repair_antennas]} {
+# Diode repair and routing again, until no net breaks the rule or five rounds have run. A net left over the rule
+# is also a miss at the next round's start.
+set antenna_rounds 0
+while {[check_antennas] > 0 && $antenna_rounds < 5} {
+  incr antenna_rounds
+  repair_antennas
   detailed_route {*}$route_args
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
+puts "ECO: $antennas antenna violations after $antenna_rounds rounds of diode repair"
+if {$antennas > 0} {
+  utl::warn FLW 931 "$antennas nets break the antenna rule after the ECO's diode repair"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
