@@ -257,6 +257,16 @@ wire. We still recommend an sg13g2_antennanp diode on the chip's side beside eac
 the block, because a long chip route to a single buffer gate breaks the ratio easily. The two
 unread address bits (``apb_paddr[1:0]``) carry no area.
 
+Inside the block, every SRAM input, but those driven by a tie cell that stands beside the pin,
+and every gate that an SRAM output drives has an sg13g2_antennanp diode beside it. Sign-off's
+antenna check reads the SRAMs through their abstracts, which do not show the SRAMs' own metal,
+so the project's ``antenna_gds`` check measures each final GDS with it (*Own checks*, section
+Antenna ratios on the GDS). The layouts of release 1.1 (sign-off build 17) have no such
+diodes. On their GDS a stricter copy of the kit's antenna deck puts one SRAM input,
+``B_ADDR[7]`` of ``g_sram[6]`` (``net21500``), at a cumulative ratio of 270 on Metal4 against
+200 in both steppings. That layout is no longer built here, so ``antenna_gds`` has not been
+run on it.
+
 Supply
 ------
 

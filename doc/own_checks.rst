@@ -434,7 +434,10 @@ For each of the eight SRAMs, OpenSTA reports the worst setup path from the SRAM'
 to every endpoint. Those endpoints are the SRAM's own capture registers. They must be exactly
 the register inputs in the fanout of its 32 ``B_DOUT`` pins, each reached from a different
 bit, and each register must be named ``u_engine.u_line_buffer.capture[*]``. Between them the
-eight SRAMs must reach every register of that name once. The figures per SRAM are these:
+eight SRAMs must reach every register of that name once. The antenna diodes beside the gates on
+the read data (sg13g2_antennanp) have no timing arc and end no path, so they are counted and
+printed apart; any other load in the fanout that no timed path ends at fails the check. The
+figures per SRAM are these:
 
 .. list-table::
    :header-rows: 1
@@ -612,6 +615,12 @@ fails, and so does any marker of the deck's other antenna rules (poly, contact a
 ratios, diode size and wells). The markers are named from the database by the cell that holds
 them, and a marker inside an SRAM also by the SRAM's nearest signal pin and that pin's net,
 which is a guess by distance and not a trace.
+
+On sign-off build 18 it found no marker on the final GDS of A or of B, and two on the speed
+grade's: both gates of one input inside ``g_sram[2]`` at 266.7 up to Metal3, whose diode the
+router had joined to the pin only through Metal4 (runs/signoff_build_18.rst). On A's routed
+layout it took 16 min 42 s with two threads, beside the flow runs. On a copy of that GDS with
+every antenna diode taken out it failed on 78 transistor gates (runs/checks_on_bad_input.rst).
 
 It was seen to fail on a small GDS that ``scripts/checks/faults/antenna_gates.py`` draws:
 one gate of 0.2 um2 with a 300 um Metal1 wire and no diode, and one whose diode joins the

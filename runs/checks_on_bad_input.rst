@@ -192,3 +192,31 @@ merge with theirs and show no difference on ``prBoundary`` or ``NWell``.
 
 Not provoked: a change on a layer that holds no shape in stepping A, and a GDS with two top
 cells, whose checks only ran clean.
+
+The antenna ratios on the GDS on a layout without diodes
+--------------------------------------------------------
+
+``antenna_gds`` was run on A's routed layout before the ECO stage (``results/6_final.gds`` of
+sign-off build 18) and on a copy of that GDS with all 1,236 antenna diodes taken out by
+``scripts/checks/faults/remove_diodes.py``, each with two threads, beside the build. The
+routed layout passes (16 min 42 s):
+
+.. code-block:: text
+
+   0 markers on 0 gates of build/pyr_top/results/6_final.gds
+   CHECK antenna_gds PASS 0 gates over 220 or over another rule, 0 from 200 to 220; worst 0.0 on -
+
+The copy without diodes fails, exit status 1, with 78 transistor gates over 220, among them a
+gate inside SRAM ``g_sram[1]`` (its nearest pin by distance is ``B_WEN``), and 16 from 200 to
+220. The first lines, worst first (each input's two gates are listed apart):
+
+.. code-block:: text
+
+   FAIL 1352.3 on Metal5, against 200: u_feedthrough.west_credit$_DFF_PN0_ (sg13g2_sdfrbpq_1) at (25.77, 1015.60)
+   FAIL 679.6 on Metal4, against 200: _43678_ (sg13g2_a21oi_1) at (1852.58, 1000.54)
+   FAIL 366.0 on Metal4, against 200: u_engine.u_line_buffer.g_sram\[1\].g_group_a.u_sram.u_macro (RM_IHPSG13_2P_512x32_c2_bm_bist) nearest pin B_WEN, net net391 at (374.34, 526.89)
+   404 markers on 94 gates of build/faults/no_diodes.gds
+   CHECK antenna_gds FAIL 78 gates over 220 or over another rule, 16 from 200 to 220; worst 1352.3 on Metal5
+
+The check was also seen to fail on the small drawn layouts of *Own checks*, section Antenna
+ratios on the GDS.

@@ -60,3 +60,6 @@ grade route 1,0633780 with grade/,2,routed and final (sign-off parasitics failed
 grade route 2,0633780 with grade/,2,global route (stopped by EST-0104 in A's long-wire repair after 31 far clock pins were buffered ahead of it),,,,0,,,grade_first_placement.rst
 grade route 3,0633780 with grade/,2,detailed route (0 routing violations; 23 far spare-flop clock pins buffered; antenna violations 10 then 1 then 0 over two diode rounds; ECO stage and sign-off not run),,,,0,0,,grade_first_placement.rst
 grade route 3 sign-off trial,0633780 with grade/,2,routed layout before the ECO stage under signoff --only parasitics slack antenna (slack FAIL on one hold endpoint; antenna and parasitics PASS),0.264,0.000,-0.006,0,0,,grade_first_placement.rst
+sign-off build 18 A,0633780,2,diodes at every SRAM input and read-data gate; two ECO rounds and signed off (PASS; antenna_gds no marker),0.351,0.000,0.0288,0,0,875951,signoff_build_18.rst
+sign-off build 18 B,0633780 with eco/,2,metal-only ECO with the held route and signed off (PASS; 14 nets rerouted; antenna_gds no marker),0.351,0.000,0.0288,0,0,875951,signoff_build_18.rst
+sign-off build 18 grade,0633780 with grade/,2,two ECO rounds; sign-off PASS; own checks FAIL (antenna_gds 266.7 at one SRAM input; sram_lead on diode loads),0.286,0.000,0.0364,0,0,884081,signoff_build_18.rst

@@ -11,41 +11,47 @@ to its east edge through two register stages on its own clock.
 
 ![Routed layout](runs/pyr_top_routed.png)
 
-The picture is the final layout of stepping A from sign-off build 16 (runs/runs.csv), whose
-database build 17 repeats byte for byte, drawn from its GDS: the two SRAM stacks (grey) at the
+The picture is the final layout of stepping A from sign-off build 18 (runs/runs.csv), drawn
+from its GDS: the two SRAM stacks (grey) at the
 west and east, the engine between them, and the wiring by layer, with Metal5 (red) carrying the
 line-buffer buses and the feedthrough over the SRAMs and TopMetal1 (violet) the supply straps.
 The placed layout with the spare grid is in runs/pyr_top_placed.png.
 
 ## Status
 
-Release 1.1 is commit d997271 (tag v1.1), and both steppings are signed off there. `make
-signoff` from an empty build folder on a clean clone of f057ef5 (sign-off build 17) gave
-`SIGNOFF PASS` for stepping A and for stepping B. `signoff run --release` at d997271, which
-adds only build 17's recorded figures and documents, passes on both. Release 1.0 (c8d1926,
-tag v1.0) signed off A alone. Its B missed the antenna rule on one net.
+Release 1.1 is commit d997271 (tag v1.1), and both steppings were signed off there, from
+sign-off build 17 (runs/signoff_build_17.rst). Its layouts of both steppings break the antenna
+rule at one SRAM input, which sign-off does not see: on their GDS a stricter copy of the kit's
+antenna deck puts `B_ADDR[7]` of `g_sram[6]` (`net21500`) at a cumulative ratio of 270 on
+Metal4 against 200. Sign-off's antenna check reads each SRAM through its abstract, which does
+not show the SRAM's own metal. That layout is no longer built here, so the project's own
+`antenna_gds` check has not been run on it. Release 1.0 (c8d1926, tag v1.0) signed off A
+alone. Its B missed the antenna rule on one net.
 
-Sign-off build 17 is one `make signoff` from an empty build folder on a clean clone of f057ef5
-(runs/signoff_build_17.rst). It built stepping A from its sources to GDS with its ECO stage,
-stepping B's metal-only ECO, both sign-off runs, every own check and the hand-off views of
-both steppings:
+Sign-off build 18 (runs/signoff_build_18.rst) is one `make signoff` at 18b6807 in an empty
+build folder, whose stages up to global routing had been built from the same inputs just
+before it. It built stepping A, stepping B and the speed grade to GDS, ran their sign-off, every
+own check and the hand-off views of all three. Since build 17 the flow puts an antenna diode
+beside every SRAM input and every gate that an SRAM output drives before global routing, the
+ECO stage repairs antennas until none is left, and `antenna_gds` measures each final GDS with
+the SRAMs' own metal (*Own checks*, section Antenna ratios on the GDS).
 
-- Stepping A: `SIGNOFF PASS`, and every own check passes. A's inputs have not changed since
-  build 15, and A gave build 15's and 16's figures again.
-- Stepping B: `SIGNOFF PASS`, and every own check passes. B's ECO now routes only its changed
-  nets. A second router session holds every other net, with its patch rectangles, as fixed
-  wiring, and B's wires are copied back from it. Where a held net blocks the route at a pin,
-  that net is released and routed with them (runs/stepping_b_held_route.rst). Sign-off counts
-  16 nets rerouted: the 14 changed nets and 2 released neighbours. Build 16 rerouted 204 nets
-  for the same 14 changes and left `net17503` over the antenna rule.
-- signoff/pending is empty.
+- Stepping A: `SIGNOFF PASS`, and every own check passes, `antenna_gds` with no marker.
+- Stepping B: `SIGNOFF PASS`, and every own check passes, `antenna_gds` with no marker. B's ECO
+  routed its 14 changed nets alone, with every other net held.
+- Speed grade: `SIGNOFF PASS`, but `antenna_gds` fails on one SRAM input (266.7 up to Metal3
+  against 200), and `sram_lead` failed in that run on the diodes at the SRAMs' read data; the
+  check was mended after the run and passes on the same layout (section Speed grade pyr_top_133).
+- signoff/pending is empty. Sign-off's antenna check cannot see the SRAMs' own metal and passes
+  on all three layouts; `antenna_gds` stands beside it, and a `tool:` row cannot name a check
+  that passes.
+- No release has been declared from build 18: release 1.1 stays the last release.
 
-Since release 1.1, the hand-off copy of each GDS is written with fixed header times, so that a
-rebuild from the same database repeats its SHA-256, and the hand-off records give that checksum
-beside the database's (runs/handoff_gds_checksum.rst; A e1a5032c1f376417, B fcdf4baf2dec1123).
-The engine's proof that `frame_done` comes only with the arbiter idle now discharges the
-assumption of the input writer's proof (runs/formal_counters.rst). The speed grade
-`pyr_top_133` is in progress and not signed off (below).
+The hand-off copy of each GDS is written with fixed header times, so that a rebuild from the
+same database repeats its SHA-256, and the hand-off records give that checksum beside the
+database's (runs/handoff_a.rst, runs/handoff_b.rst, runs/handoff_133.rst). The engine's proof
+that `frame_done` comes only with the arbiter idle discharges the assumption of the input
+writer's proof (runs/formal_counters.rst).
 
 ## Speed grade pyr_top_133
 
@@ -56,90 +62,115 @@ applied to a copy, its constraints are in `flow/constraints/pyr_top_133`, its fl
 `flow/config_133.mk`, and `signoff/pyr_top_133.toml` includes the specification's locked
 limits for it. `make signoff` builds it beside A from the start.
 
-The grade is not signed off and release 1.2 is not declared. No routed layout of the grade has
-yet passed sign-off, and one `make signoff` from an empty build folder on a clean clone, which
-builds A, B and the grade, has not been run. What stands so far:
+The grade's final layout of sign-off build 18 passes sign-off, but not every own check, so the
+grade is not signed off and release 1.2 is not declared.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bench, every run of the bench list, on the grade's RTL | passes | 17 of 17 items pass; 1,054,665 frame cycles | grade rtl checks (`signoff run --only lock,design,bench,mutants,coverage`) |
-| Frame at two lanes, input wait | <= 1,200,000 cycles, none | 1,054,665 cycles (9.0 ms at 133 MHz); 0 cycles of input wait in `python3 model/schedule.py`, whose policy the patch does not change | grade rtl checks |
-| Mutants caught | 85% and 70% | 29 of 30, 20 of 20 (A's survivor, which `tests/formal` shows unreachable) | grade rtl checks |
-| Line and branch coverage | 90% each | 99.58% and 99.39% | grade rtl checks |
+| Sign-off | `SIGNOFF PASS` | passes, 31 checks | sign-off build 18 |
+| Setup, slow corner, 5% OCV | >= 0 ns | +0.286 ns (the 7.0 ns handshake bound, `request_address[2]` to `response_rdata[5]`) | sign-off build 18 |
+| Hold, every corner, both modes | >= 0 ns | +0.0364 ns (fast) | sign-off build 18 |
+| Antennas on the GDS, the SRAMs' own metal included (own check) | every gate within 200, up to 220 listed | fails: one input inside `g_sram[2]` (nearest pin `B_ADDR[2]`, `net21146`) at 266.7 up to Metal3 | sign-off build 18, `scripts/checks/antenna_gds` |
+| SRAM read slack and lead against their own capture registers (own check) | slack >= 0, lead >= 0.5 ns at slow | worst read slack 0.591 ns, lead 0.623 to 0.841 ns; failed in the build on 256 diode loads, passes since 79deefc on the same layout | sign-off build 18, `scripts/checks/sram_lead` |
+| Other own checks | pass | clock slew 181.2 ps of 250 (typical 130.5); SRAM lead 0.847 to 1.022 ns at slow against the register mean (reported); spares 3.57%, worst 86.9 um; rounding hook +2.021 ns; 12 chains of 6,092 flops; no unknown control output; nothing on TopMetal2 | sign-off build 18 |
+| Static IR drop | <= 3% | 0.43% VDD, 0.14% VSS | sign-off build 18 |
+| Bench, every run of the bench list, on the grade's RTL | passes | 17 of 17 items pass; 1,054,665 frame cycles (7.9 ms at 133 MHz) | sign-off build 18 |
+| Mutants caught | 85% and 70% | 29 of 30, 20 of 20 (A's survivor, which `tests/formal` shows unreachable) | sign-off build 18 |
+| Line and branch coverage | 90% each | 99.58% and 99.39% | sign-off build 18 |
 | Arbiter patch keeps every register | proved | proved register for register against A's arbiter at one, two and three lanes | `tests/grade/run.sh` |
-| Worst path of each class at placement | recorded | arbiter loop +0.750 ns, SRAM read -0.015 ns with ideal clocks (the lead comes with the tree), vertical filter +1.062 ns, `m_axis_tready` to the packer's gate +1.900 ns (estimates) | grade place 3, runs/grade_first_placement.rst |
-| Setup and hold on the routed layout before the ECO stage, sign-off's parasitics | >= 0 ns | setup +0.264 ns (the 7.0 ns handshake bound), clk_core +0.630 ns; hold -0.006 ns at one SRAM data input, left to the ECO stage; antenna clean | grade route 3 sign-off trial (`--only parasitics,slack,antenna`) |
-| SRAM lead against its own capture registers, slow | >= 0.5 ns with derates | 0.660 to 0.785 ns at the clock step, early derate against late (estimate, placement parasitics) | grade route 1 |
+| Cell area | | 884,081 um2, 60.8% of the core | sign-off build 18 |
+| Power, typical corner, workload run | | 75.7 mW, an estimate (typical corner only, activity from a run without cell delays) | sign-off build 18 |
 
-The grade's routing runs found three faults of its own steps, now fixed in the flow: tree buffers
-fed beside the SRAM taps read up to 335 ps of clock slew, the SRAM feed nets shared their names
-with their buffers and lost their parasitics in sign-off's SPEF, and one spare flop's 343 um
-Metal2 clock wire kept an antenna ratio of 268 against 200 (runs/grade_first_placement.rst).
-The third routing run (grade route 3) routed with no violation and no antenna violation
-after two rounds of diode repair. Sign-off's parasitics, slack and antenna checks on that layout,
-before any ECO, met setup at every corner and missed hold by 6 ps at one endpoint. Its ECO stage
-and full sign-off have not been run.
+The grade's miss is one SRAM input whose diode the router joined only through Metal4. The diode
+was legalized 11 um west of the pin, in the first row beyond the SRAM's 8 um halo. The pin's
+Metal2 stub and a 10 um Metal3 wire rise to a Metal4 wire that comes down to the diode, so up
+to Metal3 the SRAM's own metal on that input has no diode. Nothing in the flow yet makes the
+router join a diode to its SRAM pin below Metal4 (section Open items and weaknesses).
+
+The grade's earlier routing runs found three faults of its own steps, fixed in the flow since:
+tree buffers fed beside the SRAM taps read up to 335 ps of clock slew, the SRAM feed nets
+shared their names with their buffers and lost their parasitics in sign-off's SPEF, and one
+spare flop's 343 um Metal2 clock wire kept an antenna ratio of 268 against 200
+(runs/grade_first_placement.rst).
 
 ## Stepping A: targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, func, slow corner, 5% OCV | >= 0 ns | +0.445 ns | sign-off build 17 |
-| Setup, shift, slow corner | >= 0 ns | +0.946 ns | sign-off build 17 |
-| Setup on the routed layout before the ECO stage | >= 0 ns | +0.448 ns (sign-off's parasitics, first ECO round's start) | sign-off build 17 |
-| Hold, every corner, both modes | >= 0 ns | +0.0344 ns (fast); +0.006 ns before the ECO stage | sign-off build 17 |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | none over | sign-off build 17 |
-| Clock slew at register pins, typical corner | <= 150 ps | 58.1 ps | sign-off build 17 |
-| Clock slew at every tree pin, every corner (own check) | <= 250 ps | 148.6 ps on the final layout, 148.7 ps on the routed layout before the ECO stage | sign-off build 17, `scripts/checks/clock_slew` |
-| SRAM clock lead over register leaves | 0.3 to 0.6 ns | 0.404 to 0.501 ns | sign-off build 17, `scripts/checks/clock_report` |
-| Insertion delay and skew at the registers, slow / fast | for the top's balancing | clk_core 2.358 ns, 0.407 ns / 1.051 ns, 0.166 ns; clk_fab 2.088, 0.040 / 0.928, 0.023; pclk 0.486, 0.027 / 0.209, 0.026 | sign-off build 17, `scripts/checks/clock_report` |
-| Static IR drop | <= 3% | 0.25% VDD, 0.13% VSS | sign-off build 17 |
-| DRC, LVS, antennas, routing | clean | clean on the kit's main DRC deck; its extra rules and the density rules were not run (sign-off leaves them out above 10,000 cells) | sign-off build 17 |
-| Frame of 1024 x 1024, all six levels, two lanes | <= 1,200,000 cycles | 1,054,665 cycles | sign-off build 17, bench run `workload` |
+| Setup, func, slow corner, 5% OCV | >= 0 ns | +0.351 ns | sign-off build 18 |
+| Setup, shift, slow corner | >= 0 ns | +1.068 ns | sign-off build 18 |
+| Setup on the routed layout before the ECO stage | >= 0 ns | +0.348 ns (sign-off's parasitics, first ECO round's start) | sign-off build 18 |
+| Hold, every corner, both modes | >= 0 ns | +0.0288 ns (fast); +0.018 ns before the ECO stage | sign-off build 18 |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | none over | sign-off build 18 |
+| Clock slew at register pins, typical corner | <= 150 ps | 59.7 ps | sign-off build 18 |
+| Clock slew at every tree pin, every corner (own check) | <= 250 ps | 149.8 ps on the final layout, 148.4 ps on the routed layout before the ECO stage | sign-off build 18, `scripts/checks/clock_slew` |
+| SRAM clock lead over register leaves | 0.3 to 0.6 ns | 0.398 to 0.490 ns | sign-off build 18, `scripts/checks/clock_report` |
+| Insertion delay and skew at the registers, slow / fast | for the top's balancing | clk_core 2.361 ns, 0.396 ns / 1.053 ns, 0.167 ns; clk_fab 2.073, 0.033 / 0.924, 0.027; pclk 0.487, 0.027 / 0.210, 0.028 | sign-off build 18, `scripts/checks/clock_report` |
+| Static IR drop | <= 3% | 0.28% VDD, 0.13% VSS | sign-off build 18 |
+| DRC, LVS, antennas, routing | clean | clean on the kit's main DRC deck; its extra rules and the density rules were not run (sign-off leaves them out above 10,000 cells) | sign-off build 18 |
+| Antennas on the GDS, the SRAMs' own metal included (own check) | every gate within 200, up to 220 listed | no marker | sign-off build 18, `scripts/checks/antenna_gds` |
+| Frame of 1024 x 1024, all six levels, two lanes | <= 1,200,000 cycles | 1,054,665 cycles | sign-off build 18, bench run `workload` |
 | Input wait at one pixel a cycle, two lanes | one pixel a cycle sustained, with a few held cycles allowed | none at widths 40 to 1024, and up to 7 cycles a frame at widths 32 and 36 (runs of 1 to 3 cycles at 32 x 512), measured on the RTL. 0 cycles in bench runs `workload` and `sizes` and at every width in `python3 model/schedule.py` | bench runs `workload` and `sizes`; a simulation of the RTL outside the bench at widths 32 to 1024 (*Pyramid engine specification*, section Scheduling model results) |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 (one survivor, shown unreachable by `tests/formal`) | sign-off build 17 |
-| Line and branch coverage | 90% each | 99.58% and 99.39% | sign-off build 17 |
-| Size | at most 1.5 times 38,500 logic cells | 38,126 logic cells, 48,507 cells with synthesis buffers (`synth_cells`) | sign-off build 17 |
-| Die area | <= 3,483,000 um2 | 3,482,966 um2 (2350.56 x 1481.76 um, 1.59:1) | sign-off build 17 |
-| Starting utilization | 52% | 52.1% (60.4% at sign-off, 870,832 um2 of cells) | sign-off build 17 |
-| Spare cells | >= 2% of cell area, each kind within 100 um | 3.62%, worst 85.4 um | sign-off build 17, `scripts/checks/spares` |
-| Other own checks | pass | rounding hook +2.782 ns with the tie cut; 12 scan chains of 6,092 flops shift intact; no unknown control output in the four-state netlist run; nothing on TopMetal2 | sign-off build 17 |
-| Power, typical corner, workload run | | 67.1 mW, an estimate (typical corner only, activity from a run without cell delays) | sign-off build 17 |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 (one survivor, shown unreachable by `tests/formal`) | sign-off build 18 |
+| Line and branch coverage | 90% each | 99.58% and 99.39% | sign-off build 18 |
+| Size | at most 1.5 times 38,500 logic cells | 38,126 logic cells, 48,507 cells with synthesis buffers (`synth_cells`) | sign-off build 18 |
+| Die area | <= 3,483,000 um2 | 3,482,966 um2 (2350.56 x 1481.76 um, 1.59:1) | sign-off build 18 |
+| Starting utilization | 52% | 52.1% (60.6% at sign-off, 875,951 um2 of cells) | sign-off build 18 |
+| Spare cells | >= 2% of cell area, each kind within 100 um | 3.60%, worst 85.4 um | sign-off build 18, `scripts/checks/spares` |
+| Other own checks | pass | rounding hook +2.756 ns with the tie cut; 12 scan chains of 6,092 flops shift intact; no unknown control output in the four-state netlist run; nothing on TopMetal2 | sign-off build 18 |
+| Power, typical corner, workload run | | 67.1 mW, an estimate (typical corner only, activity from a run without cell delays) | sign-off build 18 |
 
 ## Stepping B: targets and results
 
 Stepping B is A's final layout with two metal-only changes from spare cells: the lanes round
 half to even, and `STATUS.INPUT_OVERRUN` is a sticky bit set while the input is held off with
 data pending and cleared by writing 1 (*Pyramid engine specification*, section Stepping B).
-Stepping B is signed off in sign-off build 17. It meets every target of A (setup +0.445 ns,
-hold +0.0344 ns, IR drop 0.25%, the bench at 1,054,665 frame cycles, 29 of 30 and 20 of 20
-mutants) and its own:
+Stepping B passes sign-off and every own check in sign-off build 18. It meets every target of
+A (setup +0.351 ns, hold +0.0288 ns, IR drop 0.28%, the bench at 1,054,665 frame cycles, 29 of
+30 and 20 of 20 mutants, no antenna marker on the GDS) and its own:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Antennas | every net within the rule | clean; ECO's own check finds 0 violations | sign-off build 17 |
-| Gates for each change, from spares | <= 30 | rounding 0 gates (two spare tie-low nets), overrun 5 (four gates and one spare scan flop) | sign-off build 17 |
-| Cells placed, moved or removed | none | none moved; the reused flop is counted once removed and once added for its rename (goals bound 1 each) | sign-off build 17, `frozen` and `goals` |
-| Base layers against A | no change below Metal1 | sign-off's `frozen` passes; the own XOR finds 0 shapes differing on 256 layers | sign-off build 17, `scripts/checks/base_xor` |
-| Routing limited to the changed nets | only the changed nets | 16 nets rerouted (`frozen`): the 14 changed nets and 2 neighbours released at router markers; the ECO stage proves every other net's wires equal to A's | sign-off build 17, runs/stepping_b_held_route.rst |
-| Equivalence with the patched RTL | proved | `equiv` passes against the netlist synthesized from the patched RTL | sign-off build 17 |
-| Bench with B's expected data | passes | every run passes on the RTL and both netlists | sign-off build 17 |
+| Antennas | every net within the rule | clean; ECO's own check finds 0 violations; `antenna_gds` finds no marker with the SRAMs' own metal | sign-off build 18 |
+| Gates for each change, from spares | <= 30 | rounding 0 gates (two spare tie-low nets), overrun 5 (four gates and one spare scan flop) | sign-off build 18 |
+| Cells placed, moved or removed | none | none moved; the reused flop is counted once removed and once added for its rename (goals bound 1 each) | sign-off build 18, `frozen` and `goals` |
+| Base layers against A | no change below Metal1 | sign-off's `frozen` passes; the own XOR finds 0 shapes differing on 256 layers | sign-off build 18, `scripts/checks/base_xor` |
+| Routing limited to the changed nets | only the changed nets | 14 nets rerouted (`frozen`): the changed nets alone, with no held net released; the ECO stage proves every other net's wires equal to A's | sign-off build 18, runs/stepping_b_held_route.rst |
+| Equivalence with the patched RTL | proved | `equiv` passes against the netlist synthesized from the patched RTL | sign-off build 18 |
+| Bench with B's expected data | passes | every run passes on the RTL and both netlists | sign-off build 18 |
 | B's two changes on their own benches | pass | 9,000 lane results and 53 overrun checks pass on B's and A's RTL | `tests/stepping_b/run.sh` |
-| Slew, capacitance, fanout | Liberty and SDC limits | none over | sign-off build 17 |
-| Spare cells | exempt | 3.61%, worst 108.2 um, 4 spares counted in use (reported, not judged) | sign-off build 17, `scripts/checks/spares --stepping b` |
-| Scan shift, four-state check and base-layer XOR on B (own checks) | pass | 12 chains of 6,092 flops shift intact; no unknown control output; 0 shapes differ below Metal1 | sign-off build 17 |
+| Slew, capacitance, fanout | Liberty and SDC limits | none over | sign-off build 18 |
+| Spare cells | exempt | 3.59%, worst 108.2 um, 4 spares counted in use (reported, not judged) | sign-off build 18, `scripts/checks/spares --stepping b` |
+| Scan shift, four-state check and base-layer XOR on B (own checks) | pass | 12 chains of 6,092 flops shift intact; no unknown control output; 0 shapes differ below Metal1 | sign-off build 18 |
 
 ## Open items and weaknesses
 
 Nothing stands in signoff/pending. These are written down as left open or not done:
 
-- The speed grade `pyr_top_133` has no signed-off layout and no `make signoff` of all three
-  levels from a clean clone, so release 1.2 is not declared (section Speed grade pyr_top_133).
-
+- The speed grade `pyr_top_133` misses the own antenna check at one SRAM input (266.7 up to
+  Metal3 against 200, `g_sram[2]`, nearest pin `B_ADDR[2]`), so it is not signed off and release
+  1.2 is not declared (section Speed grade pyr_top_133). Its `sram_lead` check passed only in a
+  run after the build, once the check counted the diode loads apart.
+- Nothing in the flow makes the router join an SRAM input's diode to the pin below Metal4. The
+  diode stands beside the pin, but the legalizer may move it along the row, and the router may
+  then join the two through Metal4, as it did once in the grade. A and B of build 18 have every
+  SRAM diode joined below that, as `antenna_gds` shows, but that rests on where the router put
+  the wires, and a new route can move the fault.
+- Sign-off's antenna check reads the SRAMs through their abstracts and cannot see their own
+  metal, and the kit's antenna deck counts a diode joined on any layer as protecting them all.
+  The own check `antenna_gds` stands in for both. It is no sign-off check, and its bound of 220
+  against the limit of 200 is the project's choice (*Own checks*, section Antenna ratios on the
+  GDS).
+- Release 1.1's layouts break the antenna rule at one SRAM input, as measured on their GDS with
+  a stricter copy of the kit's deck (section Status). No release has been declared from sign-off
+  build 18, which mends it.
+- Sign-off build 18 ran `make signoff` in a build folder whose stages up to global routing had
+  been built from the same inputs just before it, not from an empty folder on a clean clone.
 - The kit's extra DRC rules, its density rules and metal fill were not run in sign-off, which
   leaves the extra rules out of a release of over 10,000 cells. One trial run of the extra
-  rules on A's final GDS was stopped by its 3-hour time-out. By then five of their six decks
-  had finished with no marker, and the latch-up deck had not finished (runs/signoff_build_17.rst).
+  rules on build 17's final GDS of A was stopped by its 3-hour time-out. By then five of their
+  six decks had finished with no marker, and the latch-up deck had not finished
+  (runs/signoff_build_17.rst). They have not been run on build 18's layouts.
 - The proof that `frame_done` comes only with the arbiter idle (`tests/formal`, task
   `done_after_grants`) is an induction proof of safety at two lanes with `scan_en` at 0. It
   does not show that `frame_done` is ever reached (runs/formal_counters.rst).
@@ -150,19 +181,15 @@ Nothing stands in signoff/pending. These are written down as left open or not do
   pixels wide off for up to 7 cycles a frame, so the model does not reproduce the RTL there.
   No frame in which the bench checks for input wait shows it (*Pyramid engine
   specification*, section Scheduling model results).
-- B's held route released 2 neighbours of the changed nets and routed them again, so 16 nets
-  differ from A's wiring where 14 changed.
-- In A's first ECO round, the legalizer moved one split buffer (`eco1_buffer_1`, on `net17623`)
-  243 um. Its net runs up the west SRAM stack from y = 480 to 1002 um. The halfway point
-  (y = 741 um) falls in the 20 um gap between two SRAMs, which has no rows. The nearest rows lie
-  about 240 um away, beside the load, so the buffer went there. Timing and the capacitance
-  limits pass on the final layout, and round 2 had nothing to mend.
+- B's held route can release held neighbours of the changed nets and route them again. In
+  build 18 it released none, and 14 nets differ from A's wiring where 14 changed; in build 17
+  it released 2.
 
 ## Cell count and outline
 
 The cell count at the first synthesis was 38,478 logic cells at two lanes, against the
 earlier estimate of 31,000, and the specification's planned size is now 38,500 cells. Sign-off
-counts 38,126 logic cells in the netlist of sign-off build 17, and 48,507 with the synthesis
+counts 38,126 logic cells in the netlist of sign-off build 18, and 48,507 with the synthesis
 buffers (`synth_cells`), which the floorplan step removes. One lane (29,976 cells) would take
 1.68 million cycles a frame and could not take one pixel a cycle, so the design stays at two
 lanes (runs/synthesis_lanes.rst).
@@ -229,7 +256,8 @@ sign-off run, stepping B's metal-only ECO (build/pyr_top_b) beside those two, B'
 with the grade's own checks (`make own-checks-133`) beside it, A's and B's own checks (`make
 own-checks`) and the hand-off views of all three levels (`make handoff`, into build/handoff).
 Without the grade it took 2 h 49 min on 8 cores for sign-off build 15, and 3 h 36 min for build
-17, with CI and a trial of the kit's extra DRC rules beside it. With the grade it has not been
-run yet. `make place` stops at the placed design, and `make grade-place` and `make grade-stage
+17, with CI and a trial of the kit's extra DRC rules beside it. With the grade, on 15 cores,
+build 18 took 4 h 5 min from synthesis to the last hand-off view: 30 min to global routing, then
+3 h 35 min of `make signoff` (runs/signoff_build_18.rst). `make place` stops at the placed design, and `make grade-place` and `make grade-stage
 STAGE=global-route` stop the grade at placement and global routing. Every stage reruns when the
 content of its inputs changes.
