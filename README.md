@@ -22,8 +22,8 @@ The placed layout with the spare grid is in runs/pyr_top_placed.png.
 Release 1.1 is commit d997271 (tag v1.1), and both steppings were signed off there, from
 sign-off build 17 (runs/signoff_build_17.rst). Its layouts of both steppings break the antenna
 rule at one SRAM input, which sign-off does not see: on their GDS a stricter copy of the kit's
-antenna deck puts `B_ADDR[7]` of `g_sram[6]` (`net21500`) at a cumulative ratio of 270 on
-Metal4 against 200. Sign-off's antenna check reads each SRAM through its abstract, which does
+antenna deck, run outside the project's builds, puts `B_ADDR[7]` of `g_sram[6]` (`net21500`) at
+a cumulative ratio of 270 on Metal4 against 200. Sign-off's antenna check reads each SRAM through its abstract, which does
 not show the SRAM's own metal. That layout is no longer built here, so the project's own
 `antenna_gds` check has not been run on it. Release 1.0 (c8d1926, tag v1.0) signed off A
 alone. Its B missed the antenna rule on one net.
