@@ -146,7 +146,7 @@ ORFS_ECO = timeout $(TIMEOUT) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) VERILOG_TOP_PARAMS="LANES $(LANES)"
 
 $(STAMPS)/eco: $(STAMPS)/final FORCE
-	$(call stamp,flow/scripts/eco.tcl flow/scripts/long_wires.tcl,Routing,$<,ECO_ROUNDS=$(ECO_ROUNDS))
+	$(call stamp,flow/scripts/eco.tcl flow/scripts/long_wires.tcl flow/scripts/diode_joins.tcl,Routing,$<,ECO_ROUNDS=$(ECO_ROUNDS))
 
 $(ECO_DIR)/6_final.gds: $(STAMPS)/eco $(RESULTS)/6_final.gds
 	rm -rf $(WORK_DIR)/eco* $(ECO_SIGNOFF)*
@@ -424,7 +424,7 @@ stepping-b-synth: stepping-b-rtl
 
 $(B_WORK_DIR)/stamps/eco: $(STAMPS)/eco FORCE
 	@mkdir -p $(@D)
-	$(call stamp,flow/scripts/eco_b.tcl flow/scripts/eco_b_route.tcl flow/scripts/eco_b_wires.tcl,Routing,$<)
+	$(call stamp,flow/scripts/eco_b.tcl flow/scripts/eco_b_route.tcl flow/scripts/eco_b_wires.tcl flow/scripts/diode_joins.tcl,Routing,$<)
 
 $(B_FINAL)/6_final.gds: $(B_WORK_DIR)/stamps/eco $(ECO_DIR)/6_final.gds
 	rm -rf $(B_FINAL)

@@ -253,6 +253,33 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_co
 source $::env(FLOW_DIR)/scripts/route_layers.tcl
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
+# SRAM nets whose diode joins a gate only above Metal3 are routed again, twice at most. The global router routes
+# anew only nets whose pins change, so each such net's diodes are taken off and put back.
+source $::env(FLOW_DIR)/scripts/diode_joins.tcl
+proc route_again {names} {
+  global_route -start_incremental
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_joins.rpt
+}
+set join_rounds 0
+set join_misses [report_diode_joins $::env(REPORTS_DIR)/eco_diode_joins_0.rpt]
+while {[llength $join_misses] > 0 && $join_rounds < 2} {
+  incr join_rounds
+  puts "ECO: diode joins, round $join_rounds: routing again [join $join_misses {, }]"
+  route_again $join_misses
+  detailed_route {*}$route_args
+  set join_misses [report_diode_joins $::env(REPORTS_DIR)/eco_diode_joins_$join_rounds.rpt]
+}
+
 # Diode repair and routing again, until no net breaks the rule or five rounds have run. A net left over the rule
 # is also a miss at the next round's start.
 set antenna_rounds 0
@@ -265,6 +292,11 @@ set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
 puts "ECO: $antennas antenna violations after $antenna_rounds rounds of diode repair"
 if {$antennas > 0} {
   utl::warn FLW 931 "$antennas nets break the antenna rule after the ECO's diode repair"
+}
+set join_misses [report_diode_joins $::env(REPORTS_DIR)/eco_diode_joins.rpt]
+if {[llength $join_misses] > 0} {
+  utl::warn FLW 937 "[llength $join_misses] SRAM nets have a gate that a diode joins only above $::join_limit:\
+    [join $join_misses {, }]"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

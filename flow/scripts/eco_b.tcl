@@ -548,6 +548,16 @@ if {$antennas > 0} {
   utl::warn FLW 952 "$antennas nets break the antenna rule after routing"
 }
 
+# Join layers of the SRAM diodes, which stepping B reports and does not mend, since routing a net again that no
+# change touched would change its masks
+source $::env(FLOW_DIR)/scripts/diode_joins.tcl
+set join_misses [report_diode_joins $::env(REPORTS_DIR)/eco_b_diode_joins.rpt]
+puts $report "SRAM nets with a gate that a diode joins only above $::join_limit: [llength $join_misses]"
+if {[llength $join_misses] > 0} {
+  utl::warn FLW 938 "[llength $join_misses] SRAM nets have a gate that a diode joins only above $::join_limit:\
+    [join $join_misses {, }]"
+}
+
 if {![design_is_routed]} {
   utl::error FLW 953 "ECO B left nets unrouted"
 }

@@ -9,10 +9,15 @@
 # mends only what check_antennas sees, and each new route puts the faults on other nets.
 #
 # Here, before any wire is drawn, every SRAM input and every gate that an SRAM output drives gets an
-# sg13g2_antennanp beside it, on its own net, which joins it at Metal1 or Metal2. An input driven by a tie cell
-# that stands beside the pin needs none: the tie cell's diffusion joins it as early as a diode would. One whose
-# tie cell stands farther off gets a diode too. scripts/checks/antenna_gds measures the final GDS, with the
-# SRAMs' own metal and gates, against the same rule.
+# sg13g2_antennanp on its net. An input driven by a tie cell that stands beside the pin needs none: the tie
+# cell's diffusion joins it as early as a diode would. One whose tie cell stands farther off gets a diode too.
+#
+# A diode protects the SRAM's gate only where the router joins it to the pin below Metal4, and a diode that
+# stands off along the edge can be joined only through Metal4 or Metal5. So each input's diode is fixed (FIRM)
+# at the free site nearest its pin in the first three rows beyond the halo, before the legalizer moves the other
+# cells off it. flow/scripts/diode_joins.tcl reads the join layer of every SRAM
+# diode after routing, and scripts/checks/antenna_gds measures the final GDS, with the SRAMs' own metal and
+# gates, against the rule.
 
 source $::env(FLOW_DIR)/scripts/floorplan_util.tcl
 
@@ -27,8 +32,9 @@ proc sram_diodes {} {
   set tied 0
   set loads 0
   set srams 0
+  set farthest 0
 
-  # A new diode at x y (dbu) on net, placed for the legalizer to move to the nearest free site
+  # A new diode at x y (dbu) on net
   proc add_diode {block master net x y} {
     upvar placed placed
     incr placed
@@ -36,7 +42,18 @@ proc sram_diodes {} {
     [$diode findITerm A] connect $net
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
+    return $diode
   }
+
+  # Sites that a fixed cell or an earlier input diode takes, by row
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock] || [$inst getPlacementStatus] ni {FIXED FIRM LOCKED COVER}} { continue }
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set width [$master getWidth]
+  set rows [$block getRows]
 
   foreach inst [$block getInsts] {
     if {![$inst isBlock]} { continue }
@@ -58,9 +75,43 @@ proc sram_diodes {} {
             continue
           }
         }
-        # Outside the SRAM, on the edge that carries the pin
-        set y [expr {$pin_y - [$box yMin] < [$box yMax] - $pin_y ? [$box yMin] - [to_dbu 4] : [$box yMax]}]
-        add_diode $block $master $net $pin_x $y
+        # Straight in front of the pin, on the edge that carries it: the free site nearest the pin (the sum of the
+        # distances along the edge and across it) in the first three rows beyond the halo
+        set bottom [expr {$pin_y - [$box yMin] < [$box yMax] - $pin_y}]
+        set best {}
+        foreach row $rows {
+          set row_box [$row getBBox]
+          if {$pin_x < [$row_box xMin] || $pin_x > [$row_box xMax]} { continue }
+          set gap [expr {$bottom ? [$box yMin] - [$row_box yMax] : [$row_box yMin] - [$box yMax]}]
+          if {$gap < 0 || $gap > [to_dbu $::env(SRAM_HALO_Y)] + 3 * [$row_box dy]} { continue }
+          set site [$row getSpacing]
+          lassign [$row getOrigin] origin_x
+          set centre [expr {$origin_x + round(($pin_x - $width / 2.0 - $origin_x) / double($site)) * $site}]
+          for {set step 0} {$step <= 12} {incr step} {
+            foreach x [list [expr {$centre - $step * $site}] [expr {$centre + $step * $site}]] {
+              if {$x < [$row_box xMin] || $x + $width > [$row_box xMax]} { continue }
+              set free 1
+              foreach span [expr {[dict exists $taken [$row_box yMin]] ? [dict get $taken [$row_box yMin]] : {}}] {
+                if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} { set free 0; break }
+              }
+              if {!$free} { continue }
+              set distance [expr {abs($x + $width / 2.0 - $pin_x) + $gap}]
+              if {$best eq {} || $distance < [lindex $best 0]} {
+                set best [list $distance $x [$row_box yMin] [$row getOrient]]
+              }
+            }
+          }
+        }
+        if {$best eq {}} {
+          utl::error FLW 933 "no free site in front of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        lassign $best distance x y orient
+        set diode [add_diode $block $master $net $x $y]
+        $diode setOrient $orient
+        $diode setLocation $x $y
+        $diode setPlacementStatus FIRM
+        dict lappend taken $y [list $x [expr {$x + $width}]]
+        set farthest [expr {max($farthest, $distance)}]
         incr inputs
         continue
       }
@@ -77,6 +128,7 @@ proc sram_diodes {} {
   }
   puts "SRAM diodes: $placed on $srams SRAMs, $inputs at SRAM inputs, $loads beside gates that SRAM outputs drive;\
     $tied tied inputs with their tie cell within $::tie_reach um"
+  puts [format "SRAM diodes: input diodes fixed at most %.2f um from their pins, along the edge and across" [to_um $farthest]]
   if {$srams == 0 || $inputs == 0 || $loads == 0} {
     utl::error FLW 940 "no SRAM diodes placed"
   }
