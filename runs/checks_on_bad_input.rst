@@ -220,3 +220,23 @@ gate inside SRAM ``g_sram[1]`` (its nearest pin by distance is ``B_WEN``), and 1
 
 The check was also seen to fail on the small drawn layouts of *Own checks*, section Antenna
 ratios on the GDS.
+
+The SRAM diode join report on a layout with a known fault
+---------------------------------------------------------
+
+``flow/scripts/diode_joins.tcl`` is no check of its own: the ECO stage and stepping B's ECO call
+it to find SRAM nets whose diode joins a gate only above Metal3, and ``antenna_gds`` judges the
+GDS. It was run, outside the build, on the final layouts of sign-off build 18, whose speed grade
+fails ``antenna_gds`` on the input ``B_ADDR[2]`` of ``g_sram[2]`` (``net21146``), 2 s a layout.
+On the grade it marks that input, with 15 other SRAM nets joined at Metal4 that ``antenna_gds``
+passed:
+
+.. code-block:: text
+
+   Diode joins: 865 gates on SRAM nets; by layer: Metal2 438 Metal3 411 Metal4 16; 15 nets with a gate joined above Metal3
+   net21146 u_engine.u_line_buffer.g_sram\[2\].g_group_a.u_sram.u_macro/B_ADDR[2] Metal4 MISS
+
+On A's final layout of that build it found 912 gates, 22 joined at Metal4 and one at Metal5,
+and ``antenna_gds`` passed them all. A join above Metal3 is a miss of the report, not a fault:
+whether the gate breaks the rule depends on the SRAM's own metal behind the pin, which only the
+GDS shows.
