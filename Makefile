@@ -136,9 +136,11 @@ final: $(RESULTS)/6_final.gds
 
 # ECO on the routed layout, in rounds: sign-off's own parasitics of the round's start, repair against them, routing
 # of what changed, and the final views again. A second round meets the nets whose routes the first one lengthened.
-# The last round writes to build/pyr_top/eco.
+# The last round writes to build/pyr_top/eco. The speed grade takes a third round: in sign-off build 19 its second
+# round left a net that sign-off put at 317 fF against 300, and a third round starts from sign-off's parasitics
+# of the second round's layout.
 ECO_DIR    := $(WORK_DIR)/eco
-ECO_ROUNDS ?= 2
+ECO_ROUNDS ?= $(if $(LEVEL_SUFFIX),3,2)
 ECO_SIGNOFF := build/signoff/$(if $(LEVEL_SUFFIX),$(LEVEL)_)eco_start
 ORFS_ECO = timeout $(TIMEOUT) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/$(CONFIG) WORK_HOME=$(WORK_DIR) \

@@ -92,6 +92,9 @@ proc unbuffered_scan_ports {} {
   return $found
 }
 
+# SRAM gates that a diode joins only above Metal3 (flow/scripts/diode_joins.tcl)
+source $::env(FLOW_DIR)/scripts/diode_joins.tcl
+
 # A round that finds nothing to mend changes nothing, so that the stage run again on its own output gives the
 # same layout. Fanout is left out here, because the timer counts antenna diodes as fanout and sign-off doesn't.
 set misses [dict create \
@@ -101,7 +104,8 @@ set misses [dict create \
   capacitance [llength [limit_violators max_capacitance]] \
   scan_ports [llength [unbuffered_scan_ports]] \
   clock_pins [dict size [slow_clock_loads]] \
-  antennas [check_antennas]]
+  antennas [check_antennas] \
+  diode_joins [llength [report_diode_joins $::env(REPORTS_DIR)/eco_diode_joins_start.rpt]]]
 puts "ECO misses at the start: $misses"
 if {[lsearch -exact -not [dict values $misses] 0] < 0} {
   puts "ECO: nothing to mend, the layout is written unchanged"
@@ -253,9 +257,9 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_co
 source $::env(FLOW_DIR)/scripts/route_layers.tcl
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
-# SRAM nets whose diode joins a gate only above Metal3 are routed again, twice at most. The global router routes
-# anew only nets whose pins change, so each such net's diodes are taken off and put back.
-source $::env(FLOW_DIR)/scripts/diode_joins.tcl
+# SRAM nets whose diode joins a gate only above Metal3 are routed again, twice at most, with each missed gate
+# held below Metal4 between it and its nearest diode (hold_diode_joins). The global router routes anew only nets
+# whose pins change, so each such net's diodes are taken off and put back first.
 proc route_again {names} {
   global_route -start_incremental
   foreach name $names {
@@ -275,7 +279,9 @@ set join_misses [report_diode_joins $::env(REPORTS_DIR)/eco_diode_joins_0.rpt]
 while {[llength $join_misses] > 0 && $join_rounds < 2} {
   incr join_rounds
   puts "ECO: diode joins, round $join_rounds: routing again [join $join_misses {, }]"
+  set gates $::join_miss_gates
   route_again $join_misses
+  puts "ECO: diode joins, round $join_rounds: [hold_diode_joins $gates] gates held below Metal4"
   detailed_route {*}$route_args
   set join_misses [report_diode_joins $::env(REPORTS_DIR)/eco_diode_joins_$join_rounds.rpt]
 }
