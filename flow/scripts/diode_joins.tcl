@@ -309,12 +309,17 @@ proc hold_diode_joins {gates} {
         if {$py1 > $y1} { lappend pieces [list $mx0 $y1 $mx1 $py1] }
         foreach piece $pieces {
           add_guide $net $layer $via_layer $piece $connected
-          # Metal3 from the piece's cells next to the box into the box
+          # The piece's cells next to the box on every layer from the piece's down to Metal4, since the detailed
+          # router joins guides only on neighbouring layers, and Metal3 from those cells into the box
           lassign $piece qx0 qy0 qx1 qy1
           lassign $wide wx0 wy0 wx1 wy1
           set near [list [expr {max($qx0, $wx0)}] [expr {max($qy0, $wy0)}] [expr {min($qx1, $wx1)}] [expr {min($qy1, $wy1)}]]
           lassign $near nx0 ny0 nx1 ny1
           if {$nx0 >= $nx1 || $ny0 >= $ny1} { continue }
+          for {set rank [expr {[layer_rank $::join_limit] + 1}]} {$rank < [layer_rank [$layer getName]]} {incr rank} {
+            set between [$tech findLayer [lindex $::join_layers $rank]]
+            add_guide $net $between $between $near 0
+          }
           add_guide $net $metal3 $metal3 [list [expr {min($nx0, $x0)}] [expr {min($ny0, $y0)}] \
             [expr {max($nx1, $x1)}] [expr {max($ny1, $y1)}]] 0
         }

@@ -282,7 +282,13 @@ while {[llength $join_misses] > 0 && $join_rounds < 2} {
   set gates $::join_miss_gates
   route_again $join_misses
   puts "ECO: diode joins, round $join_rounds: [hold_diode_joins $gates] gates held below Metal4"
-  detailed_route {*}$route_args
+  # Guides that the detailed router cannot join to the net's pins stop it before it routes: the nets are then
+  # routed again on the global router's own guides, and their misses stand in the join report below.
+  if {[catch {detailed_route {*}$route_args} message]} {
+    utl::warn FLW 943 "the detailed router refused the held guides ($message); the nets are routed without them"
+    route_again $join_misses
+    detailed_route {*}$route_args
+  }
   set join_misses [report_diode_joins $::env(REPORTS_DIR)/eco_diode_joins_$join_rounds.rpt]
 }
 
