@@ -63,3 +63,5 @@ grade route 3 sign-off trial,0633780 with grade/,2,routed layout before the ECO 
 sign-off build 18 A,0633780,2,diodes at every SRAM input and read-data gate; two ECO rounds and signed off (PASS; antenna_gds no marker),0.351,0.000,0.0288,0,0,875951,signoff_build_18.rst
 sign-off build 18 B,0633780 with eco/,2,metal-only ECO with the held route and signed off (PASS; 14 nets rerouted; antenna_gds no marker),0.351,0.000,0.0288,0,0,875951,signoff_build_18.rst
 sign-off build 18 grade,0633780 with grade/,2,two ECO rounds; sign-off PASS; own checks FAIL (antenna_gds 266.7 at one SRAM input; sram_lead on diode loads),0.286,0.000,0.0364,0,0,884081,signoff_build_18.rst
+sign-off build 19 A,0633780,2,diodes fixed beside SRAM inputs; ECO routes missed joins again; signed off (PASS); 6 gates still joined at Metal4; run stopped before B and the own checks,0.376,0.000,0.0309,0,0,875860,signoff_build_19.rst
+sign-off build 19 grade,0633780 with grade/,2,two ECO rounds; sign-off FAIL (capacitance 317.1 fF against 300 at place18573/X); 6 gates joined at Metal4; own checks not finished,,,,0,,,signoff_build_19.rst
