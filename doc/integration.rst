@@ -258,7 +258,12 @@ the block, because a long chip route to a single buffer gate breaks the ratio ea
 unread address bits (``apb_paddr[1:0]``) carry no area.
 
 Inside the block, every SRAM input, but those driven by a tie cell that stands beside the pin,
-and every gate that an SRAM output drives has an sg13g2_antennanp diode beside it. Sign-off's
+and every gate that an SRAM output drives has an sg13g2_antennanp diode beside it. Each SRAM
+input's diode is fixed at the free site nearest its pin, in the rows just beyond the SRAM's halo.
+A diode protects the gate in the GDS only from the layer that first joins them, so after
+detailed routing the ECO stage reads each SRAM net's wires for that layer, and routes again each
+net whose gate is joined only above Metal3, with the gate held below Metal4 between it and its
+nearest diode (``flow/scripts/diode_joins.tcl``). Sign-off's
 antenna check reads the SRAMs through their abstracts, which do not show the SRAMs' own metal,
 so the project's ``antenna_gds`` check measures each final GDS with it (*Own checks*, section
 Antenna ratios on the GDS). The layouts of release 1.1 (sign-off build 17) have no such

@@ -47,6 +47,13 @@ the SRAMs' own metal (*Own checks*, section Antenna ratios on the GDS).
   that passes.
 - No release has been declared from build 18: release 1.1 stays the last release.
 
+Build 18 is the last layout that finished. Since then the flow fixes each SRAM input's diode at
+the free site nearest its pin, and the ECO stage reads the layer at which each SRAM gate's diode
+joins it and routes a net whose gate is joined only above Metal3 again, with that gate held below
+Metal4 between it and its diode (*Pyramid engine integration notes*, section Pin order). Sign-off build
+19, at 680fdb8 and with plain reroutes, stopped before it finished (runs/signoff_build_19.rst). No
+`make signoff` of the current flow has finished yet.
+
 The hand-off copy of each GDS is written with fixed header times, so that a rebuild from the
 same database repeats its SHA-256, and the hand-off records give that checksum beside the
 database's (runs/handoff_a.rst, runs/handoff_b.rst, runs/handoff_133.rst). The engine's proof
@@ -151,11 +158,11 @@ Nothing stands in signoff/pending. These are written down as left open or not do
   Metal3 against 200, `g_sram[2]`, nearest pin `B_ADDR[2]`), so it is not signed off and release
   1.2 is not declared (section Speed grade pyr_top_133). Its `sram_lead` check passed only in a
   run after the build, once the check counted the diode loads apart.
-- Nothing in the flow makes the router join an SRAM input's diode to the pin below Metal4. The
-  diode stands beside the pin, but the legalizer may move it along the row, and the router may
-  then join the two through Metal4, as it did once in the grade. A and B of build 18 have every
-  SRAM diode joined below that, as `antenna_gds` shows, but that rests on where the router put
-  the wires, and a new route can move the fault.
+- The layouts of build 18 come from a flow that did not make the router join an SRAM input's
+  diode to the pin below Metal4. A and B of build 18 have no marker on their GDS, as
+  `antenna_gds` shows, but that rests on where the router put the wires. The current flow holds
+  such joins below Metal4 in the ECO stage and warns (FLW 937) on any that it leaves; it has no
+  finished layout yet (section Status).
 - Sign-off's antenna check reads the SRAMs through their abstracts and cannot see their own
   metal, and the kit's antenna deck counts a diode joined on any layer as protecting them all.
   The own check `antenna_gds` stands in for both. It is no sign-off check, and its bound of 220
