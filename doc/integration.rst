@@ -270,9 +270,9 @@ Antenna ratios on the GDS). The layouts of release 1.1 (sign-off build 17) have 
 diodes. On their GDS a stricter copy of the kit's antenna deck, run outside the project's
 builds, puts one SRAM input, ``B_ADDR[7]`` of ``g_sram[6]`` (``net21500``), at a cumulative
 ratio of 270 on Metal4 against 200 in both steppings. That layout is no longer built here, so
-``antenna_gds`` has not been run on it. The layouts of sign-off build 18 have the diodes, and
-``antenna_gds`` finds no marker on either stepping (runs/signoff_build_18.rst); no release has
-been declared from them yet.
+``antenna_gds`` has not been run on it. The layouts of sign-off build 20 have the diodes, no
+SRAM gate joined above Metal3, and no ``antenna_gds`` marker on either stepping
+(runs/signoff_build_20.rst); no release has been declared from them yet.
 
 Supply
 ------

@@ -618,7 +618,9 @@ which is a guess by distance and not a trace.
 
 On sign-off build 18 it found no marker on the final GDS of A or of B, and two on the speed
 grade's: both gates of one input inside ``g_sram[2]`` at 266.7 up to Metal3, whose diode the
-router had joined to the pin only through Metal4 (runs/signoff_build_18.rst). On A's routed
+router had joined to the pin only through Metal4 (runs/signoff_build_18.rst). On sign-off
+build 20, whose ECO stage holds such joins below Metal4, it found no marker on the final GDS of
+A or of B (runs/signoff_build_20.rst). On build 18's A routed
 layout it took 16 min 42 s with two threads, beside the flow runs. On a copy of that GDS with
 every antenna diode taken out it failed on 78 transistor gates (runs/checks_on_bad_input.rst).
 

@@ -65,3 +65,6 @@ sign-off build 18 B,0633780 with eco/,2,metal-only ECO with the held route and s
 sign-off build 18 grade,0633780 with grade/,2,two ECO rounds; sign-off PASS; own checks FAIL (antenna_gds 266.7 at one SRAM input; sram_lead on diode loads),0.286,0.000,0.0364,0,0,884081,signoff_build_18.rst
 sign-off build 19 A,0633780,2,diodes fixed beside SRAM inputs; ECO routes missed joins again; signed off (PASS); 6 gates still joined at Metal4; run stopped before B and the own checks,0.376,0.000,0.0309,0,0,875860,signoff_build_19.rst
 sign-off build 19 grade,0633780 with grade/,2,two ECO rounds; sign-off FAIL (capacitance 317.1 fF against 300 at place18573/X); 6 gates joined at Metal4; own checks not finished,,,,0,,,signoff_build_19.rst
+sign-off build 20 A,0633780,2,diode joins held below Metal4 in the ECO (9 gates; 0 left); two ECO rounds; signed off (PASS); own checks pass; antenna_gds no marker,0.376,0.000,0.0309,0,0,875862,signoff_build_20.rst
+sign-off build 20 B,0633780 with eco/,2,metal-only ECO with the held route (14 nets; 0 SRAM joins above Metal3); signed off (PASS); own checks pass; antenna_gds no marker,0.376,0.000,0.0309,0,0,875862,signoff_build_20.rst
+sign-off build 20 grade,0633780 with grade/,2,three ECO rounds (9 held gates; 0 left; 317 fF net split); final layout written; sign-off and own checks not finished,,,,0,,,signoff_build_20.rst
